@@ -181,7 +181,7 @@ def session_script(args, design, corner, mode, body):
         "scan_enable": args.scan_enable,
         "liberty": liberty if liberty else [],
     }
-    return preamble(variables) + LOAD_TCL + body + f"\nputs {DONE}\n"
+    return preamble(variables) + PROOF_TCL + LOAD_TCL + body + f"\nputs {DONE}\n"
 
 
 EXPORT_TCL = r"""
@@ -199,6 +199,77 @@ estimate_parasitics -placement -spef_file $spef
 write_verilog $netlist
 puts CHECK-DONE
 """
+
+# The proof that a scan flop with SE held at 1 ignores its D pin, read from Liberty
+PROOF_TCL = r"""
+namespace eval ::flat {}
+
+# next_state of each named cell, from the Liberty files read for this corner
+proc ::flat::next_states {refs files} {
+  set found {}
+  foreach file $files {
+    set channel [open $file]
+    if {[string match *.gz $file]} {
+      zlib push gunzip $channel
+    }
+    set text [read $channel]
+    close $channel
+    foreach ref $refs {
+      if {[dict exists $found $ref]} {
+        continue
+      }
+      if {![regexp -indices "\\ycell\\s*\\(\\s*\"?[string map {. \\.} $ref]\"?\\s*\\)" $text at]} {
+        continue
+      }
+      set start [lindex $at 1]
+      set end [string first "cell (" $text $start]
+      if {$end < 0} {
+        set end [string length $text]
+      }
+      set body [string range $text $start $end]
+      if {[regexp -all {next_state\s*:} $body] != 1 || ![regexp {next_state\s*:\s*"([^"]*)"} $body -> function]} {
+        error "$ref in $file: expected one next_state"
+      }
+      dict set found $ref $function
+    }
+  }
+  foreach ref $refs {
+    if {![dict exists $found $ref]} {
+      error "$ref: no Liberty cell with a next_state in $files"
+    }
+  }
+  return $found
+}
+
+# True when a next_state function, with SE at 1, is the same for D at 0 and at 1 under
+# every value of its other inputs. Only !, *, + and parentheses are read; anything else fails.
+proc ::flat::ignores_d {function} {
+  if {![regexp {^[A-Za-z0-9_ ()!*+]+$} $function]} {
+    error "next_state \"$function\": unexpected operator"
+  }
+  set names [lsort -unique [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $function]]
+  if {"SE" ni $names || "D" ni $names} {
+    error "next_state \"$function\" names no SE or no D"
+  }
+  set others [lsearch -all -inline -not -regexp $names {^(SE|D)$}]
+  set body [string map {* && + ||} $function]
+  regsub -all {[A-Za-z_][A-Za-z0-9_]*} $body {$value(&)} body
+  set value(SE) 1
+  for {set index 0} {$index < (1 << [llength $others])} {incr index} {
+    foreach name $others bit [lrange [split [format %032b $index] ""] end-[expr {[llength $others] - 1}] end] {
+      set value($name) $bit
+    }
+    set value(D) 0
+    set low [expr $body]
+    set value(D) 1
+    if {[expr $body] != $low} {
+      return 0
+    }
+  }
+  return 1
+}
+"""
+
 
 # The partition's constraints are read inside each copy. Its clocks become the top's clocks
 # that reach its clock ports, its port settings give way to the top's, and an exception at
@@ -536,6 +607,37 @@ if {[dict size $open_gates]} {
   puts "flat: $scan_enable held at 1 on [llength $held_flops] scan flops instead of its port, which opened [dict size $open_gates] clock gates"
 }
 
+# A scan flop whose SE is held at 1 loads SI at every edge, and its D pin is not observed.
+# OpenSTA does not carry case analysis through a flop's own input mux, so it would still
+# time D, in shift mode between clock trees that are separate in function. Prove from each
+# cell's Liberty next_state that with SE at 1 the next state does not depend on D, then
+# leave those D pins untimed. The shift path itself ends on SI and stays timed.
+if {[llength $held_flops]} {
+  set cells {}
+  foreach pin $held_flops {
+    set cell [get_cells -of_objects $pin]
+    dict lappend cells [get_property $cell ref_name] $cell
+  }
+  set functions [::flat::next_states [dict keys $cells] $liberty]
+  set d_pins {}
+  dict for {ref instances} $cells {
+    set function [dict get $functions $ref]
+    if {![::flat::ignores_d $function]} {
+      error "$ref: next_state \"$function\" depends on D with SE at 1, so D cannot be left untimed"
+    }
+    puts "flat: $ref next_state \"$function\" does not depend on D with SE at 1 ([llength $instances] flops)"
+    foreach cell $instances {
+      set pin [get_pins -quiet "[get_full_name $cell]/D"]
+      if {$pin eq ""} {
+        error "[get_full_name $cell] has no D pin"
+      }
+      lappend d_pins $pin
+    }
+  }
+  set_false_path -to $d_pins
+  puts "flat: D pins of [llength $d_pins] scan flops with SE held at 1 left untimed"
+}
+
 # Count endpoints that nothing constrains, other than the SE pins of those gates
 sta::with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
 set unconstrained 0
@@ -628,12 +730,45 @@ def judge(found):
     return not misses
 
 
+SELFTEST_TCL = r"""
+source flow/lib/platform.tcl
+set functions [::flat::next_states $refs [::flow::std_libs SS]]
+foreach ref $refs {
+  puts "RESULT proof $ref [::flat::ignores_d [dict get $functions $ref]]"
+}
+puts "RESULT proof bad_mux [::flat::ignores_d $bad]"
+"""
+
+
+def selftest(args):
+    """The D-pin proof on the kit's scan flops, which must pass, and on a flop that loads D
+    with SE at 1 (a scan mux with its select inverted), which it must refuse."""
+    refs = ["SDFHx1_ASAP7_75t_L", "SDFHx4_ASAP7_75t_SL"]
+    script = preamble({"refs": refs, "bad": "(D * SE) + (SI * !SE)"}) + PROOF_TCL + SELFTEST_TCL + f"\nputs {DONE}\n"
+    output = run_tool(STA, script, ROOT / args.work, "selftest", args.timeout)
+    found = dict(parse(output, {"proof": r"(\S+) ([01])"})["proof"])
+    expected = dict({ref: "1" for ref in refs}, bad_mux="0")
+    for name, value in expected.items():
+        if found.get(name) != value:
+            raise CheckError(f"selftest: proof of {name} gave {found.get(name)}, expected {value}")
+    log(f"PASS flat timing selftest: the D-pin proof holds for {', '.join(refs)} and refuses a flop that loads D with SE at 1")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Worst setup and hold slack per clock on the flat design")
     add_design_arguments(parser, "build/checks/flat_timing")
     parser.add_argument("--corners", nargs="*", default=list(CORNERS))
     parser.add_argument("--modes", nargs="*", default=list(MODES))
+    parser.add_argument("--selftest", action="store_true",
+                        help="only run the proof that leaves D untimed on a good and a bad flop")
     args = parser.parse_args()
+    if args.selftest:
+        try:
+            return selftest(args)
+        except CheckError as error:
+            log(f"FAIL flat timing selftest: {error}")
+            return 1
     try:
         design = design_inputs(args, args.corners)
         found = measure_slack(args, design, args.corners, args.modes, ["setup", "hold"])

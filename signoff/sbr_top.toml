@@ -63,10 +63,10 @@ modes = ["shift"]
 output_ns = [0.0, 2.0]
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_link*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain flops at the floorplan, and the chains and lockup latches are stitched after placement"
+reason = "scan flops replace the plain flops at the floorplan, and the chains and lockup latches are stitched after placement; the stitching drives the partitions' scan_in pins, which with scan_en at 0 feed only the partitions' scan muxes (the partition's own equiv, with scan_en = 0, proves them unobserved), so they are held at 0 in the comparison"
 
 [[crossing]]
 scheme = "other"
