@@ -105,8 +105,9 @@ on the current RTL, in which all ten runs pass.
      - One ``scan_in`` and ``scan_out`` bit per chain and one chain per domain, joined at the top by ``DLLx1``
        latches. No chain ends on a synchronizer's first stage at either level.
      - scan insertion, ``scripts/check_scan_shift.py``
-     - passes at ``sbr_link``: its two chains shift out on the routed database (runs/04-link-route.rst); the
-       routed top is not yet simulated
+     - passes at ``sbr_link``: its two chains shift out on the routed database (runs/04-link-route.rst); passes
+       on the first routed top: its four chains shift out, and flat shift-mode hold at TT is met once the flat
+       script leaves D untimed on scan flops with SE held at 1 (runs/09-top-route.rst)
    * - R10
      - The elastic buffer deskewed one cycle less than stated
      - With ``EB_DEPTH`` 16 and a registered read, the release edge r must satisfy a + s < r <= a + 16, so a

@@ -144,9 +144,38 @@ Scripts
        (``u_link1/u_lane1.lane_q[39]``), TT and FF met; in shift mode -110.0, -115.5 and -117.9 ps at SS, TT
        and FF at ``u_link0/u_ctrl.u_count_sync.stage[12]/D``; setup met
 
-The flat hold miss on the lanes is of the size that ``signoff help closing`` gives for a block timed alone
-against flat timing (4 to 6 ps), so the hold margin on the lanes needs that much more, at the partition or at
-the top.
+Later checks on this database
+-----------------------------
+
+At commit ``3e85b9b``, on the same databases and sign-off parasitics:
+
+* Shift-mode hold. The path is ``u_link0/u_ctrl.crc_gray1[4]`` (clocked from the partition's ``jlink_clk``
+  tree, 244.4 ps at TT) to ``u_link0/u_ctrl.u_count_sync.stage[12]/D`` (clocked from its ``core_clk`` tree,
+  404.5 ps): a crossing in function, one ``scan_clk`` in shift. Both flops are ``SDFHx1`` with SE held at 1, so
+  the endpoint loads SI and its D pin is not observed; the flat session timed D because OpenSTA does not carry
+  case analysis through a flop's own input mux. ``check_flat_timing.py`` now proves from each scan flop's
+  Liberty ``next_state`` that with SE at 1 the next state does not depend on D, and then sets a false path to
+  those D pins only (36,085 flops, SDFHx1 and SDFLx1). ``check_hold_tt.py --modes shift`` then passes at
+  +5.1 ps (``u_resampler.stage_channel[9]/SI``), where it failed at -115.5 ps.
+* equiv. ``[[inserted]]`` ports still takes only top-level ports with signoff 1.6d, but its ``hold`` takes
+  instance pins: with ``u_link*/scan_in*`` held at 0 (with scan_en at 0 they feed only the partitions' scan
+  muxes), ``--only equiv`` passes 6 of 6 items in 121 s.
+* Lane hold in flat timing. The worst path, ``lane3_data[39]`` to ``u_link1/u_lane1.lane_q[39]`` at SS::
+
+      clock at the reference pin u_link1/delaybuf_2_jlink_clk/A     67.7
+      input external delay (the SDC's -min)                       +200.0
+      top input buffer, partition input buffer                     +58.2   data 325.9
+      clock at the register (partition tree)                       317.1
+      uncertainty 8.0, library hold 5.9                                     required 331.0   slack -5.1
+
+  The top's SDC counts the lane budgets from the partition's ``jlink_clk`` pin, while the partition's own SDC
+  counts them from its registers' mean arrival, 249 ps later here at SS. Against the pin the minimum budget puts
+  the data 49 ps ahead of the registers' edge. The specification counts the budget from the registers' clock
+  arrival, against which the top's minimum is about 250 ps more pessimistic at SS (and its maximum as much more
+  optimistic; the lanes' setup slack is 2,397.9 ps at SS). 476 lane endpoints over the four copies have less than
+  6 ps of hold at SS (121, 130, 109, 116); the worst per copy are -0.5, -5.1, +0.5 and +0.0 ps. TT and FF
+  are met, since the partition's tree is shorter there. A fix needs the top's lane budgets counted from the
+  partition's registers, or more hold margin on the lanes at either level, and a new build.
 
 Not run here: the DRC deck, gate-level simulation, the RTL proof and the function checks on this database;
 ``make signoff`` end to end. The function checks pass on the RTL at ``8d2b797``.

@@ -47,13 +47,15 @@ Closed:
 Open (each also in [signoff/pending](signoff/pending) where sign-off or a project script judges it):
 - `sbr_top` on the current flow (SLVT trees, buffered mux selects): routing, GDS and a full sign-off run in
   both modes, and with them the end of `make signoff`. The first routed top (LVT trees) failed sign-off's
-  electrical check (670 ps of slew at the clock muxes' select pins, fixed in `3423520`, not yet built), equiv
-  and sdc (both listed as tool rows in signoff/pending, with the reasons), and crossings (fixed in `9fa8b79`).
-  Its DRC deck, gate-level simulation and RTL proof were not run.
+  electrical check (670 ps of slew at the clock muxes' select pins, fixed in `3423520`, not yet built), sdc (a
+  tool row in signoff/pending, with the reason), equiv (passes with the partitions' scan_in pins held at 0 from
+  `3e85b9b`) and crossings (fixed in `9fa8b79`). Its DRC deck, gate-level simulation and RTL proof were not run.
 - Project scripts on the first routed top: scan shift (4 chains), hold buffers (3.23%) and SLVT share pass. The
-  clock-tree script fails on `cpri_clk` (84.7 ps skew, 363.5 ps insertion to a memory clock pin), flat timing
-  finds the lane inputs 5.1 ps short of hold at SS inside the partitions, and the flat and TT hold scripts find
-  a shift-mode path into a partition's synchronizer (-110 to -118 ps at SS, TT and FF) that is not yet traced
+  clock-tree script fails on `cpri_clk` (84.7 ps skew, 363.5 ps insertion to a memory clock pin), and flat
+  timing finds the lane inputs 5.1 ps short of hold at SS inside the partitions: the top's SDC counts the lane
+  budgets from the partition's clock pin, 249 ps ahead of the lane registers' clock at SS. The shift-mode hold
+  miss (-115.5 ps at TT) was the flat session timing D on scan flops whose SE is held at 1; from `3e85b9b` the
+  script proves from Liberty that D is then unobserved and leaves it untimed, and TT hold passes in both modes
   (runs/09-top-route.rst).
 - Run time. Detailed routing is most of the flow's time at both levels: two hours for the partition at 8
   threads, and over four for the top at 12. Most markers of the first pass are end-of-line keep-out and recheck
