@@ -157,6 +157,10 @@ At commit ``3e85b9b``, on the same databases and sign-off parasitics:
   Liberty ``next_state`` that with SE at 1 the next state does not depend on D, and then sets a false path to
   those D pins only (36,085 flops, SDFHx1 and SDFLx1). ``check_hold_tt.py --modes shift`` then passes at
   +5.1 ps (``u_resampler.stage_channel[9]/SI``), where it failed at -115.5 ps.
+* drc, gatesim and rtl (``--only drc,gatesim,rtl -j 3``): the DRC deck passes (3 of 3 items, 61 minutes, on
+  87 of the die's 435 windows; 69,596 markers in 16 rules that stock blocks break too are not judged), the
+  gate-level simulation passes 20 of 20 bench runs, and the proof against the RTL fails: synthesis recoded
+  ``u_cfg.group_q`` one-hot, and all that it selects differs (``10-rtl-proof.rst``).
 * equiv. ``[[inserted]]`` ports still takes only top-level ports with signoff 1.6d, but its ``hold`` takes
   instance pins: with ``u_link*/scan_in*`` held at 0 (with scan_en at 0 they feed only the partitions' scan
   muxes), ``--only equiv`` passes 6 of 6 items in 121 s.
@@ -177,7 +181,7 @@ At commit ``3e85b9b``, on the same databases and sign-off parasitics:
   are met, since the partition's tree is shorter there. A fix needs the top's lane budgets counted from the
   partition's registers, or more hold margin on the lanes at either level, and a new build.
 
-Not run here: the DRC deck, gate-level simulation, the RTL proof and the function checks on this database;
-``make signoff`` end to end. The function checks pass on the RTL at ``8d2b797``.
+Not run on this database: the function checks (they pass on the RTL at ``8d2b797``) and ``make signoff`` end
+to end. The DRC deck, gate-level simulation and the RTL proof ran later (above).
 
 .. image:: images/sbr_top_final_lvt.png
