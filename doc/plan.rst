@@ -1180,3 +1180,9 @@ its launch registers have been loaded, which leaves the netlists unchanged. The 
 and the gate-level simulation of its two netlists and of the top's synthesized netlist, called for no other
 change (runs/04-link-route.rst). Any later RTL change needs a reason from a report, a review or a failing test,
 and is listed in the README.
+
+Changes since the freeze:
+
+- ``u_cfg.group_q`` in ``sbr_cfg`` carries ``(* fsm_encoding = "none" *)``. Synthesis had recoded it one-hot, and
+  sign-off's proof of the routed top against the RTL failed on everything that it selects
+  (runs/10-rtl-proof.rst). The attribute changes no function.

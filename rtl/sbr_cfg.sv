@@ -143,7 +143,9 @@ module sbr_cfg (
   logic [31:0] data_q;
   logic [3:0]  status_q;
   logic        header_bad;
-  logic [3:0]  group_q;
+  // Keep the register group's binary code: a recoded state register has no partner in the RTL
+  // for the sign-off proof against the RTL.
+  (* fsm_encoding = "none" *) logic [3:0] group_q;
   logic [4:0]  index_q;
   logic        writable_q;
   logic        refused;

@@ -138,5 +138,15 @@ reduced with ``convert -resize 900x -colors 64``.
      - 0
      - +0.7 (FF)
      - 0
-     - not run
+     - deck passes (87 of 435 windows, at ``3e85b9b``)
      - 9,134.5
+   * - ``10-rtl-proof.rst``
+     - ``3e85b9b`` on the first routed top; trials on floorplan databases
+     - ``sbr_top``
+     - sign-off's proof against the RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -29,7 +29,9 @@ top. The top has been rebuilt to global routing with both changes: no overflow, 
 at most at SS, hold +4.4 ps at FF (runs/07-top-clock-vt.rst). Its detailed routing has not started.
 
 RTL freeze is declared at commit `b2268ba`. Later RTL changes need a reason from a report, a review or a
-failing test.
+failing test. One change since: `u_cfg.group_q` carries `(* fsm_encoding = "none" *)`, because synthesis
+recoded it one-hot and sign-off's proof against the RTL then failed on the routed top (runs/10-rtl-proof.rst).
+It changes no function and only the top's synthesis; no top built from it exists yet.
 
 Closed:
 - RTL of both levels at full size, with `EB_DEPTH` 24 chosen by the first synthesis.
@@ -49,7 +51,13 @@ Open (each also in [signoff/pending](signoff/pending) where sign-off or a projec
   both modes, and with them the end of `make signoff`. The first routed top (LVT trees) failed sign-off's
   electrical check (670 ps of slew at the clock muxes' select pins, fixed in `3423520`, not yet built), sdc (a
   tool row in signoff/pending, with the reason), equiv (passes with the partitions' scan_in pins held at 0 from
-  `3e85b9b`) and crossings (fixed in `9fa8b79`). Its DRC deck, gate-level simulation and RTL proof were not run.
+  `3e85b9b`) and crossings (fixed in `9fa8b79`). Later runs on it: the DRC deck and gate-level simulation pass,
+  the proof against the RTL fails (next item).
+- Sign-off's proof against the RTL (`rtl`) fails on the first routed top: synthesis recoded `u_cfg.group_q`
+  one-hot. With the attribute above and a `[[retimed]]` entry for RTL registers that synthesis merges or
+  drops, it passes (7 of 7) on a floorplan database of the new synthesis (runs/10-rtl-proof.rst); the top
+  rebuilt in this session predates that change. The DRC deck and gate-level simulation (20 of 20) pass on the
+  first routed top.
 - Project scripts on the first routed top: scan shift (4 chains), hold buffers (3.23%) and SLVT share pass. The
   clock-tree script fails on `cpri_clk` (84.7 ps skew, 363.5 ps insertion to a memory clock pin), and flat
   timing finds the lane inputs 5.1 ps short of hold at SS inside the partitions: the top's SDC counts the lane
