@@ -60,8 +60,10 @@ Open (each also in [signoff/pending](signoff/pending) where sign-off or a projec
   first routed top.
 - Project scripts on the first routed top: scan shift (4 chains), hold buffers (3.23%) and SLVT share pass. The
   clock-tree script fails on `cpri_clk` (84.7 ps skew, 363.5 ps insertion to a memory clock pin), and flat
-  timing finds the lane inputs 5.1 ps short of hold at SS inside the partitions: the top's SDC counts the lane
-  budgets from the partition's clock pin, 249 ps ahead of the lane registers' clock at SS. The shift-mode hold
+  timing finds the lane inputs 5.1 ps short of hold at SS inside the partitions: the top's SDC counted the lane
+  budgets from the partition's clock pin, 249 ps ahead of the lane registers' clock at SS. The SDC now adds the
+  partition's own mean insertion (139.5 ps to each minimum, 239.6 ps to each maximum), and the flat script then
+  passes func mode at SS and FF on the same database; no top is built with it yet. The shift-mode hold
   miss (-115.5 ps at TT) was the flat session timing D on scan flops whose SE is held at 1; from `3e85b9b` the
   script proves from Liberty that D is then unobserved and leaves it untimed, and TT hold passes in both modes
   (runs/09-top-route.rst).
