@@ -150,3 +150,13 @@ reduced with ``convert -resize 900x -colors 64``.
      - -
      - -
      - -
+   * - ``11-top-slvt-route.rst``, SLVT trees
+     - ``3423520`` to global routing; routing and final in ``make signoff`` from ``736be65`` to ``10d07a6``
+     - ``sbr_top``
+     - GDS
+     - 0.0
+     - 0
+     - +0.9 (FF)
+     - 0
+     - router clean
+     - 9,072.6
