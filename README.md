@@ -20,13 +20,19 @@ The design as a whole is **not signed off**. `sbr_link` is signed off: a full `s
 (runs/04-link-route.rst). `sbr_top` has been routed once, with clock trees of LVT cells, to a clean route and a
 GDS; a sign-off run without the function and deck checks passed 16 checks, timing in both modes among them, and
 failed four (runs/09-top-route.rst). From commit `17aa948` on, the top's clock trees are built of SLVT cells
-(runs/07-top-clock-vt.rst), and from `3423520` the clock muxes' select nets are buffered; the top has not yet
-been rebuilt to GDS with them. Figures below name their run; records are in [runs/](runs/README.rst).
+(runs/07-top-clock-vt.rst), and from `3423520` the clock muxes' select nets are buffered. With both, the top
+was rebuilt inside `make signoff SIGNOFF_CLEAN=0 THREADS=12 sbr_link_THREADS=8` (checkout `736be65` to
+`10d07a6`, no flow file changed) to a clean route and a GDS: `core_clk` registers at 299.9 ps at most at SS,
+`cpri_clk` skew 42.7 ps, hold +14.1/+8.2/+0.9 ps at SS/TT/FF in the flow's report (runs/11-top-slvt-route.rst).
+In the same run the partition's sign-off gave SIGNOFF PASS again. Figures below name their run; records are in
+[runs/](runs/README.rst).
 
-The flow library and the partition's flow files are again as they were at `2fe9b87` (commit `e7de938`), so
+The flow library and the partition's flow files are as they were at `2fe9b87` (commit `e7de938`), so
 `make signoff THREADS=12 sbr_link_THREADS=8` keeps the partition's signed-off databases and rebuilds only the
-top. The top has been rebuilt to global routing with both changes: no overflow, `core_clk` registers at 312.5 ps
-at most at SS, hold +4.4 ps at FF (runs/07-top-clock-vt.rst). Its detailed routing has not started.
+top. Two later commits change the top's inputs and have not been built: `8a76c86` (an FSM-encoding attribute
+in `sbr_cfg`, for sign-off's proof against the RTL, runs/10-rtl-proof.rst) and `5059e48` (the lane and
+SYSREF budgets counted from the partitions' registers, runs/09-top-route.rst). The next `make signoff`
+rebuilds the top from synthesis.
 
 RTL freeze is declared at commit `b2268ba`. Later RTL changes need a reason from a report, a review or a
 failing test. One change since: `u_cfg.group_q` carries `(* fsm_encoding = "none" *)`, because synthesis
@@ -47,8 +53,9 @@ Closed:
 - CI (`make ci`) as listed under Building.
 
 Open (each also in [signoff/pending](signoff/pending) where sign-off or a project script judges it):
-- `sbr_top` on the current flow (SLVT trees, buffered mux selects): routing, GDS and a full sign-off run in
-  both modes, and with them the end of `make signoff`. The first routed top (LVT trees) failed sign-off's
+- `sbr_top` on the current flow (SLVT trees, buffered mux selects) is routed and streamed out
+  (runs/11-top-slvt-route.rst); its full sign-off run in both modes and the project's scripts, the last steps of
+  `make signoff`, are not recorded yet. The first routed top (LVT trees) failed sign-off's
   electrical check (670 ps of slew at the clock muxes' select pins, fixed in `3423520`, not yet built), sdc (a
   tool row in signoff/pending, with the reason), equiv (passes with the partitions' scan_in pins held at 0 from
   `3e85b9b`) and crossings (fixed in `9fa8b79`). Later runs on it: the DRC deck and gate-level simulation pass,
