@@ -32,20 +32,14 @@ source /opt/signoff/sdc.tcl
 
 # Lanes and SYSREF, west
 # The lanes run straight into the partitions, whose registers at_mean_arrival cannot see
-# inside a macro. Each budget counts from the registers' mean clock arrival, as in the
-# partition's own constraints: the link clock at the partition's pin, plus the partition's
-# own mean jlink_clk insertion. The partition's hand-off clock report gives 139.5 ps at FF
-# and 239.6 ps at SS; one session may load every corner, so -min adds the smallest and
-# -max the largest, which keeps both bounds on the safe side at every corner.
-set partition_latency_min 139.5
-set partition_latency_max 239.6
+# inside a macro, so each budget counts from the link clock at the partition's pin.
 foreach link {0 1 2 3} {
   set outside [list -clock jlink_clk$link -reference_pin [get_pins u_link$link/jlink_clk]]
   set lanes [get_ports [list lane[expr {2 * $link}]_data* lane[expr {2 * $link + 1}]_data*]]
-  set_input_delay {*}$outside -max [expr {2400 + $partition_latency_max}] $lanes
-  set_input_delay {*}$outside -min [expr {200 + $partition_latency_min}] $lanes
-  set_input_delay {*}$outside -max [expr {2700 + $partition_latency_max}] [get_ports sysref$link]
-  set_input_delay {*}$outside -min [expr {300 + $partition_latency_min}] [get_ports sysref$link]
+  set_input_delay {*}$outside -max 2400 $lanes
+  set_input_delay {*}$outside -min 200 $lanes
+  set_input_delay {*}$outside -max 2700 [get_ports sysref$link]
+  set_input_delay {*}$outside -min 300 [get_ports sysref$link]
 }
 
 # CPRI, east

@@ -181,15 +181,16 @@ At commit ``3e85b9b``, on the same databases and sign-off parasitics:
   are met, since the partition's tree is shorter there.
 
   The partition's hand-off clock report (``6_final_clocks.txt`` of its build at ``2fe9b87``) gives its
-  ``jlink_clk`` registers a mean insertion of 239.6, 175.0 and 139.5 ps at SS, TT and FF. The top's SDC now
-  adds the smallest to each ``-min`` and the largest to each ``-max`` of the lane and SYSREF budgets, which
-  counts them from the partition's registers as its own SDC does and stays on the safe side at every corner.
-  On this database, with that SDC, ``check_flat_timing.py --corners SS FF --modes func`` passes: worst
-  ``jlink_clk`` hold +15.8 ps at SS and +1.6 ps at FF (both on partition SI pins, no longer on the lanes),
-  setup +2,397.9 ps at SS and +2,490.5 ps at FF (``u_link0/u_lemc.sysref_q`` at FF). Sign-off's ``sdc`` check
-  (``--only sdc``, 2,729 s) then reads the lane budgets as [0.216, 2.516] ns against the lockup latches at SS,
-  where it read [0.08, 2.28] ns before: it fails the other end of [0.2, 2.4], since the latches are not the
-  registers that the lanes feed. The top rebuilt in this session predates the change.
+  ``jlink_clk`` registers a mean insertion of 239.6, 175.0 and 139.5 ps at SS, TT and FF. A trial SDC added the
+  smallest to each ``-min`` and the largest to each ``-max`` of the lane and SYSREF budgets, which counts them
+  from the partition's registers as its own SDC does. On this database ``check_flat_timing.py --corners SS FF
+  --modes func`` then passed: worst ``jlink_clk`` hold +15.8 ps at SS and +1.6 ps at FF (on partition SI pins,
+  no longer on the lanes), setup +2,397.9 ps at SS and +2,490.5 ps at FF. Sign-off did not take it: its
+  ``sdc`` check (``--only sdc``, 2,729 s) read the lanes as [0.216, 2.516] ns against the lockup latches at
+  SS, failing the other end of [0.2, 2.4], and its early check, which takes port delays as written and bars
+  measured arrivals in them, read [0.34, 2.64] ns. The trial was committed as ``5059e48`` and reverted in the
+  next commit. What remains is more hold margin on the lane inputs in the flow (at the top's repair or the
+  partition's), not in the port budgets.
 
 Not run on this database: the function checks (they pass on the RTL at ``8d2b797``) and ``make signoff`` end
 to end. The DRC deck, gate-level simulation and the RTL proof ran later (above).

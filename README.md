@@ -29,10 +29,9 @@ In the same run the partition's sign-off gave SIGNOFF PASS again. Figures below 
 
 The flow library and the partition's flow files are as they were at `2fe9b87` (commit `e7de938`), so
 `make signoff THREADS=12 sbr_link_THREADS=8` keeps the partition's signed-off databases and rebuilds only the
-top. Two later commits change the top's inputs and have not been built: `8a76c86` (an FSM-encoding attribute
-in `sbr_cfg`, for sign-off's proof against the RTL, runs/10-rtl-proof.rst) and `5059e48` (the lane and
-SYSREF budgets counted from the partitions' registers, runs/09-top-route.rst). The next `make signoff`
-rebuilds the top from synthesis.
+top. A later commit changes the top's inputs and has not been built: `8a76c86` (an FSM-encoding attribute in
+`sbr_cfg`, for sign-off's proof against the RTL, runs/10-rtl-proof.rst). The next `make signoff` rebuilds the
+top from synthesis.
 
 RTL freeze is declared at commit `b2268ba`. Later RTL changes need a reason from a report, a review or a
 failing test. One change since: `u_cfg.group_q` carries `(* fsm_encoding = "none" *)`, because synthesis
@@ -68,9 +67,9 @@ Open (each also in [signoff/pending](signoff/pending) where sign-off or a projec
 - Project scripts on the first routed top: scan shift (4 chains), hold buffers (3.23%) and SLVT share pass. The
   clock-tree script fails on `cpri_clk` (84.7 ps skew, 363.5 ps insertion to a memory clock pin), and flat
   timing finds the lane inputs 5.1 ps short of hold at SS inside the partitions: the top's SDC counted the lane
-  budgets from the partition's clock pin, 249 ps ahead of the lane registers' clock at SS. The SDC now adds the
-  partition's own mean insertion (139.5 ps to each minimum, 239.6 ps to each maximum), and the flat script then
-  passes func mode at SS and FF on the same database; no top is built with it yet. The shift-mode hold
+  budgets from the partition's clock pin, 249 ps ahead of the lane registers' clock at SS. A trial SDC that added
+  the partition's own mean insertion made the flat script pass at SS and FF, but sign-off takes port delays as
+  written, so it was reverted; more hold margin on the lanes in the flow is left to do. The shift-mode hold
   miss (-115.5 ps at TT) was the flat session timing D on scan flops whose SE is held at 1; from `3e85b9b` the
   script proves from Liberty that D is then unobserved and leaves it untimed, and TT hold passes in both modes
   (runs/09-top-route.rst).
