@@ -93,7 +93,10 @@ if {[llength [get_fanout -from [get_ports scan_in*] -endpoints_only -flat]]} {
 # moves only in shift, where every root carries scan_clk and the shift mode times these
 # paths. With scan_en held at 0 the next segment's scan inputs are never selected, so
 # here a path from a latch crosses asynchronous clocks only on paper, and it keeps a
-# bound of one core period.
+# bound of one core period. The hold false path, which can lie inside one clock, rests on
+# scripts/check_flat_timing.py: in function mode it finds every endpoint that a latch
+# reaches to be a scan flop's SI pin with SE at 0, and proves from Liberty that the flop
+# then ignores SI.
 set lockups [get_cells -quiet scan_lockup*]
 if {[llength $lockups]} {
   set_max_delay -ignore_clock_latency 941 -from $lockups

@@ -241,32 +241,43 @@ proc ::flat::next_states {refs files} {
   return $found
 }
 
-# True when a next_state function, with SE at 1, is the same for D at 0 and at 1 under
-# every value of its other inputs. Only !, *, + and parentheses are read; anything else fails.
-proc ::flat::ignores_d {function} {
+# True when a next_state function, with the pin held at the level, is the same for free at 0
+# and at 1 under every value of its other inputs. Only !, *, + and parentheses are read;
+# anything else fails.
+proc ::flat::ignores {function held level free} {
   if {![regexp {^[A-Za-z0-9_ ()!*+]+$} $function]} {
     error "next_state \"$function\": unexpected operator"
   }
   set names [lsort -unique [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $function]]
-  if {"SE" ni $names || "D" ni $names} {
-    error "next_state \"$function\" names no SE or no D"
+  if {$held ni $names || $free ni $names} {
+    error "next_state \"$function\" names no $held or no $free"
   }
-  set others [lsearch -all -inline -not -regexp $names {^(SE|D)$}]
+  set others [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $names $held] $free]
   set body [string map {* && + ||} $function]
   regsub -all {[A-Za-z_][A-Za-z0-9_]*} $body {$value(&)} body
-  set value(SE) 1
+  set value($held) $level
   for {set index 0} {$index < (1 << [llength $others])} {incr index} {
     foreach name $others bit [lrange [split [format %032b $index] ""] end-[expr {[llength $others] - 1}] end] {
       set value($name) $bit
     }
-    set value(D) 0
+    set value($free) 0
     set low [expr $body]
-    set value(D) 1
+    set value($free) 1
     if {[expr $body] != $low} {
       return 0
     }
   }
   return 1
+}
+
+# With SE at 1, a scan flop loads SI and ignores D
+proc ::flat::ignores_d {function} {
+  return [::flat::ignores $function SE 1 D]
+}
+
+# With SE at 0, a scan flop loads D and ignores SI
+proc ::flat::ignores_si {function} {
+  return [::flat::ignores $function SE 0 SI]
 }
 """
 
@@ -638,6 +649,41 @@ if {[llength $held_flops]} {
   puts "flat: D pins of [llength $d_pins] scan flops with SE held at 1 left untimed"
 }
 
+# The top's functional SDC drops hold from the scan lockup latches, which inside one clock
+# needs a proof: in function mode (no SE held at 1), every endpoint that a lockup latch
+# reaches must be the SI pin of a scan flop whose SE is at 0, and each such flop's Liberty
+# next_state must not depend on SI with SE at 0.
+set lockups [get_cells -quiet scan_lockup*]
+if {[llength $lockups] && ![llength $held_flops]} {
+  set cells {}
+  set count 0
+  foreach path [find_timing_paths -from $lockups -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    if {![regexp {^(.*)/SI$} $name -> instance]} {
+      error "lockup latch reaches $name, which is not a scan flop's SI pin"
+    }
+    set se [get_pins -quiet "$instance/SE"]
+    if {$se eq "" || [sta::pin_sim_logic_value $se] ne "0"} {
+      error "lockup latch reaches $name, whose SE is not held at 0"
+    }
+    dict lappend cells [get_property [get_cells -of_objects $pin] ref_name] $name
+    incr count
+  }
+  if {!$count} {
+    error "no path from the lockup latches was found"
+  }
+  set functions [::flat::next_states [dict keys $cells] $liberty]
+  dict for {ref pins} $cells {
+    set function [dict get $functions $ref]
+    if {![::flat::ignores_si $function]} {
+      error "$ref: next_state \"$function\" depends on SI with SE at 0"
+    }
+  }
+  puts "flat: the lockup latches reach $count SI pins, all with SE at 0, of [join [dict keys $cells] {, }], whose next_state ignores SI with SE at 0"
+}
+
 # Count endpoints that nothing constrains, other than the SE pins of those gates
 sta::with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
 set unconstrained 0
@@ -737,21 +783,27 @@ foreach ref $refs {
   puts "RESULT proof $ref [::flat::ignores_d [dict get $functions $ref]]"
 }
 puts "RESULT proof bad_mux [::flat::ignores_d $bad]"
+foreach ref $refs {
+  puts "RESULT proof si_$ref [::flat::ignores_si [dict get $functions $ref]]"
+}
+puts "RESULT proof si_bad_mux [::flat::ignores_si $bad]"
 """
 
 
 def selftest(args):
-    """The D-pin proof on the kit's scan flops, which must pass, and on a flop that loads D
-    with SE at 1 (a scan mux with its select inverted), which it must refuse."""
+    """The proofs that a scan flop ignores D with SE at 1 and SI with SE at 0, on the kit's
+    scan flops, where they must hold, and on a scan mux with its select inverted, which they
+    must refuse."""
     refs = ["SDFHx1_ASAP7_75t_L", "SDFHx4_ASAP7_75t_SL"]
     script = preamble({"refs": refs, "bad": "(D * SE) + (SI * !SE)"}) + PROOF_TCL + SELFTEST_TCL + f"\nputs {DONE}\n"
     output = run_tool(STA, script, ROOT / args.work, "selftest", args.timeout)
     found = dict(parse(output, {"proof": r"(\S+) ([01])"})["proof"])
     expected = dict({ref: "1" for ref in refs}, bad_mux="0")
+    expected.update({f"si_{ref}": "1" for ref in refs}, si_bad_mux="0")
     for name, value in expected.items():
         if found.get(name) != value:
             raise CheckError(f"selftest: proof of {name} gave {found.get(name)}, expected {value}")
-    log(f"PASS flat timing selftest: the D-pin proof holds for {', '.join(refs)} and refuses a flop that loads D with SE at 1")
+    log(f"PASS flat timing selftest: the D and SI proofs hold for {', '.join(refs)} and refuse a scan mux with its select inverted")
     return 0
 
 
