@@ -97,4 +97,57 @@ Against the LVT top of ``09-top-route.rst``: the ``core_clk`` registers' maximum
 299.9 ps at SS, the ``cpri_clk`` registers' skew from 67.3 to 42.7 ps (same report, SS), and hold buffers
 from 5,063 to 3,910.
 
+Sign-off run
+------------
+
+``signoff run signoff/sbr_top.toml -j 12`` from ``make signoff`` at checkout ``10d07a6``, every check, in
+48 minutes, after the partition's run (SIGNOFF PASS, 28 checks, 42 minutes at ``-j 3``, alongside the
+top's routing)::
+
+    PASS  placement, size, design, grid, structure, electrical, parasitics, corners, slack, macros,
+          equiv, crossings, coverage, bench, lvs, power, routing, exceptions, constrained, clocks, ir,
+          gatesim, drc, mutants, levels, goals, lock (27 checks)
+    FAIL  rtl          3 of 6 items passed, 2750 s
+    FAIL  sdc          25 of 26 items passed, 1824 s
+    ERROR record       runs/signoff.csv has no row for sbr_top: run once with --record, and commit it
+    SIGNOFF FAIL sbr_top (not signed off): 27 passed; failed: rtl, sdc, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - SS
+     - TT
+     - FF
+   * - Setup, func and shift (ps)
+     - 0.0 (lockup latches borrow)
+     - 0.0
+     - 0.0
+   * - Hold, func and shift (ps)
+     - +14.1
+     - +8.2
+     - +0.9
+   * - Output hold, func (ps)
+     - +92.7
+     - +63.4
+     - +45.3
+
+Power 65.6 mW at TT on test=workload (44.9 mW of it the memories' Liberty and the partitions' own runs),
+static IR drop 0.96% (VSS) and 0.93% (VDD) with ideal supplies at the M9 pins, clock-pin slew 57.7 ps at TT
+(limit 60), port skew 4.2 ps for ``core_clk`` at SS, 46,971 synthesized cells (42,798 logic cells against
+57,000 at most), and 100,658 cells over all levels. The DRC deck passes on 87 of 435 windows (69,547 markers
+in 16 rules that stock blocks break too are not judged). LVS traces the GDS's metal and vias to the cells'
+pins. Gate-level simulation passes 20 of 20 bench runs; mutants, bench and coverage pass.
+
+* electrical, which failed on the LVT top at the clock muxes' select pins (673 ps), passes 13 of 13 with the
+  buffered selects of ``3423520``.
+* equiv passes 6 of 6 with the partitions' ``scan_in`` pins held at 0 (``3e85b9b``).
+* rtl fails as on the LVT top: synthesis recoded ``u_cfg.group_q`` one-hot (``10-rtl-proof.rst``); 1,171
+  of 13,023 registers, 57 of 299 outputs and 752 of 1,772 macro inputs differ. The fix, ``8a76c86``, came
+  after this top's synthesis.
+* sdc fails on the lane and SYSREF budgets, read as [0.067, 2.267] to [0.098, 2.298] ns against the lockup
+  latches' mean arrival at SS, where [0.2, 2.4] is required: the tool row in signoff/pending.
+* record has no row for the top yet. A run with ``--record`` of the checks that give the main figures
+  writes it (below).
+
 .. image:: images/sbr_top_final_slvt.png
