@@ -259,13 +259,14 @@ signoff-scripts: signoff-run-sbr_link signoff-run-sbr_top
 	$(foreach script,$(CHECK_SCRIPTS),$(call run_check,$(script))) \
 	for step in $$failed; do echo $$step >> $(SIGNOFF_FAILED); done
 
-# One check script. The floorplan check runs once for each level on the placement it
-# judges, the others on their defaults, which name the final databases.
+# One check script. The floorplan check runs once for each level on its legal placement
+# (3_place: a global placement may still overlap the macros' keep-outs, which only
+# legalization enforces), the others on their defaults, which name the final databases.
 define run_check
 if [ $(notdir $(1)) = check_floorplan.py ]; then \
   for level in $(SIGNOFF_LEVELS); do \
     echo "== signoff: $(notdir $(1)) $$level"; \
-    $(PYTHON) $(1) --block $$level $(BUILD_ROOT)/$$level/3_1_gpl.odb || failed="$$failed $(notdir $(1)):$$level"; \
+    $(PYTHON) $(1) --block $$level $(BUILD_ROOT)/$$level/3_place.odb || failed="$$failed $(notdir $(1)):$$level"; \
   done; \
 else \
   echo "== signoff: $(notdir $(1))"; \

@@ -5,7 +5,10 @@ Each row is a run that decided something; its record is the file named in the fi
 the slow corner (SS, 0.63 V, 100 C) with 5% derates and the specified uncertainty, on the worst ``core_clk``
 path, in ps; hold is the worst hold slack over the corners that the run timed. A dash means the run did not
 reach the stage that gives the figure. Pictures are in ``images/``, written by the flow's picture step and
-reduced with ``convert -resize 900x -colors 64``.
+reduced with ``convert -resize 900x -colors 64``. ``signoff.csv`` holds the main figures that ``signoff run
+--record`` wrote, against which sign-off's ``record`` check compares every later run (2%): the partition's
+rows from its recorded run (``04-link-route.rst``), the top's from the run with ``--record`` in
+``11-top-slvt-route.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -151,12 +154,13 @@ reduced with ``convert -resize 900x -colors 64``.
      - -
      - -
    * - ``11-top-slvt-route.rst``, SLVT trees
-     - ``3423520`` to global routing; routing and final in ``make signoff`` from ``736be65`` to ``10d07a6``
+     - ``3423520`` to global routing; routing, final and sign-off in ``make signoff`` from ``736be65`` to
+       ``10d07a6``
      - ``sbr_top``
-     - GDS
+     - GDS, full sign-off run, project scripts
      - 0.0
      - 0
      - +0.9 (FF)
      - 0
-     - router clean
+     - deck passes (87 of 435 windows)
      - 9,072.6
