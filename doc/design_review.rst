@@ -136,8 +136,8 @@ on the current RTL, in which all ten runs pass.
        carries no logic.
      - synthesis and placement of both levels
      - passes in ``sbr_link``'s sign-off run (setup +126.5 ps at SS, runs/04-link-route.rst); at the top,
-       core_clk is met after global routing, where the lockup latches borrow time, and cpri_clk has +983 ps
-       (runs/05-top-route.rst)
+       core_clk is met in the routed top's sign-off run, where the lockup latches borrow time, and cpri_clk has
+       +997.7 ps in the flow's final report (runs/11-top-slvt-route.rst)
    * - R13
      - The stage budget still contained the flop
      - 941 ps less 28 ps and 5% is about 867 ps, but the flop's 73 ps clock-to-output, 24 ps setup and about
@@ -145,8 +145,9 @@ on the current RTL, in which all ten runs pass.
      - serious
      - The budget is 760 ps per stage, and the pipelines are cut to it.
      - synthesis and placement of both levels
-     - passes in ``sbr_link``'s sign-off run (setup +126.5 ps at SS, runs/04-link-route.rst); the top meets
-       core_clk after global routing (runs/05-top-route.rst), but has no sign-off run yet
+     - passes in ``sbr_link``'s sign-off run (setup +126.5 ps at SS, runs/04-link-route.rst) and in the routed
+       top's sign-off run, setup met in both modes at SS, TT and FF, with the lockup latches borrowing
+       (runs/11-top-slvt-route.rst)
    * - R14
      - The memories draw more than the 3 mW that IR analysis assumes
      - The macro's Liberty charges 1.345 pJ per clock edge, about 4 mW a memory at full rate, and the IR
@@ -155,7 +156,8 @@ on the current RTL, in which all ten runs pass.
      - Each memory's write and read clocks are gated by their enables, and the IR setting makes up the rest to
        at least 3 mW a memory.
      - static IR analysis
-     - not run at the top, which is not yet routed; the partition alone drops 0.24% (runs/04-link-route.rst)
+     - passes: the routed top drops 0.96% (VSS) with ideal supplies at the M9 pins, the partition alone 0.24%
+       (runs/11-top-slvt-route.rst, runs/04-link-route.rst)
    * - R15
      - Three-high columns split one port's memory pair
      - Four memories with their halos need 142.4 um against a core height of 136.08 um, so the columns hold
