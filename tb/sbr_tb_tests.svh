@@ -196,7 +196,7 @@
         int carrier = (s + 2 * l + 1) % CARRIERS;
         int port = (l + carrier) % PORTS;
         if (resampled && s == workload_rs_stream(l)) begin
-          set_rs(l, rs_channel(port, carrier, RS_DELAY, 0, 1'b0));
+          set_rs(l, rs_channel(port, carrier, rs_delay, rs_fraction, 1'b0));
           set_route(l, s, resampled_route(l));
         end else begin
           set_route(l, s, direct_route(port, carrier));
@@ -492,7 +492,7 @@
     set_route(OFFGRID_LINK, 4, direct_route(1, 4), STATUS_REFUSED);
     for (int ch = 0; ch < CHANNELS; ch++) begin
       set_delay(1 + ch % 3, ch, delay_middle(ch, 1'b1));
-      set_rs(ch, rs_channel(1 + ch % 3, ch, RS_DELAY, 0, 1'b1));
+      set_rs(ch, rs_channel(1 + ch % 3, ch, rs_delay, 0, 1'b1));
       set_route(OFFGRID_LINK, ch, resampled_route(ch));
     end
     start_checking(4'b0001 | (1 << OFFGRID_LINK));
@@ -776,17 +776,17 @@
     set_route(1, 0, direct_route(2, 0));
     set_route(2, 0, direct_route(2, 0), STATUS_REFUSED);
     register_check(REG_ROUTE + 16'(STREAMS * 2), 32'h0);
-    set_rs(0, rs_channel(2, 0, RS_DELAY, 0, 1'b0), STATUS_REFUSED);
+    set_rs(0, rs_channel(2, 0, rs_delay, 0, 1'b0), STATUS_REFUSED);
     register_check(REG_RS_CTRL, 32'h0);
-    set_rs(1, rs_channel(2, 1, RS_DELAY, 0, 1'b0));
+    set_rs(1, rs_channel(2, 1, rs_delay, 0, 1'b0));
     set_route(2, 1, direct_route(2, 1), STATUS_REFUSED);
     set_route(2, 2, resampled_route(1));
     set_route(2, 3, resampled_route(1), STATUS_REFUSED);
     register_check(REG_ROUTE + 16'(STREAMS * 2 + 3), 32'h0);
     set_link(1, 0, 1'b1, STATUS_REFUSED);
     register_check(REG_LINK_CFG + 16'd1, 32'h0);
-    set_rs(2, rs_channel(2, 1, RS_DELAY, 0, 1'b0), STATUS_REFUSED);
-    set_rs(2, rs_channel(2, 6, RS_DELAY, 0, 1'b0), STATUS_REFUSED);
+    set_rs(2, rs_channel(2, 1, rs_delay, 0, 1'b0), STATUS_REFUSED);
+    set_rs(2, rs_channel(2, 6, rs_delay, 0, 1'b0), STATUS_REFUSED);
     set_route(1, 1, direct_route(2, 7), STATUS_REFUSED);
     register_check(REG_RS_CTRL + 16'd2, 32'h0);
     register_check(REG_ROUTE + 16'(STREAMS + 1), 32'h0);
@@ -956,7 +956,7 @@
     for (int s = 0; s < STREAMS; s++) begin
       if (s == 5) begin
         set_delay(0, s, delay_middle(s, 1'b1));
-        set_rs(0, rs_channel(0, s, RS_DELAY, 0, 1'b0));
+        set_rs(0, rs_channel(0, s, rs_delay, rs_fraction, 1'b0));
         set_route(0, s, resampled_route(0));
       end else begin
         set_delay(0, s, delay_middle(s, 1'b0));
@@ -1127,11 +1127,11 @@
       /*verilator unroll_disable*/
       for (int row = low; row < high; row++) begin
         int ch = rs_row_channel[row];
-        set_rs(ch, rs_channel(rs_port[row], rs_carrier[row], RS_DELAY, 0, 1'b0));
+        set_rs(ch, rs_channel(rs_port[row], rs_carrier[row], rs_delay, rs_fraction, 1'b0));
         if (!cfg_route[0][ch].resampled) set_route(0, ch, resampled_route(ch));
       end
       map_slots();
-      #(SETTLE_NS + RS_FILL_NS);
+      #(SETTLE_NS + rs_fill_ns());
       for (int row = low; row < high; row++) arm_slot(CARRIERS * rs_port[row] + rs_carrier[row]);
       wait_slots(EMB_FRAMES, RECOVERY_TIMEOUT_NS, "first resampled ends");
 
@@ -1187,7 +1187,7 @@
     stream_smooth[0][0] = 1'b1;
     start_design(4'b0001);
     set_delay(0, 0, delay_middle(0, 1'b1));
-    set_rs(0, rs_channel(0, 0, RS_DELAY, 16'h4000, 1'b0));
+    set_rs(0, rs_channel(0, 0, rs_delay, 16'h4000, 1'b0));
     set_route(0, 0, resampled_route(0));
     for (int s = 1; s < STREAMS; s++) begin
       set_delay(0, s, delay_middle(s, 1'b0));

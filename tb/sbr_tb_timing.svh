@@ -43,11 +43,21 @@
   // Release offset that leads the final one in the back-to-back writes, also outside the release window
   localparam int SHADOW_OFFSET_FIRST = 80;
 
-  // Fixed resampler delay, 10 to 12 in use
-  localparam int RS_DELAY = 11;
+  // Fixed resampler delay and fraction of on-grid resampled carriers
+  // +rs_delay=N and +rs_fraction=N move them for a run at the ends of the fixed delay. A nonzero fraction makes
+  // every output depend on all four taps, so a tap written late or overwritten early changes it.
+  int rs_delay = 11;
+  int rs_fraction = 0;
+
+  initial begin
+    void'($value$plusargs("rs_delay=%d", rs_delay));
+    void'($value$plusargs("rs_fraction=%d", rs_fraction));
+  end
 
   // A resampled ring holds new samples later than a direct one, by the fixed delay and the three newer taps
-  localparam real RS_FILL_NS = (RS_DELAY + 3) * 3 * CPRI_PERIOD;
+  function automatic real rs_fill_ns();
+    return (rs_delay + 3) * 3 * CPRI_PERIOD;
+  endfunction
 
   // Extended multiblocks over which the workload measures throughput
   localparam int WINDOW = 4;

@@ -489,7 +489,7 @@
     trim_forget_timing(ch);
     trim_slot_channel[slot] = ch;
     trim_centre_from[ch] = trim_count_at($realtime);
-    set_rs(ch, rs_channel(port, carrier, RS_DELAY, TRIM_FIXED_FRACTION, 1'b1));
+    set_rs(ch, rs_channel(port, carrier, rs_delay, TRIM_FIXED_FRACTION, 1'b1));
     map_slots();
     arm_slot(slot);
   endtask

@@ -33,6 +33,21 @@ def build(work, threads):
         sys.exit(f"FAIL build: see {work / 'build.log'}")
 
 
+def add_build_arguments(parser, work):
+    parser.add_argument("--work", default=work)
+    parser.add_argument("--threads", type=int, default=2, help="threads of the build")
+    parser.add_argument("--no-build", action="store_true")
+
+
+def prepare(args):
+    """The work folder, with the bench built in it unless --no-build is given"""
+    work = ROOT / args.work
+    work.mkdir(parents=True, exist_ok=True)
+    if not args.no_build:
+        build(work, args.threads)
+    return work
+
+
 def run(work, plusargs):
     name = "_".join(arg.lstrip("+").replace("=", "-") for arg in plusargs)
     log(f"run {' '.join(plusargs)}")
@@ -45,22 +60,16 @@ def run(work, plusargs):
         port, memory, ring = int(match[1]), match[2], int(match[3])
         rows.append((port, ring + (3 if memory == "b" else 0), float(match[4]), float(match[5]),
                      float(match[6]), float(match[7])))
-    latency = [line for line in result.stdout.splitlines() if line.startswith("LATENCY")]
+    latency = [line for line in result.stdout.splitlines() if line.startswith(("LATENCY", "RING"))]
     return verdict, sorted(rows), latency
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="+", help="plusargs of one run, quoted, such as '+test=delays'")
-    parser.add_argument("--work", default="build/slot_margins")
-    parser.add_argument("--threads", type=int, default=2)
-    parser.add_argument("--no-build", action="store_true")
+    add_build_arguments(parser, "build/slot_margins")
     args = parser.parse_args()
-
-    work = ROOT / args.work
-    work.mkdir(parents=True, exist_ok=True)
-    if not args.no_build:
-        build(work, args.threads)
+    work = prepare(args)
 
     # Print the write latency figures, then the smallest gaps per carrier slot in ns
     failed = False
