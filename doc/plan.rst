@@ -389,8 +389,15 @@ entry's clock gate (RTL of ``sbr_xbar`` and ``sbr_resampler``). From `Write late
 (2 link and 17 core cycles) after its frame's release. In the reference phase, frame k + 2 is released
 ``rs_delay`` - 2 sample periods before count n starts and frame k + 15 is released 15 - ``rs_delay`` periods
 after it. The write side keeps (``rs_delay`` - 2) x 8.138 ns + 5 core cycles - 26.8 ns, and the overwrite side
-(15 - ``rs_delay``) x 8.138 ns + 14.7 ns - 13 core cycles. The derivation gives 5 to 15. Use 10 to 12, where
-both sides keep at least 26.9 ns, because only 11 has been run and the ends rest on the derivation alone.
+(15 - ``rs_delay``) x 8.138 ns + 14.7 ns - 13 core cycles. The derivation gives 5 to 15, and you can use any
+value in it.
+
+The range is run at both ends and at 10, 11 and 12 (record ``22-rs-delay-ends.rst``). Each run of the bench with
+fixed-delay resampled carriers is repeated at the delay with a fraction of one half, so that every output depends
+on all four taps, and every resampled output is checked exactly. A probe times each tap read against the ring
+writes, and judges it again with the write moved to the end of its derived window. The margins at the bound
+agree with the formulas above within 0.1 ns. Simulation keeps more, since it resolves every synchronizer early and
+meets fewer stall cycles.
 
 .. list-table:: Margins of ``rs_delay`` as built
    :header-rows: 1
@@ -398,26 +405,40 @@ both sides keep at least 26.9 ns, because only 11 has been run and the ends rest
    * - ``rs_delay``
      - Write side
      - Overwrite side
+     - Write side, simulated
+     - Overwrite side, simulated
    * - 5
      - 2.3 ns
      - 83.9 ns
+     - 5.6 ns
+     - 88.5 ns
    * - 10
      - 43.0 ns
      - 43.2 ns
+     - 47.0 ns
+     - 47.0 ns
    * - 11
      - 51.1 ns
      - 35.0 ns
+     - 54.6 ns
+     - 39.5 ns
    * - 12
      - 59.2 ns
      - 26.9 ns
+     - 63.0 ns
+     - 31.1 ns
    * - 15
      - 83.7 ns
      - 2.5 ns
+     - 87.5 ns
+     - 6.6 ns
 
-At 4 the write side misses by 5.9 ns, and at 16 the overwrite side by 5.6 ns. A link released off the reference
-phase moves the range as it moves the delay range. Only ``rs_delay`` 11 is run. There the fill is 10 at every
-lookup of test=workload, so simulation keeps one sample more at each end than the derivation (record
-``20-write-latency.rst``).
+At 4 the write side misses by 5.9 ns, and at 16 the overwrite side by 5.6 ns. Both fail in simulation as well.
+At 4, test=hyperframe reads the newest tap of channel 0 1.9 ns before it is written and fails its exact checks,
+and at 16, test=trim reads an overwritten oldest tap of channel 3 in 18 lookups. A link released off the
+reference phase moves the range as it moves the delay range. In simulation the fill at a lookup is
+``rs_delay`` - 2 to ``rs_delay``, so the ends reach the fill limits of 3 and 15. The sign-off runs of the bench
+use 11 and no fraction.
 
 Trimmed mode
 ------------
@@ -1245,8 +1266,9 @@ that run.
      - derived from the RTL at ``a130ca1`` and run at its ends by test=delays (record ``16-delay-range.rst``)
    * - Legal ``rs_delay``
      - 10 to 12
-     - 10 to 12 to use, 5 to 15 derived and not run at its ends; a fill of 10 at every lookup at 11
-     - `Fixed-delay mode`_; test=workload with the run above
+     - 5 to 15, run at 5, 10, 11, 12 and 15 with every resampled output exact; 4 and 16 fail
+     - ``python3 tests/rs_delay_ends.py 5 10 11 12 15`` and ``4 16 3 17``, commit ``ba957d9`` (record
+       ``22-rs-delay-ends.rst``)
 
 
 Testbench figures

@@ -294,3 +294,13 @@ rows from its recorded run (``04-link-route.rst``), the top's from the run with 
      - 0
      - 0 (router)
      - -
+   * - ``22-rs-delay-ends.rst``
+     - ``ba957d9``
+     - ``sbr_top``
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
