@@ -4,8 +4,8 @@
 import argparse
 import sys
 
-from check_flat_timing import (ROOT, SESSION_PATTERNS, STA, CheckError, add_design_arguments, design_inputs, log,
-                               parse, preamble, run_tool, session_script, session_state)
+from check_flat_timing import (PORT_PATTERNS, ROOT, SESSION_PATTERNS, STA, CheckError, add_design_arguments,
+                               design_inputs, log, parse, preamble, run_tool, session_script, session_state)
 
 SKEW_PS = 80.0
 HIERARCHY_SKEW_PS = 100.0
@@ -106,7 +106,8 @@ def main():
             log(f"func at {corner}: clock arrival at every register of {args.top} and each copy of {args.block}")
             script = session_script(args, design, corner, "func", LATENCY_TCL)
             output = run_tool(STA, script, ROOT / args.work, f"func_{corner}", args.timeout)
-            found = parse(output, dict(SESSION_PATTERNS, latency=LATENCY))
+            # The session also prints the lane references of the flat timing check, which this check does not use
+            found = parse(output, dict(SESSION_PATTERNS, latency=LATENCY, reference=PORT_PATTERNS["reference"]))
             unannotated, tree, state = session_state(found, design, args.tree_leaf_limit)
             log(f"  {state}")
             if not tree:
