@@ -562,8 +562,10 @@ module sbr_resampler (
   end
 
   // Stages 3 and 4: t2 = coef2 + floor(coef3 * mu / 2^16), and the sum of coef1
+  // The two low bits of every carry row are always 0, so the sum row's two low bits never carry into a kept
+  // bit and are not registered. Registers that synthesis would drop leave the proof against the RTL incomplete.
   row_set            tree_t2;
-  logic [35:0]       sum_t2;
+  logic [35:2]       sum_t2;
   logic [35:0]       carry_t2;
   logic [35:0]       total_t2;
   logic [19:0]       coef1_total;
@@ -575,12 +577,12 @@ module sbr_resampler (
   assign tree_t2 = compress(compress(compress(compress(compress(horner_rows(coef3, stage_fraction[2], coef2_sum, coef2_carry))))));
 
   always_ff @(posedge clk) begin
-    sum_t2 <= tree_t2[0];
+    sum_t2 <= tree_t2[0][35:2];
     carry_t2 <= tree_t2[1];
     coef1_stage3 <= coef1_total;
   end
 
-  assign total_t2 = sum_t2 + carry_t2;
+  assign total_t2 = {sum_t2, 2'b00} + carry_t2;
 
   always_ff @(posedge clk) begin
     value_t2 <= total_t2[35:16];
@@ -589,7 +591,7 @@ module sbr_resampler (
 
   // Stages 5 and 6: t1 = coef1 + floor(t2 * mu / 2^16)
   row_set            tree_t1;
-  logic [35:0]       sum_t1;
+  logic [35:2]       sum_t1;
   logic [35:0]       carry_t1;
   logic [35:0]       total_t1;
   logic [19:0]       value_t1;
@@ -597,11 +599,11 @@ module sbr_resampler (
   assign tree_t1 = compress(compress(compress(compress(compress(horner_rows(value_t2, stage_fraction[4], coef1_stage4, 20'd0))))));
 
   always_ff @(posedge clk) begin
-    sum_t1 <= tree_t1[0];
+    sum_t1 <= tree_t1[0][35:2];
     carry_t1 <= tree_t1[1];
   end
 
-  assign total_t1 = sum_t1 + carry_t1;
+  assign total_t1 = {sum_t1, 2'b00} + carry_t1;
 
   always_ff @(posedge clk) begin
     value_t1 <= total_t1[35:16];
@@ -609,7 +611,7 @@ module sbr_resampler (
 
   // Stages 7 and 8: t0 = floor(t1 * mu / 2^16)
   row_set            tree_t0;
-  logic [35:0]       sum_t0;
+  logic [35:2]       sum_t0;
   logic [35:0]       carry_t0;
   logic [35:0]       total_t0;
   logic [19:0]       value_t0;
@@ -617,19 +619,20 @@ module sbr_resampler (
   assign tree_t0 = compress(compress(compress(compress(compress(horner_rows(value_t1, stage_fraction[6], 20'd0, 20'd0))))));
 
   always_ff @(posedge clk) begin
-    sum_t0 <= tree_t0[0];
+    sum_t0 <= tree_t0[0][35:2];
     carry_t0 <= tree_t0[1];
   end
 
-  assign total_t0 = sum_t0 + carry_t0;
+  assign total_t0 = {sum_t0, 2'b00} + carry_t0;
 
   always_ff @(posedge clk) begin
     value_t0 <= total_t0[35:16];
   end
 
   // Stages 9 and 10: b + floor((t0 * 10923 + 2^15) / 2^16), saturated when paired
+  // Here the carry row's six low bits are always 0 and bit 35 of the sum row is always 1, so neither is registered
   row_set            tree_y;
-  logic [35:0]       sum_y;
+  logic [34:6]       sum_y;
   logic [35:0]       carry_y;
   logic [35:0]       total_y;
   logic [19:0]       value_y;
@@ -637,11 +640,11 @@ module sbr_resampler (
   assign tree_y = compress(compress(compress(compress(compress(scale_rows(value_t0, stage_centre[8]))))));
 
   always_ff @(posedge clk) begin
-    sum_y <= tree_y[0];
+    sum_y <= tree_y[0][34:6];
     carry_y <= tree_y[1];
   end
 
-  assign total_y = sum_y + carry_y;
+  assign total_y = {1'b1, sum_y, 6'd0} + carry_y;
 
   always_ff @(posedge clk) begin
     value_y <= total_y[35:16];

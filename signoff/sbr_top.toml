@@ -81,8 +81,8 @@ stage = "layout"
 reason = "scan flops replace the plain flops at the floorplan, and the chains and lockup latches are stitched after placement; the stitching drives the partitions' scan_in pins, which with scan_en at 0 feed only the partitions' scan muxes (the partition's own equiv, with scan_en = 0, proves them unobserved), so they are held at 0 in the comparison"
 
 [[retimed]]
-registers = ["cpri3_data", "cpri_realign_gray", "u_framer*.chain", "u_framer*.load_seen", "u_framer*.load_sync", "u_framer*.u_load_sync.stage", "u_ram*.write_data_fall", "u_ram*.write_mask_fall", "u_resampler.sum_t*", "u_resampler.sum_y", "u_xbar.g_link*.address_q", "u_xbar.g_link*.index_q", "u_xbar.g_link*.upper_q"]
-reason = "registers of the RTL with no partner in the netlist: synthesis merges registers with equal inputs (the memories' write data and mask halves, the framers' load synchronizers, which sample one source) or drops bits that hold a constant or that nothing reads (low bits of the resampler's sums), and the RTL reader names some by a net that aliases their output (a framer's scrambler state as chain, framer 3's output register as the cpri3_data port); what they feed rests on sign-off's random runs"
+registers = ["cpri3_data", "cpri_realign_gray", "u_framer*.chain", "u_framer*.load_seen", "u_framer*.load_sync", "u_framer*.u_load_sync.stage", "u_ram*.write_data_fall", "u_ram*.write_mask_fall", "u_xbar.g_link*.address_q", "u_xbar.g_link*.index_q", "u_xbar.g_link*.upper_q"]
+reason = "registers of the RTL with no partner in the netlist: synthesis merges registers with equal inputs (the memories' write data and mask halves, the framers' load synchronizers, which sample one source) or drops bits that hold a constant or that nothing reads, and the RTL reader names some by a net that aliases their output (a framer's scrambler state as chain, framer 3's output register as the cpri3_data port); what they feed rests on sign-off's random runs"
 
 [[crossing]]
 scheme = "other"
