@@ -304,3 +304,13 @@ rows from its recorded run (``04-link-route.rst``), the top's from the run with 
      - -
      - -
      - -
+   * - ``23-rtl-proof.rst``
+     - ``c1e5eaa``
+     - ``sbr_top``
+     - floorplan (proof against the RTL)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -45,7 +45,10 @@ failing test. Changes since: `u_cfg.group_q` carries `(* fsm_encoding = "none" *
 recoded it one-hot and sign-off's proof against the RTL then failed on the routed top (runs/10-rtl-proof.rst);
 and a review of the RTL against the requirements found the resampler's phase update split into two 16-bit
 halves over two cycles, where the requirements fix a one-cycle loop (design review R20), so `sbr_resampler`
-now updates all 32 bits in one read-add-write cycle (runs/14-resampler-loop.rst).
+now updates all 32 bits in one read-add-write cycle (runs/14-resampler-loop.rst). Sign-off's proof against the RTL then
+stopped on the routed top of the run of record, because the resampler's sum registers had bits that synthesis
+drops and the random runs meant for such registers never reach the resampler's arithmetic; those bits, proved
+never to carry into a kept bit (`tests/prove_carry_rows.py`), are no longer registered (runs/23-rtl-proof.rst).
 
 Closed:
 - RTL of both levels at full size, with `EB_DEPTH` 24 chosen by the first synthesis, and the resampler's
