@@ -16,7 +16,7 @@ def main():
     args = parser.parse_args()
     try:
         design = design_inputs(args, [CORNER])
-        found = measure_slack(args, design, [CORNER], args.modes, ["hold"])
+        found, _, _ = measure_slack(args, design, [CORNER], args.modes, ["hold"])
     except CheckError as error:
         log(f"FAIL hold at TT: {error}")
         return 1
