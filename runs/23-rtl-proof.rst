@@ -65,6 +65,9 @@ Results
    * - ``rtl`` on the floorplan database
      - 7 of 7, 86 of 42,559 points on random cycles (``18-top-rebuild.rst``)
      - 7 of 7, 86 of 42,543 points on random cycles (``u_resampler.queue_entry`` bits), 449 s
+   * - Mutants, ``--only design,mutants -j 2``
+     - 28 of 30 and 19 of 20, survivors 9, 27, 96 (``15-mutants.rst``)
+     - 28 of 30 and 19 of 20, survivors 9, 27, 96, 1,126 s
    * - ``rtl`` after clock tree synthesis
      - error, ``value_t0[19]``, 785 s
      - not run yet
@@ -72,5 +75,4 @@ Results
      - error, ``value_t0[19]``, 2,330 s (``21-run-of-record.rst``)
      - not run yet
 
-Not run yet: the mutant draw of the new RTL, and the proof on its databases after clock tree synthesis and
-routing.
+Not run yet: the proof on the new RTL's databases after clock tree synthesis and routing.
