@@ -120,9 +120,90 @@ arrays, older RTL):
      - 0, 0:32
 
 Detailed routing ended with no marker after 2 h 46 min (34 h 2 min of CPU time), against 5 h 4 min in
-``11-top-slvt-route.rst``, and the stage with antenna check and fill took 2 h 49 min. The run was then in the
-top's ECO stage when the working session ended, so the top's ECO, final and GDS stages, its sign-off run, the
-project's scripts, the hand-off of the top and the ``--record`` run did not run. ``make signoff SIGNOFF_CLEAN=0
-THREADS=14 sbr_link_THREADS=8`` in this build folder resumes at the top's ECO stage.
+``11-top-slvt-route.rst``, and the stage with antenna check and fill took 2 h 49 min. The working session ended
+in the top's ECO stage, and ``make signoff SIGNOFF_CLEAN=0 THREADS=14 sbr_link_THREADS=8`` in the same build
+folder resumed there in the next one. It ran the partition's sign-off again (SIGNOFF PASS, 28 checks, same
+figures) beside the top's last stages.
 
-.. image:: images/sbr_top_route_rec.png
+The ECO stage timed both modes at SS, TT and FF on the extracted routed top and found one endpoint failing, a hold
+miss of 0.6 ps at FF. It added one delay cell, routed two nets again with every other wire held, and ended with
+no router marker in 5 minutes::
+
+    u_xbar.rs_restart[2]$_SDFF_PP0_/SI                           FF      -0.6
+    hold repair planned with HB1xp67_ASAP7_75t_L to a margin of 5 ps:
+      u_xbar.rs_restart[2]$_SDFF_PP0_/SI                            1 cells, hold      8.7, setup    762.1
+    flow: eco: 1 cells added, 0 resized, 0 removed, 2 nets to route again
+    flow: eco: router markers after the ECO: 0
+
+This is the first database changed by an ECO that sign-off has judged.
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/sbr_top.toml -j 14`` from ``make signoff``, every check, in 39 minutes::
+
+    PASS  size, placement, grid, structure, design, parasitics, electrical, corners, slack, macros, coverage,
+          crossings, bench, lvs, equiv, routing, power, constrained, exceptions, clocks, gatesim, sdc, ir, drc,
+          mutants, levels, goals, lock (28 checks)
+    ERROR rtl          0 of 1 items passed, 2330 s
+          error run: nothing behind [[retimed]] changed in the random cycles (u_resampler.value_t0[19]); check
+          the design's clocks and each reset's level
+    FAIL  record       15 of 18 items passed, 0 s
+          fail excepted_endpoints: 482, recorded as 478 (within 0.02)
+          fail synth_cells: 48181, recorded as 46971 (within 939)
+          fail wire_length_um: 3.9417e+05, recorded as 3.8634e+05 (within 7.73e+03)
+    figures: ... synth_cells=48181 die_area_um2=40955 core_area_um2=40025 cell_area_um2=9182.3
+      wire_length_um=3.9417e+05 power_mw=65.197 period_ns=0.941 setup_slack_ns=0 hold_slack_ns=0.000854 ...
+    SIGNOFF FAIL sbr_top (not signed off): 28 passed; failed: rtl, record
+
+``sdc`` passes with the lane and SYSREF budgets counted from the top's link clock registers, and ``slack`` with
+the partitions' Liberty views. ``record`` fails because ``signoff.csv`` holds the top of
+``11-top-slvt-route.rst``, with the older RTL; ``signoff run signoff/sbr_top.toml --record`` on this top renews
+it. The proof against the RTL stopped without a verdict; its cause and fix are in ``23-rtl-proof.rst``.
+
+Project scripts
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result on this run's databases
+   * - ``check_flat_timing.py``
+     - pass in func and shift at SS, TT and FF; ``core_clk`` setup at flops and memories +21.6 ps at SS, from
+       ``u_resampler.input_index[1]`` to ``u_resampler.phase[26]`` (the phase loop); lane and SYSREF hold at
+       least +203.0 ps at SS, counted from the mean arrival at the capturing registers
+   * - ``check_floorplan.py``
+     - pass at both levels (top: 57.4% utilization, widest channel 9.78 um, 4 chains of 3,106 to 3,108 flops)
+   * - ``check_hold_buffers.py``
+     - pass: top 2.51% in func and 0.13% in shift (2.64% in all); partition 5.30% and 1.39%
+   * - ``check_scan_shift.py``, ``check_vt_share.py``, ``check_xprop.py``
+     - pass
+   * - ``check_hold_tt.py``
+     - stopped with a traceback, since the flat timing's result had gained two parts; fixed in ``3ccd2df`` and run
+       again on the same databases: pass, +5.9 ps in both modes (``cpri_clk``,
+       ``u_framer0.g_memory[1].g_entry[7].entry_q[30]``)
+   * - ``check_clock_tree.py``
+     - stopped on an unparsed line (the lane references that the flat session now prints); fixed in ``d6177a8``
+       and run again on the same databases: **fail**, ``cpri_clk`` skew 98.1 ps against 80 ps, from
+       ``u_framer3.g_memory[0].read_address_q[5]`` to the clock pin of ``u_ram2b``; ``core_clk`` 59.7 ps in the
+       top and across the hierarchy, link clocks 29.9 ps, insertion delay 319.8 ps at the top (350) and 296.8 ps
+       into the partitions (600)
+
+The ``cpri_clk`` registers alone spread over 62.6 ps at SS after the final stage (218.8 to 281.4 ps), against
+42.7 ps in ``11-top-slvt-route.rst``, and the memories' read clock pins, which hang on register leaves behind
+their clock gates, arrive at 297.8 to 315.6 ps. The skew of 98.1 ps is the early framer registers against the
+latest memory pin. ``11-top-slvt-route.rst`` built the same tree with 70.9 ps.
+
+The hand-off of the top was written from its final database by ``make signoff``. Hold per mode and corner::
+
+    hold_func_SS: Worst hold slack 10.0 ps at u_framer0.g_memory[1].g_entry[7].entry_q[30]$_DFF_P_/SI, 27056 endpoints timed, 0 below zero.
+    hold_func_TT: Worst hold slack 5.9 ps at u_framer0.g_memory[1].g_entry[7].entry_q[30]$_DFF_P_/SI, 27056 endpoints timed, 0 below zero.
+    hold_func_FF: Worst hold slack 0.9 ps at u_cfg.read_delay[2]$_DFF_P_/SI, 27056 endpoints timed, 0 below zero.
+    hold_shift_SS: Worst hold slack 10.0 ps at u_framer0.g_memory[1].g_entry[7].entry_q[30]$_DFF_P_/SI, 27080 endpoints timed, 0 below zero.
+    hold_shift_TT: Worst hold slack 5.9 ps at u_framer0.g_memory[1].g_entry[7].entry_q[30]$_DFF_P_/SI, 27080 endpoints timed, 0 below zero.
+    hold_shift_FF: Worst hold slack 0.9 ps at u_cfg.read_delay[2]$_DFF_P_/SI, 27080 endpoints timed, 0 below zero.
+
+``make signoff`` ended with ``signoff: failed: signoff:sbr_top check_clock_tree.py check_hold_tt.py``.
+
+.. image:: images/sbr_top_final_rec.png
