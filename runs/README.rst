@@ -7,8 +7,8 @@ path, in ps; hold is the worst hold slack over the corners that the run timed. A
 reach the stage that gives the figure. Pictures are in ``images/``, written by the flow's picture step and
 reduced with ``convert -resize 900x -colors 64``. ``signoff.csv`` holds the main figures that ``signoff run
 --record`` wrote, against which sign-off's ``record`` check compares every later run (2%): the partition's
-rows from its recorded run (``04-link-route.rst``), the top's from the run with ``--record`` in
-``11-top-slvt-route.rst``.
+rows from its recorded run (``04-link-route.rst``), the top's from ``signoff run signoff/sbr_top.toml --record``
+on the final top of the run of record (``21-run-of-record.rst``, commit ``1bdc698``).
 
 .. list-table::
    :header-rows: 1
