@@ -783,7 +783,9 @@ its start s, so memory A goes from all low ends to all high ends, and memory B h
 its high end to give carrier 5 its latest start. Every end but the low end of carrier 5 and the high end of
 carrier 4 is run at its worst start. The run ends with links 1 and 2 started and every stream of links 0 to 2
 routed direct, stream k of link l to carrier k of port l and every stream 5 to memory A of port 3, whose three
-carriers are then requested in the same cycle of every even frame.
+carriers are then requested in the same cycle of every even frame. Last, link 3 starts and 18 streams of the four
+links take a map in which link 2 issues all six streams and meets the allowance of 3 stall cycles in a frame pair.
+Its sixth stream feeds carrier 1 of port 2 at the low end of 24, at the worst start of 15.
 
 .. list-table:: Delays of test=delays
    :header-rows: 1

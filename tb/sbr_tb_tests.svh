@@ -1054,6 +1054,12 @@
     set_delay(port, carrier, delay);
   endtask
 
+  // Route map at the stall allowance, port and carrier of stream s of link l at 6l + s, -1 for none
+  localparam int ALLOWANCE_PORT [LINKS * STREAMS] = '{-1, 2, 1, 3, 0, -1,  3, 1, 3, -1, 2, 1,
+                                                      2, 3, 3, 1, 1, 2,   -1, 2, -1, -1, 1, 0};
+  localparam int ALLOWANCE_CARRIER [LINKS * STREAMS] = '{-1, 0, 3, 0, 0, -1,  1, 0, 3, -1, 2, 4,
+                                                         3, 4, 5, 5, 1, 1,   -1, 4, -1, -1, 2, 3};
+
   // Delays at both ends of each carrier's range, changed in traffic
   // Every end but the low end of carrier 5 and the high end of carrier 4 is taken at the worst start s of its
   // reads, which the parities of the delays before it in its memory set: memory A goes from all low ends to all
@@ -1180,6 +1186,29 @@
     #(SETTLE_NS);
     arm_all();
     wait_slots(2 * EMB_FRAMES, RECOVERY_TIMEOUT_NS, "three links on one memory");
+
+    // Four links at the stall allowance
+    // Link 3 starts and 18 streams take the map above, in which six memories are written from two or three
+    // links. Link 2 issues all six streams and meets 3 stall cycles in a frame pair, the allowance of the delay
+    // range, and its sixth stream feeds carrier 1 of port 2 at the low end at its worst start. A write a few
+    // cycles later than the range allows for meets the read of its slot as a slot collision of the sample RAM.
+    disarm_all();
+    for (int l = 0; l < 3; l++)
+      for (int s = 0; s < STREAMS; s++) set_route(l, s, '0);
+    set_end_delay(2, 1, end_min(1, 1'b0), 1'b0);
+    wait_delays_loaded();
+    active_links = 4'b1111;
+    jlink_rst_n[3] = 1'b1;
+    set_link(3, RELEASE_OFFSET, 1'b0);
+    for (int l = 0; l < LINKS; l++)
+      for (int s = 0; s < STREAMS; s++)
+        if (ALLOWANCE_PORT[STREAMS * l + s] >= 0)
+          set_route(l, s, direct_route(ALLOWANCE_PORT[STREAMS * l + s], ALLOWANCE_CARRIER[STREAMS * l + s]));
+    note($sformatf("port 2 carrier 1 delay %0d, s = %0d", cfg_delay[2][1], read_start(2, 1)));
+    wait_released(4'b1000, RELEASE_TIMEOUT_NS);
+    #(SETTLE_NS);
+    arm_all();
+    wait_slots(2 * EMB_FRAMES, RECOVERY_TIMEOUT_NS, "four links at the stall allowance");
   endtask
 
   // On-grid carrier through the resampler at a step of one and a fraction of 0.25, across resets
