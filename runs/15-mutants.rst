@@ -153,7 +153,92 @@ the bench) caught 28 of 30 of the whole draw and 19 of 20 of the control draw. T
      - the same
    * - 27 (all)
      - ``onehot[3] | onehot[2]`` held at 1 in the write of ``u_xbar.memory_last`` (bit 1 of 2)
-     - not analysed; listed as open
+     - not equivalent; it moves a write past the delay range's allowance, which only the sample RAM's collision
+       assertion shows in simulation (below)
 
 The partition's draw, which the top's change does not touch, caught 29 of 30 and 19 of 20 in the same CI run,
 with survivors 0 and 96 as above.
+
+Survivor 27 of the current draw
+-------------------------------
+
+Sign-off names the change ``'onehot[3] | onehot[2]' stuck at 1 in 'memwr_v2', in the logic of u_xbar.memory_last
+(Yosys's $memwr_v2, pin DATA, bit 1 of 2)``. It writes bit 1 of the last-grant pointer of one memory arbiter as 1.
+In sign-off's netlist the stuck term feeds element 3 of ``u_xbar.memory_last`` alone, the arbiter of memory B of
+port 1 (carriers 3 to 5), so it is mutant 28 of the earlier draw confined to one arbiter. After a grant to link 0
+the pointer reads 2 instead of 0, and after a grant to link 1 it reads 3 instead of 1. At that memory links 0 and 1
+therefore keep priority over link 2, and link 0 over link 1, whichever link was granted last.
+
+A request still waits at most two cycles there, because each of the three carriers writes once per frame. The
+mutant changes which link waits. A cycle that link 2 loses at that memory moves its later requests in the frame
+onto other links' requests at other memories, and its stalls add up within the frame pair. The ports can see
+only a later write, at a carrier read near the low end of its range.
+
+test=delays now ends with a phase that runs a direct low end at the stall allowance, which no run did before.
+Link 3 starts, and 18 streams of the four links take a map in which six memories are written from two or three
+links. Link 2 issues all six streams and meets 3 stall cycles in a frame pair, and its sixth stream feeds port 2
+carrier 1 at delay 24 with its worst start of 15. The slot probe measures that carrier's writes 21.6 to 25.0 ns
+after release, which is the latest direct write of the specification less the one core cycle of the early
+synchronizer, and 3.78 ns from a write to its read at the least::
+
+    python3 tests/slot_margins.py "+test=delays +margin_from_ns=17900"
+    port carrier  write-to-read  read-to-overwrite  write latency
+       2       1          3.776            306.335  21.555 to 24.973
+
+With the mutant applied by hand to a copy of ``rtl/sbr_xbar.sv`` outside the repository (element 3 of
+``memory_last`` written with bit 1 set), link 2 meets 7 stall cycles in one frame pair in four. The carrier's
+latest write moves to 27.8 ns, beyond the 25.9 ns of the specification. It still reaches the macro 0.95 ns
+before its read, so the right sample leaves the port, but the sample RAM's collision assertion stops the run::
+
+    [ 17422.815 ns] link 3 released (status 1f)
+    [17598000] %Error: sbr_sample_ram.sv:96: Assertion failed in sbr_tb.dut.u_ram2a: sample RAM slot collision at word 51
+
+Sign-off simulates its mutants in the netlist that Yosys reads, which has no assertions. There the phase passes
+(sign-off's mutant bench with ``+test=delays +signoff_mutant=27`` checks 448 samples of port 2 carrier 1 and
+none fails), so mutant 27 stays a survivor of the check.
+
+The mutant is not equivalent. On silicon, where the FIFO's synchronizer may resolve one core cycle late, its write
+would come 0.01 ns before the read, against the 0.35 ns that the delay range keeps for the memory's clock
+insertion delays, and the carrier could read the sample of the previous extended multiblock. Simulation resolves
+every synchronizer early, and there the tightest slot of the phase shows a write at the port only if it comes
+3.8 ns (4 core cycles) later than with the RTL as it is. A search over route maps with a cycle model of the
+serializers and arbiters, which is not kept, found no map within the allowance in which the mutant's latest write
+comes more than 3 core cycles after the latest write that the allowance gives. Mutant 28 of the earlier draw
+wrote the same bit in all eight arbiters, this one included, so the reason given for it above does not hold
+either.
+
+.. list-table:: ``signoff run signoff/sbr_top.toml --only lock,design,bench,mutants -j 2``
+   :header-rows: 1
+
+   * - Figure
+     - Before, ``9f71140``
+     - After, ``33b7f20``
+   * - Runs passing
+     - 11 of 11
+     - 11 of 11
+   * - Mutants caught, all (bar 26 of 30)
+     - 28
+     - 28
+   * - Mutants caught, control (bar 14 of 20)
+     - 19
+     - 19
+   * - Survivors
+     - 9, 27, 96
+     - 9, 27, 96
+   * - Simulation time of all runs
+     - 30.8 s
+     - 35.6 s
+   * - test=delays, simulated and wall time
+     - 15 us, 2.6 s
+     - 19 us, 3.7 s
+   * - Time of the mutants check
+     - 1,000 s
+     - 1,007 s
+
+The second run shared the machine at a load of about 18 on 15 cores, and every run took longer. Run back to back
+at that load, test=delays took 2.6 and 3.2 s before the change and 2.9 and 3.5 s after it, about 0.3 s more.
+
+Not run: coverage, gate-level simulation and the partition's draw. The cycle model also showed a full map of 24
+direct streams in which, with the RTL as it is, the links meet 4 to 6 stall cycles in a frame pair from some
+arbiter states or when one link's synchronizer resolves late. That was not run on the RTL. From the state that
+test=delays reaches, the same map keeps every link within 3 stall cycles on the RTL.

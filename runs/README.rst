@@ -205,7 +205,7 @@ on the final top of the run of record (``21-run-of-record.rst``, commit ``1bdc69
      - -
      - 9,701.2 (synthesis)
    * - ``15-mutants.rst``
-     - ``78b33bd`` to ``a130ca1``
+     - ``78b33bd`` to ``a130ca1``, ``33b7f20``
      - both
      - RTL
      - -
