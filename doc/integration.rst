@@ -8,30 +8,26 @@ its two supplies and its timing views. The function behind the ports is given in
 and the ports themselves in the Grille-SBR interface.
 
 Every figure below names the run record that it comes from. Unless a table says otherwise, it comes from the
-routed top of ``runs/11-top-slvt-route.rst``, whose stages up to global routing ran at commit ``3423520`` and
-whose routing, final stage and sign-off ran at checkouts ``736be65`` to ``10d07a6``, with no flow, constraint or
-RTL change between them. The partitions inside it are those of ``runs/04-link-route.rst`` (built at
-``2fe9b87``). That database is older than the current commit. Since it was built, the top's RTL has changed
-(``8a76c86``, the packet handler's state encoding, and ``1a8aa9b``, the resampler's one-cycle phase update),
-its functional constraints count the lane and SYSREF budgets from another reference (``9bb9c24``), and its power
-grid joins the rails more often (``0b7e911``). A top built from these has been routed without sign-off
-(``runs/21-run-of-record.rst``), so pin positions, clock arrivals, slacks and IR drop can move when it is
-finished. Timing figures rest on the partitions' Liberty views and on the memory's typical-only model, and are
-estimates for that reason too (see Memory model).
+final top of the run of record (``runs/21-run-of-record.rst``): one ``make signoff`` in a clean checkout of
+commit ``1bdc698``, whose RTL, constraint and flow files are those of ``382e0c0``. It built both levels from
+synthesis, so the partitions inside the top are those of the same run, and the hand-off views and reports were
+written from its final databases. Since that run the resampler's RTL has changed (``c1e5eaa``, which registers
+only the sum bits that reach a kept output). A top built from the changed RTL has not been judged yet, so pin
+positions, clock arrivals, slacks and power can move when it is. Timing figures rest on the partitions' Liberty
+views and on the memory's typical-only model, and are estimates for that reason too (see Memory model).
 
 
 Outline and pins
 ================
 
 The macro is 286.2 by 143.1 um, with its origin at the south-west corner. This outline is frozen in the flow's
-settings, so a rebuild keeps it. The abstract
-(``build/handoff/sbr_top/sbr_top.lef``, written by ``make handoff`` from the routed database,
-``runs/12-handoff.rst``) obstructs M1 to M9 over the whole outline, so you must not route over it. Signal pins
-sit on M4 on the west and east edges and on M5 on the north edge. The south edge has no pins. The sides are
-fixed by ``flow/sbr_top/pins.tcl``, and the positions below are those that the pin placer chose in the routed
-database.
+settings, so a rebuild keeps it. The abstract (``build/handoff/sbr_top/sbr_top.lef``, written by
+``make signoff`` from the final database, ``runs/21-run-of-record.rst``) obstructs M1 to M9 over the whole
+outline, so you must not route over it. Signal pins sit on M4 on the west and east edges and on M5 on the north
+edge. The south edge has no pins. The sides are fixed by ``flow/sbr_top/pins.tcl``, and the positions below are
+those that the pin placer chose in that run, read from the abstract at the pin centres.
 
-.. list-table:: Signal pins (``runs/11-top-slvt-route.rst``)
+.. list-table:: Signal pins (``runs/21-run-of-record.rst``)
    :header-rows: 1
    :widths: 22 34 8 8 8 20
 
@@ -52,13 +48,13 @@ database.
      - west
      - M4
      - 135
-     - y 71.9 to 104.9
+     - y 78.5 to 104.9
    * - Link 2
      - ``lane4_data``, ``lane5_data``, ``sysref2``, ``jlink_clk2``, ``jlink_rst_n2``
      - west
      - M4
      - 135
-     - y 46.4 to 70.0
+     - y 46.5 to 70.7
    * - Link 3
      - ``lane6_data``, ``lane7_data``, ``sysref3``, ``jlink_clk3``, ``jlink_rst_n3``
      - west
@@ -70,7 +66,7 @@ database.
      - east
      - M4
      - 66
-     - y 107.4 to 128.1
+     - y 121.4 to 141.5
    * - CPRI port 1
      - ``cpri1_data``
      - east
@@ -88,43 +84,49 @@ database.
      - east
      - M4
      - 66
-     - y 29.4 to 35.8
+     - y 29.5 to 35.8
    * - CPRI clock and control
      - ``cpri_clk``, ``cpri_rst_n``, ``cpri_hfp``
      - east
      - M4
      - 3
-     - y 32.0 to 70.7
+     - y 17.1 to 78.2
    * - Packets in
      - ``pkt_in_valid``, ``pkt_in_data``, ``pkt_in_last``, ``pkt_in_ready``
      - north
      - M5
      - 35
-     - x 162.4 to 177.4
+     - x 200.0 to 226.2
    * - Packets out
      - ``pkt_out_valid``, ``pkt_out_data``, ``pkt_out_last``, ``pkt_out_ready``
      - north
      - M5
      - 35
-     - x 181.9 to 191.3
+     - x 215.8 to 227.6
    * - Core clock and reset
      - ``core_clk``, ``core_rst_n``
      - north
      - M5
      - 2
-     - x 217.4 and 161.9
-   * - Scan
-     - ``scan_clk``, ``scan_mode``, ``scan_out``
+     - x 217.4 and 163.0
+   * - Scan out
+     - ``scan_out``
      - north
      - M5
-     - 6
-     - x 1.8 to 3.6
-   * - Scan
-     - ``scan_en``, ``scan_in``
+     - 4
+     - x 1.8 to 2.1
+   * - Scan control
+     - ``scan_en``, ``scan_clk``, ``scan_mode``
      - north
      - M5
-     - 5
-     - x 170.1 and 284.9 to 285.2
+     - 3
+     - x 163.3, 181.4 and 181.5
+   * - Scan in
+     - ``scan_in``
+     - north
+     - M5
+     - 4
+     - x 284.9 to 285.2
 
 This makes 540 pins on the west edge, 267 on the east edge and 83 on the north edge. Each link's pins face its
 partition, link 0 to the north, with lane 2k in the north half of the partition's span and lane 2k+1 in the
@@ -155,23 +157,23 @@ as 2% in the top and 1% in each partition. IR analysis counts at least 3 mW for 
      - Run
    * - ``sbr_top``
      - 2%
-     - 0.93%
-     - 0.96%
-     - ``runs/11-top-slvt-route.rst``, sign-off at ``10d07a6``
+     - 0.94%
+     - 0.97%
+     - ``runs/21-run-of-record.rst``, sign-off of the final top
    * - ``sbr_link``
      - 1%
      - 0.24%
      - 0.18%
-     - ``runs/04-link-route.rst``, built at ``2fe9b87``, sign-off at ``2318fcf``
+     - ``runs/21-run-of-record.rst``, sign-off of the partition
    * - Sum, a cell inside a partition
      - 3%
-     - 1.17%
-     - 1.14%
+     - 1.18%
+     - 1.15%
      - sum of the two rows above, not measured as one
 
-The drop in your own grid up to the M9 pins is not in these figures. The power behind them is 65.6 mW at TT on
-the sustained workload, 44.9 mW of it from the memories and the partitions (``runs/11-top-slvt-route.rst``).
-The memory share is an estimate, and the top's grid has changed since (``0b7e911``) without a new IR run.
+The drop in your own grid up to the M9 pins is not in these figures. The power behind them is 65.2 mW at TT on
+the sustained workload, 44.9 mW of it from the memories and the partitions (``runs/21-run-of-record.rst``).
+The memory share is an estimate.
 
 
 Clocks
@@ -211,8 +213,8 @@ Every clock is asynchronous to every other. The limits are 350 ps of insertion d
 600 ps at partition registers, measured from the top's clock port, and 80 ps of skew per domain and level.
 
 The table gives the insertion delay from the clock port, midway between early and late arrival, from the flow's
-report on the extracted routed database (``build/sbr_top/reports/6_final_clocks.txt``,
-``runs/11-top-slvt-route.rst``). Partition registers are counted as the arrival at the partition's clock pin
+report on the extracted final database after the ECO stage (``build/sbr_top/reports/6_final_clocks.txt``,
+``runs/21-run-of-record.rst``). Partition registers are counted as the arrival at the partition's clock pin
 plus the clock tree inside, from the partition's Liberty view.
 
 .. list-table:: Insertion delay, mean / max, or min to max over the pins (ps)
@@ -224,41 +226,42 @@ plus the clock tree inside, from the partition's Liberty view.
      - TT
      - FF
    * - ``core_clk``, top registers
-     - 265.8 / 299.9
-     - 202.2 / 224.9
-     - 167.8 / 185.4
+     - 274.5 / 305.8
+     - 208.7 / 230.7
+     - 173.9 / 191.1
    * - ``core_clk``, partition registers
-     - 245.3 to 257.2
-     - 184.5 to 194.4
-     - 150.5 to 159.1
+     - 253.3 to 265.4
+     - 190.7 to 200.6
+     - 156.3 to 164.9
    * - ``core_clk``, memory ``wclk`` pins
-     - 320.2 to 334.0
-     - 240.5 to 252.4
-     - 197.1 to 207.8
+     - 320.6 to 342.5
+     - 240.4 to 257.7
+     - 197.4 to 212.1
    * - ``cpri_clk``, registers
-     - 256.9 / 281.5
-     - 194.4 / 210.0
-     - 160.3 / 175.7
+     - 244.4 / 281.4
+     - 184.9 / 208.8
+     - 152.5 / 170.1
    * - ``cpri_clk``, memory ``rclk`` pins
-     - 299.0 to 308.8
-     - 224.2 to 232.0
-     - 183.0 to 189.9
+     - 297.8 to 315.6
+     - 223.0 to 238.8
+     - 181.9 to 196.4
    * - ``jlink_clk0`` to ``jlink_clk3``, partition registers
-     - 238.0 to 288.3
-     - 178.5 to 217.9
-     - 144.3 to 179.0
+     - 238.3 to 285.2
+     - 178.8 to 214.4
+     - 144.6 to 175.2
 
-The skew of the top's ``core_clk`` registers is 55.8, 39.1 and 31.3 ps at SS, TT and FF, and of the
-``cpri_clk`` registers 42.7, 28.6 and 26.4 ps (same report). ``scan_clk`` has no separate figure.
+The skew of the top's ``core_clk`` registers is 67.1, 49.1 and 39.7 ps at SS, TT and FF, and of the
+``cpri_clk`` registers 62.6, 41.4 and 31.5 ps (same report). ``scan_clk`` has no separate figure. The
+``cpri_clk`` registers and the memories' ``rclk`` pins together spread further, beyond the skew limit (What is
+not signed off).
 
 The lane and SYSREF budgets count from the mean clock arrival at the registers that capture them, in the first
 stage of each partition. ``scripts/check_flat_timing.py`` finds those 133 registers per copy on the flat
-netlists and reports their mean arrival from the top's clock port. The table gives it from
-``runs/17-lane-reference.rst`` (commit ``42dcd79``), on the database above with sign-off's extracted parasitics.
-The script gave the same figures, and the same lane slacks, again at commit ``e6dfd98`` in function mode at all
-three corners (``python3 scripts/check_flat_timing.py --modes func``, 14 minutes at 2 threads).
+netlists and reports their mean arrival from the top's clock port. The table gives it from the script's run in
+``make signoff`` at ``1bdc698`` (``runs/21-run-of-record.rst``), on the final databases of both levels with
+extracted parasitics, in function mode.
 
-.. list-table:: Mean clock arrival at the lane and SYSREF registers (ps, ``runs/17-lane-reference.rst``)
+.. list-table:: Mean clock arrival at the lane and SYSREF registers (ps, ``runs/21-run-of-record.rst``)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -269,21 +272,21 @@ three corners (``python3 scripts/check_flat_timing.py --modes func``, 14 minutes
      - ``u_link3``
    * - SS
      - 275.4
-     - 282.4
-     - 267.3
-     - 268.5
+     - 274.0
+     - 267.8
+     - 268.0
    * - TT
      - 203.3
-     - 211.8
-     - 197.8
-     - 198.9
+     - 202.3
+     - 198.2
+     - 198.4
    * - FF
-     - 162.9
-     - 172.4
-     - 158.7
-     - 159.6
+     - 163.0
+     - 162.2
+     - 159.0
+     - 159.2
 
-The arrivals of the 133 registers of one copy lie within 10.9 ps of each other at SS.
+The arrivals of the 133 registers of one copy lie within 10.9 ps of each other at SS (same run).
 
 
 Port budgets
@@ -337,20 +340,48 @@ The budgets are the requirements' figures. They stand in ``constraints/sbr_top.f
 ``scan_out`` get 2.0 / 0 ns. In function mode the scan ports keep only a 2 ns bound. The resets are asynchronous
 and bounded to one period of their clock, with no removal check.
 
-The lanes and SYSREF have at least +2522.3 ps of setup (SS) and +191.0 ps of hold (FF)
-against the capturing registers (``runs/17-lane-reference.rst``), and the top's outputs at least +92.7, +63.4
-and +45.3 ps of hold at SS, TT and FF (sign-off, ``runs/11-top-slvt-route.rst``).
+The lanes and SYSREF have at least +2523.2 ps of setup (SS) and +192.2 ps of hold (FF) against the capturing
+registers (``scripts/check_flat_timing.py`` in ``make signoff`` at ``1bdc698``, ``runs/21-run-of-record.rst``).
+The top's outputs have at least +101.6, +70.1 and +51.9 ps of hold at SS, TT and FF in function mode (sign-off,
+``runs/21-run-of-record.rst``).
+
+Inside the macro, hold is met in both modes at every corner, with the same worst slack in function and shift
+mode. The hand-off's hold reports time each mode and corner in a session of its own
+(``build/handoff/sbr_top/reports/hold_*.txt`` and ``build/handoff/sbr_link/reports/hold_*.txt``), and sign-off's
+slack check gives the same worst slacks.
+
+.. list-table:: Worst hold slack inside the macro, either mode (ps, ``runs/21-run-of-record.rst``)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Level
+     - SS
+     - TT
+     - FF
+   * - ``sbr_top``
+     - +10.0
+     - +5.9
+     - +0.9
+   * - ``sbr_link``
+     - +17.9
+     - +8.1
+     - +2.8
+
+Hold buffers take 2.51% of the top's standard-cell area in function mode and 0.13% in shift mode, and 5.30%
+and 1.39% of the partition's, against 8% per mode (``scripts/check_hold_buffers.py``,
+``runs/21-run-of-record.rst``).
 
 Lane and SYSREF reference
 -------------------------
 
 The specification counts the lane and SYSREF budgets from the capturing registers inside the partitions. The
 top's timer sees each partition only through its Liberty view, so it cannot name those registers. The top's
-functional SDC at the current commit (``9bb9c24``) therefore counts these budgets from the top's own
-``jlink_clk`` registers, which are the scan lockup latches, and that is where the top's sign-off measures them.
-The latches are clocked earlier than the capturing registers:
+functional SDC (since ``9bb9c24``) therefore counts these budgets from the top's own ``jlink_clk`` registers,
+which are the scan lockup latches, and that is where the top's sign-off measures them. The latches are clocked
+earlier than the capturing registers. The table gives the mean arrival in the Clocks section less the latch's
+arrival in the flow's clock report of the same run:
 
-.. list-table:: Capturing registers' mean arrival less the lockup latches' (ps, ``runs/17-lane-reference.rst``)
+.. list-table:: Capturing registers' mean arrival less the lockup latches' (ps, ``runs/21-run-of-record.rst``)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -360,33 +391,31 @@ The latches are clocked earlier than the capturing registers:
      - ``jlink_clk2``
      - ``jlink_clk3``
    * - SS
-     - 86.1
-     - 118.9
-     - 84.3
-     - 92.3
+     - 61.8
+     - 90.8
+     - 77.5
+     - 91.9
    * - TT
-     - 59.7
-     - 93.8
-     - 58.8
-     - 66.4
+     - 37.8
+     - 65.7
+     - 52.6
+     - 65.9
    * - FF
-     - 47.0
-     - 80.7
-     - 46.4
-     - 53.5
+     - 27.0
+     - 53.7
+     - 40.6
+     - 53.1
 
 For you this means the following.
 
 * Your PHY must meet the specification's window. A lane bit must change no earlier than 0.2 ns and no later
   than 2.4 ns (SYSREF 0.3 and 2.7 ns) after the link clock edge reaches the capturing registers, that is after
   the edge at ``jlink_clkN`` plus the mean arrival in the Clocks section (275.4 ps for link 0 at SS).
-* If you time your side against the top's SDC, its reference lies 46 to 119 ps ahead of the specification's,
+* If you time your side against the top's SDC, its reference lies 27 to 92 ps ahead of the specification's,
   so the window that it states is that much earlier. It shows less hold margin and more setup margin at these
   ports than the block has.
-* The hand-off of this database (``runs/12-handoff.rst``) carries the SDC from before ``9bb9c24``, which counts
-  these budgets from the partitions' ``jlink_clk`` pins, 214 to 218 ps ahead of the capturing registers at SS. The
-  routed database was built and its hold repaired against that reference, which is harsher for hold than both
-  the specification and the current SDC.
+* The hand-off of the run of record carries the current SDC unchanged, and the top was built and its hold
+  repaired against the same reference.
 * Setup against the specification's reference is measured only by the flat timing script, since the top's
   sign-off uses the latches.
 
@@ -435,7 +464,7 @@ The macro has four scan chains of mux-D scan flops, with bit k of ``scan_in`` an
 Chain k runs through partition ``u_link<k>``'s link clock chain, the same partition's core clock chain, a top
 ``core_clk`` segment and a top ``cpri_clk`` segment, with a ``DLLx1`` lockup latch between each two segments.
 
-.. list-table:: Scan chains (``build/sbr_top/reports/scan_chains.txt``, ``runs/11-top-slvt-route.rst``)
+.. list-table:: Scan chains (``build/sbr_top/reports/scan_chains.txt``, ``runs/21-run-of-record.rst``)
    :header-rows: 1
    :widths: 12 17 17 17 17 10 10
 
@@ -449,40 +478,40 @@ Chain k runs through partition ``u_link<k>``'s link clock chain, the same partit
    * - 0
      - 5,578
      - 306
-     - 1,798
+     - 1,768
      - 1,338
-     - 9,020
+     - 8,990
      - 3
    * - 1
      - 5,578
      - 306
-     - 1,799
+     - 1,769
      - 1,339
-     - 9,022
+     - 8,992
      - 3
    * - 2
      - 5,578
      - 306
-     - 1,799
+     - 1,769
      - 1,338
-     - 9,021
+     - 8,991
      - 3
    * - 3
      - 5,578
      - 306
-     - 1,799
+     - 1,769
      - 1,339
-     - 9,022
+     - 8,992
      - 3
 
-The partition segments come from ``build/sbr_link/reports/scan_chains.txt`` (``runs/04-link-route.rst``). The
-chains were stitched after placement of the top at ``3423520``. No chain ends on a synchronizer's first stage.
+The partition segments come from ``build/sbr_link/reports/scan_chains.txt`` of the same run. The chains were
+stitched after placement of the top in that run. No chain ends on a synchronizer's first stage.
 
 To shift, set ``scan_mode`` and ``scan_en`` to 1, hold every reset high (released) and the functional clocks
 low, and clock ``scan_clk`` at up to 100 MHz. ``scan_mode`` selects ``scan_clk`` at the root of every clock,
 and ``scan_en`` also opens every clock gate. Change ``scan_in`` after the rising edge of ``scan_clk`` and sample
-``scan_out`` before the next one. ``scripts/check_scan_shift.py`` simulates exactly this on the routed netlist
-and passed on this database, with a 256-bit pattern through each chain (``runs/11-top-slvt-route.rst``).
+``scan_out`` before the next one. ``scripts/check_scan_shift.py`` simulates exactly this on the final netlist
+and passed on this database, with a 256-bit pattern through each chain (``runs/21-run-of-record.rst``).
 Falling-edge flops (the memories' launch registers) that follow a rising-edge flop directly add no shift cycle,
 so the number of cycles from ``scan_in`` to ``scan_out`` is less than the flop count.
 
@@ -502,10 +531,25 @@ so the GDS of ``sbr_top`` holds empty memory cells, and DRC and LVS take the mem
 What is not signed off
 ======================
 
-``sbr_top`` is not signed off at the current commit. Its last sign-off run (``runs/11-top-slvt-route.rst``, at
-``10d07a6``) ended in SIGNOFF FAIL, with 27 checks passed and ``rtl``, ``sdc`` and ``record`` failed. The
-``rtl`` failure stands in ``signoff/pending``, and the top built from the later RTL and constraints has been
-routed but not judged. The partition ``sbr_link`` is signed off. Rebuilt from synthesis with the current RTL and
-flow, it passed sign-off again with the same figures as ``runs/04-link-route.rst``
+``sbr_top`` is not signed off at the current commit. In the run of record (``runs/21-run-of-record.rst``,
+``make signoff`` at ``1bdc698``) its final top passed 28 of sign-off's checks and ended in SIGNOFF FAIL on two.
+
+* The proof against the RTL (``rtl``) stopped without a verdict. The resampler's sum registers had bits that
+  synthesis drops, and the random cycles that judge what such bits feed never reach the resampler's arithmetic.
+  The cause and the fix are in ``runs/23-rtl-proof.rst``, and the RTL was changed for it in ``c1e5eaa``.
+* The record check (``record``) compared the figures with those of the older top of
+  ``runs/11-top-slvt-route.rst``, which differ in cell count, wire length and excepted endpoints.
+  ``signoff run signoff/sbr_top.toml --record`` on the same databases has since renewed the recorded figures.
+
+The project's clock tree check (``scripts/check_clock_tree.py``) fails on the same top. The skew of
+``cpri_clk``, from the earliest framer registers to the latest memory ``rclk`` pin, is 98.1 ps at SS against
+80 ps (``runs/21-run-of-record.rst``). The other project scripts pass on it, the TT hold check after a fix to
+the script itself (``3ccd2df``).
+
+A top built from the changed RTL has not been judged yet. So far its proof against the RTL has passed only on
+its floorplan database (``runs/23-rtl-proof.rst``).
+
+The partition ``sbr_link`` is signed off. Rebuilt from synthesis with the current RTL and flow, it passed
+sign-off (SIGNOFF PASS, 28 checks) with the same figures as ``runs/04-link-route.rst``
 (``runs/21-run-of-record.rst``), so the partition figures in this document stand for the current commit. The
 README (Status) gives the open items.

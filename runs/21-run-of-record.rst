@@ -158,8 +158,10 @@ Sign-off of the top
 
 ``sdc`` passes with the lane and SYSREF budgets counted from the top's link clock registers, and ``slack`` with
 the partitions' Liberty views. ``record`` fails because ``signoff.csv`` holds the top of
-``11-top-slvt-route.rst``, with the older RTL; ``signoff run signoff/sbr_top.toml --record`` on this top renews
-it. The proof against the RTL stopped without a verdict; its cause and fix are in ``23-rtl-proof.rst``.
+``11-top-slvt-route.rst``, with the older RTL; ``signoff run signoff/sbr_top.toml --record`` on the same
+databases renewed it (``bfe174e``), with the same figures and 28 checks passing, and ``rtl`` stopped there on the
+same register. The proof against the RTL stopped without a verdict; its cause and fix are in
+``23-rtl-proof.rst``.
 
 Project scripts
 ---------------
@@ -189,6 +191,17 @@ Project scripts
        ``u_framer3.g_memory[0].read_address_q[5]`` to the clock pin of ``u_ram2b``; ``core_clk`` 59.7 ps in the
        top and across the hierarchy, link clocks 29.9 ps, insertion delay 319.8 ps at the top (350) and 296.8 ps
        into the partitions (600)
+
+The flat timing script counts the lanes and SYSREF from the mean clock arrival at the 133 capturing registers of
+each copy, 267.8 to 275.4 ps at SS, 198.2 to 203.3 ps at TT and 159.0 to 163.0 ps at FF in function mode, and
+gives their worst slacks::
+
+    lanes and SYSREF into the partitions, worst setup / hold in ps:
+      copy                   SS               TT               FF
+      u_link0    2523.2 / 203.0   2567.8 / 194.9   2593.2 / 192.2
+      u_link1    2523.3 / 203.2   2567.9 / 195.0   2593.3 / 192.3
+      u_link2    2524.1 / 204.1   2568.4 / 195.7   2593.8 / 192.8
+      u_link3    2523.9 / 204.0   2568.3 / 195.6   2593.7 / 192.7
 
 The ``cpri_clk`` registers alone spread over 62.6 ps at SS after the final stage (218.8 to 281.4 ps), against
 42.7 ps in ``11-top-slvt-route.rst``, and the memories' read clock pins, which hang on register leaves behind
