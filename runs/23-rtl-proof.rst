@@ -70,9 +70,13 @@ Results
      - 28 of 30 and 19 of 20, survivors 9, 27, 96, 1,126 s
    * - ``rtl`` after clock tree synthesis
      - error, ``value_t0[19]``, 785 s
-     - not run yet
+     - 7 of 7, 86 of 42,543 points on random cycles (``u_resampler.queue_entry`` bits), 366 s
    * - ``rtl`` on the routed top
      - error, ``value_t0[19]``, 2,330 s (``21-run-of-record.rst``)
      - not run yet
 
-Not run yet: the proof on the new RTL's databases after clock tree synthesis and routing.
+The database after clock tree synthesis of the new RTL is that of the release build, made from an empty build
+folder with the design inputs of ``3ccd2df`` (``4_cts.odb``, judged with a copy of ``signoff/sbr_top.toml`` whose
+odb names it). The old RTL's database at the same stage stopped without a verdict, and the new one passes.
+
+Not run yet: the proof on the new RTL's routed top.
