@@ -80,8 +80,9 @@ Closed:
 - CI (`make ci`) as listed under Building.
 
 Open (each also in [signoff/pending](signoff/pending) where sign-off or a project script judges it):
-- `rtl` on the top: the fix of `c1e5eaa` passes on the floorplan database of its synthesis (7 of 7), but no
-  routed top from it has been judged.
+- `rtl` on the top: the fix of `c1e5eaa` passes 7 of 7 on the floorplan database of its synthesis and on its
+  database after clock tree synthesis, where the old RTL's stopped (runs/23-rtl-proof.rst), but no routed top
+  from it has been judged.
 - `cpri_clk` skew: 98.1 ps against 80 ps in the run of record's top, between early framer registers (218.8 ps
   at SS) and the memories' read clock pins (up to 315.6 ps), which hang on register leaves behind their clock
   gates. The same tree gave 70.9 ps in runs/11. The cause and a fix are being studied.
