@@ -113,6 +113,9 @@ Open (each also in [signoff/pending](signoff/pending) where sign-off or a projec
   cannot reach the output; `tests/rs_delay_ends.py` checks the taps outside sign-off (runs/22-rs-delay-ends.rst).
 - The packet output offers each word for one cycle and re-offers it two cycles later, at most one word every
   two cycles.
+- A comment in `constraints/sbr_top.func.sdc` puts the lane registers 84 to 119 ps after the top's reference
+  registers at SS; the run of record gives 62 to 92 ps (doc/integration.rst). The comment is kept until the
+  next change of the constraints, since the file is an input of every flow stage.
 
 ## Targets and results
 
