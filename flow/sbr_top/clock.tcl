@@ -90,6 +90,32 @@ foreach port {jlink_clk0 jlink_clk1 jlink_clk2 jlink_clk3} {
 clock_tree_synthesis -buf_list $::flow::clock_buffers -root_buf BUFx12_ASAP7_75t_SL \
   -sink_clustering_enable -repair_clock_nets
 
+# Give each register that the tree builder wired to a branch net a leaf buffer of its own.
+# The builder drives a cluster of one register straight from the branch, beside the other
+# clusters' leaf buffers, which clocked that register a stage (20 ps at SS) ahead of its tree.
+foreach port {core_clk cpri_clk} {
+  foreach net [::flow::register_leaves [::flow::root_net $port]] {
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master] && [[::flow::output_pin $inst] getNet] ne "NULL"} {
+        incr buffers
+      } elseif {[regexp {^(SDF|DFF|ASYNC_DFF)} $master]} {
+        lappend registers $iterm
+      }
+    }
+    if {$buffers > 0 && [llength $registers] > 0} {
+      lassign [::flow::pin_location [lindex $registers 0]] x y
+      ::flow::insert_clock_buffer BUFx4_ASAP7_75t_SL $registers $x $y register_leaf
+    }
+  }
+}
+
 # Feed each lockup latch from its clock's root through a buffer at each end.
 foreach entry $lockup_pins {
   lassign $entry port iterm
@@ -102,9 +128,12 @@ foreach entry $lockup_pins {
   ::flow::insert_clock_buffer BUFx4_ASAP7_75t_L [list [::flow::input_pin $near]] $x $y lockup_clock
 }
 
-# Hang each memory's clock gate on the nearest register leaf of its clock, so that the
-# memory sees the clock of its launch registers. The gate drives the memory's clock pin
-# (25 fF) alone, which ICGx1 does with 300 ps of slew, so it takes a stronger master.
+# Hang each memory's clock gate on the net ahead of the nearest register leaf of its clock,
+# so that the gate stands in for a leaf buffer and the memory sees the clock of its launch
+# registers. On the leaf itself, the memory was clocked a gate delay (55 ps at SS) after
+# them. The gate drives the memory's clock pin (25 fF) alone, which ICGx1 does with 300 ps
+# of slew, so it takes a stronger master, SLVT like the tree's buffers (10 ps faster at SS
+# than LVT).
 set tree_leaves {}
 foreach entry $gate_roots {
   lassign $entry iterm root
@@ -113,8 +142,14 @@ foreach entry $gate_roots {
     dict set tree_leaves $name [::flow::register_leaves $root]
   }
   set leaf [::flow::hang_pin $iterm [dict get $tree_leaves $name]]
+  set leaf_buffer [::flow::driver $leaf]
+  if {[regexp {^BUF} [[$leaf_buffer getMaster] getName]]} {
+    $iterm disconnect
+    set leaf [[::flow::input_pin $leaf_buffer] getNet]
+    $iterm connect $leaf
+  }
   set gate [$iterm getInst]
-  $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+  $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
   ::flow::log "gate [$gate getName] on [$leaf getName]"
 }
 
