@@ -314,3 +314,13 @@ on the final top of the run of record (``21-run-of-record.rst``, commit ``1bdc69
      - -
      - -
      - -
+   * - ``24-cpri-skew.rst``
+     - ``a26eb29`` on the placed top of ``21-run-of-record.rst``
+     - ``sbr_top``
+     - clock tree, both modes' repair
+     - 0.0
+     - 0
+     - -0.2 (FF, as in the run of record)
+     - -
+     - -
+     - 9,167.1
