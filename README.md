@@ -32,6 +32,9 @@ The design as a whole is **not signed off**. The figures below come from the run
 - The resampler's RTL is changed so that the proof can complete (commit `c1e5eaa`). A top built from it has not
   been judged yet; its build from an empty folder was started at commit `bfe174e`, whose design inputs are
   those of `3ccd2df`.
+- The top's clock tree stage is changed after that build began (commit `1d005d0`, runs/24-cpri-skew.rst): it
+  passes the clock tree check on the tree stage's database (`cpri_clk` 70.1 ps against 80), but no top with it
+  has been routed or judged.
 
 Figures below name their run; records are in [runs/](runs/README.rst).
 
@@ -83,9 +86,12 @@ Open (each also in [signoff/pending](signoff/pending) where sign-off or a projec
 - `rtl` on the top: the fix of `c1e5eaa` passes 7 of 7 on the floorplan database of its synthesis and on its
   database after clock tree synthesis, where the old RTL's stopped (runs/23-rtl-proof.rst), but no routed top
   from it has been judged.
-- `cpri_clk` skew: 98.1 ps against 80 ps in the run of record's top, between early framer registers (218.8 ps
-  at SS) and the memories' read clock pins (up to 315.6 ps), which hang on register leaves behind their clock
-  gates. The same tree gave 70.9 ps in runs/11. The cause and a fix are being studied.
+- `cpri_clk` skew: 98.1 ps against 80 ps in the run of record's top, between a register that the tree builder
+  left without a leaf buffer (218.8 ps at SS) and the memories' read clock pins (up to 315.6 ps), which hung on
+  register leaves behind their clock gates. The fix of `1d005d0` gives every such register a leaf buffer and
+  hangs each gate ahead of its leaf; the check passes at 70.1 ps on the tree stage's database, with estimated
+  wires, and `core_clk` insertion reads 339.7 ps against 350 there (runs/24-cpri-skew.rst). It has not been
+  routed.
 - Run time. A `make signoff` from a clean checkout takes about 7 hours on 15 cores: 2 hours of detailed
   routing for the partition at 8 threads and 2 h 46 min for the top at 14. The router's first three passes
   reroute every net, and three quarters of each pass goes into marking costs around the shapes near each net,
