@@ -5,7 +5,7 @@ The routed top of ``21-run-of-record.rst`` fails ``scripts/check_clock_tree.py``
 function mode is 98.1 ps against the 80 ps limit, from ``u_framer3.g_memory[0].read_address_q[5]`` at 221.6 ps to
 the read clock pin of ``u_ram2b`` at 319.8 ps. The ``cpri_clk`` registers alone spread over 62.6 ps in the flow's
 final report, against 42.7 ps in ``11-top-slvt-route.rst``. This run finds the cause in the top's clock tree
-stage, changes ``flow/sbr_top/clock.tcl`` (commit ``a26eb29``) and builds the tree again on the placed top of the
+stage, changes ``flow/sbr_top/clock.tcl`` (commit ``1d005d0``) and builds the tree again on the placed top of the
 run of record.
 
 Cause
@@ -74,7 +74,7 @@ clock port midway between early and late), against the run of record's:
 
    * - Figure
      - ``21-run-of-record.rst``
-     - ``a26eb29``
+     - ``1d005d0``
    * - ``cpri_clk`` registers at SS, min / mean / max (skew)
      - 221.6 / 246.4 / 285.5 (63.9)
      - 231.3 / 246.6 / 285.5 (54.2)
@@ -131,7 +131,7 @@ flow's. On the run of record it read 110.5 ps on this database, where the routed
    * - Figure (limit)
      - ``21-run-of-record.rst``
      - First trial
-     - ``a26eb29``
+     - ``1d005d0``
    * - ``cpri_clk`` skew in the top (80)
      - 110.5, miss
      - 83.1, miss

@@ -315,7 +315,7 @@ on the final top of the run of record (``21-run-of-record.rst``, commit ``1bdc69
      - -
      - -
    * - ``24-cpri-skew.rst``
-     - ``a26eb29`` on the placed top of ``21-run-of-record.rst``
+     - ``1d005d0`` on the placed top of ``21-run-of-record.rst``
      - ``sbr_top``
      - clock tree, both modes' repair
      - 0.0
@@ -324,3 +324,13 @@ on the final top of the run of record (``21-run-of-record.rst``, commit ``1bdc69
      - -
      - -
      - 9,167.1
+   * - ``25-release-build.rst``
+     - ``3ccd2df`` to ``bfe174e``
+     - both
+     - sign-off
+     - 0.0 (latches)
+     - 0
+     - +0.08 (FF, shift)
+     - 0
+     - 0 (router)
+     - 9,197.2

@@ -29,9 +29,11 @@ The design as a whole is **not signed off**. The figures below come from the run
   outputs the random runs cannot move (runs/23-rtl-proof.rst). The `record` check compared with the older top
   of runs/11, and `signoff.csv` now holds this top's figures. Of the project's scripts, the clock tree check
   fails on `cpri_clk` skew, 98.1 ps against 80 ps; all others pass.
-- The resampler's RTL is changed so that the proof can complete (commit `c1e5eaa`). A top built from it has not
-  been judged yet; its build from an empty folder was started at commit `bfe174e`, whose design inputs are
-  those of `3ccd2df`.
+- The release build (runs/25-release-build.rst) made both levels from an empty build folder with the design
+  inputs of `3ccd2df` (the resampler RTL of `c1e5eaa`) and the record file of `bfe174e`. `signoff run` gave
+  **SIGNOFF PASS for `sbr_link` (28 checks) and for `sbr_top` (30 checks)**, the proof against the RTL included.
+  The project's clock tree check (`cpri_clk` 70.7 ps) and hold-buffer check pass on it; its other scripts had
+  not finished at this commit, so the design is not yet signed off as a whole, and `--release` has not run.
 - The top's clock tree stage is changed after that build began (commit `1d005d0`, runs/24-cpri-skew.rst): it
   passes the clock tree check on the tree stage's database (`cpri_clk` 70.1 ps against 80), but no top with it
   has been routed or judged.
@@ -83,10 +85,9 @@ Closed:
 - CI (`make ci`) as listed under Building.
 
 Open (each also in [signoff/pending](signoff/pending) where sign-off or a project script judges it):
-- `rtl` on the top: the fix of `c1e5eaa` passes 7 of 7 on the floorplan database of its synthesis and on its
-  database after clock tree synthesis, where the old RTL's stopped (runs/23-rtl-proof.rst), but no routed top
-  from it has been judged.
-- `cpri_clk` skew: 98.1 ps against 80 ps in the run of record's top, between a register that the tree builder
+- `rtl` on the top is closed by the fix of `c1e5eaa`: 7 of 7 on the routed top of the release build
+  (runs/25-release-build.rst, runs/23-rtl-proof.rst).
+- `cpri_clk` skew: 70.7 ps in the release build (pass), but 98.1 ps against 80 ps in the run of record's top, between a register that the tree builder
   left without a leaf buffer (218.8 ps at SS) and the memories' read clock pins (up to 315.6 ps), which hung on
   register leaves behind their clock gates. The fix of `1d005d0` gives every such register a leaf buffer and
   hangs each gate ahead of its leaf; the check passes at 70.1 ps on the tree stage's database, with estimated
@@ -150,7 +151,7 @@ Run of record: `make signoff` at `1bdc698` (runs/21-run-of-record.rst), routed a
 | DRC, LVS, equivalence, `sbr_link` | clean | clean (no class beyond a stock block's) | run of record, signoff run |
 | DRC, LVS, equivalence, `sbr_top` | clean | DRC deck passes on 87 of 435 windows, LVS and equiv pass; rtl stopped without a verdict | run of record, signoff run |
 | Sign-off, `sbr_link` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run of record |
-| Sign-off, `sbr_top` | SIGNOFF PASS | SIGNOFF FAIL, 28 checks pass, rtl and record fail | run of record |
+| Sign-off, `sbr_top` | SIGNOFF PASS | SIGNOFF PASS, 30 checks (run of record, older resampler RTL: SIGNOFF FAIL, rtl and record) | 25-release-build, `make signoff` |
 | Power, `sbr_top` with partitions and memories | none stated | 65.2 mW at TT | run of record, signoff run |
 | Synthesized cells, `sbr_link` | about 21,000 (estimate); 14,500 planned | 15,531 | run of record |
 | Synthesized cells, `sbr_top` own | about 19,000 (estimate); 43,000 planned | 48,181 (43,961 without buffers and ties) | run of record, signoff run |
