@@ -79,6 +79,15 @@ port ``pkt_in_last`` to ``u_cfg.in_last_q``. IR drop is 0.96% (VSS) and 0.93% (V
 The project's clock tree check passes on this top: ``cpri_clk`` 70.7 ps (98.1 ps in the run of record),
 ``core_clk`` 59.9 ps in the top and across the hierarchy, the link clocks 29.9 to 30.1 ps, insertion delay 310.9 ps
 at the top and 304.5 ps into the partitions. The hold-buffer check passes (partition 5.30% func, 1.39% shift).
-The other project scripts were still running when this record was written.
+Flat timing passes in func and shift at SS, TT and FF, with lane and SYSREF hold at least +202.1 ps at SS counted
+from the capturing registers and ``core_clk`` setup at flops and memories of +21.1 ps at SS (the resampler's phase
+loop). The floorplan check passes at both levels (top: 57.5% utilization, widest channel 9.78 um), and the
+hold-buffer check gives the top 2.47% in func and 0.16% in shift. The others::
+
+    PASS hold at TT: no negative hold slack in func, shift
+    PASS scan shift: every chain shifts its pattern out after its length
+    PASS vt share: at most 35% SLVT at every level and in all
+    PASS xprop: every control output known at every sampled edge after its reset
+    signoff: every step passed
 
 Not run: ``signoff run --release`` on either level.

@@ -16,7 +16,8 @@ The notes for placing `sbr_top` in the hub are in [doc/integration.rst](doc/inte
 
 ## Status
 
-The design as a whole is **not signed off**. The figures below come from the run of record,
+The release build below gives SIGNOFF PASS at both levels with every project script passing; the design
+inputs are those of `3ccd2df`. The figures below come from the run of record,
 `make signoff SIGNOFF_CLEAN=0 THREADS=14 sbr_link_THREADS=8` in a clean checkout of commit `1bdc698`
 (runs/21-run-of-record.rst), unless a row names another run.
 
@@ -32,8 +33,10 @@ The design as a whole is **not signed off**. The figures below come from the run
 - The release build (runs/25-release-build.rst) made both levels from an empty build folder with the design
   inputs of `3ccd2df` (the resampler RTL of `c1e5eaa`) and the record file of `bfe174e`. `signoff run` gave
   **SIGNOFF PASS for `sbr_link` (28 checks) and for `sbr_top` (30 checks)**, the proof against the RTL included.
-  The project's clock tree check (`cpri_clk` 70.7 ps) and hold-buffer check pass on it; its other scripts had
-  not finished at this commit, so the design is not yet signed off as a whole, and `--release` has not run.
+  Every project script passes on it as well (flat timing at SS, TT and FF in both modes, TT hold, hold-buffer
+  share, SLVT share, clock skew and insertion delay with `cpri_clk` at 70.7 ps, floorplan and scan, scan shift,
+  four-state simulation), and `make signoff` ended with "every step passed". `signoff run --release` has not
+  run, and no release is marked yet.
 - The top's clock tree stage is changed after that build began (commit `1d005d0`, runs/24-cpri-skew.rst): it
   passes the clock tree check on the tree stage's database (`cpri_clk` 70.1 ps against 80), but no top with it
   has been routed or judged.
