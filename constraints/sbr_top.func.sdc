@@ -37,8 +37,9 @@ source /opt/signoff/sdc.tcl
 # The registers that capture these ports are inside the partitions, which the top times by
 # their Liberty views, so at_mean_arrival finds only the top's own jlink_clk registers, the
 # scan lockup latches, and counts each budget from their mean arrival. That is where sign-off
-# measures this level's budgets. The capturing registers are 84 to 119 ps later at SS, so this
-# is harsher for hold, and easier for setup, than the specification's reference by that much.
+# measures this level's budgets. The capturing registers are clocked later (doc/integration.rst
+# gives the offset per link and corner from the last recorded run), so this is harsher for hold,
+# and easier for setup, than the specification's reference by that offset.
 # scripts/check_flat_timing.py times these ports against the capturing registers.
 foreach link {0 1 2 3} {
   set outside [at_mean_arrival jlink_clk$link]

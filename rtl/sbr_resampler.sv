@@ -360,14 +360,13 @@ module sbr_resampler (
   end
 
   logic        look_valid;
-  logic        look_trim;
   logic        look_fault;
   logic [1:0]  look_channel;
   logic [5:0]  look_index;
   logic [3:0]  look_start;
   logic [15:0] look_fraction;
   logic [5:0]  look_fill;
-  logic        trim_fault;
+  logic        fill_fault;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -379,7 +378,6 @@ module sbr_resampler (
 
   always_ff @(posedge clk) begin
     if (lookup) begin
-      look_trim <= ch_trim[lookup_channel];
       look_fault <= lookup_fault;
       look_channel <= lookup_channel;
       look_index <= count_value;
@@ -389,7 +387,9 @@ module sbr_resampler (
     end
   end
 
-  assign trim_fault = look_valid && look_trim && look_fault;
+  // A fill outside 3 to 15 is a fault in both modes. In fixed-delay mode the fill comes from k, and nothing
+  // is re-centred.
+  assign fill_fault = look_valid && look_fault;
 
   // Hold a re-centre request until the channel's next output
   always_ff @(posedge clk) begin
@@ -715,7 +715,7 @@ module sbr_resampler (
       if (rst) begin
         err_count[8*c +: 8] <= '0;
       end else begin
-        err_count[8*c +: 8] <= err_count[8*c +: 8] + 8'(trim_fault && look_channel == 2'(c)) + 8'(overrun && push_channel == 2'(c));
+        err_count[8*c +: 8] <= err_count[8*c +: 8] + 8'(fill_fault && look_channel == 2'(c)) + 8'(overrun && push_channel == 2'(c));
       end
     end
   end

@@ -1211,6 +1211,31 @@
     wait_slots(2 * EMB_FRAMES, RECOVERY_TIMEOUT_NS, "four links at the stall allowance");
   endtask
 
+  // Program resampler channel 0 at a fixed delay outside the ring and check that its fill reads outside 3 to
+  // 15 and that every output in between counted a fault
+  task automatic check_fixed_faults(int delay);
+    localparam int OUTPUTS = 16;
+    logic [31:0] first;
+    logic [31:0] last;
+    realtime first_ns;
+    int counted;
+    int periods;
+    set_rs(0, rs_channel(0, 0, delay, 16'h4000, 1'b0));
+    #(4 * 3 * CPRI_PERIOD);
+    register_read(REG_RS_STATUS, first);
+    first_ns = $realtime;
+    #(OUTPUTS * 3 * CPRI_PERIOD);
+    register_read(REG_RS_STATUS, last);
+    counted = (int'(last[15:8]) - int'(first[15:8]) + 256) % 256;
+    periods = int'(($realtime - first_ns) / (3 * CPRI_PERIOD));
+    note($sformatf("rs_delay %0d: fill %0d, %0d faults counted in %0d output periods", delay, last[5:0], counted,
+                   periods));
+    if (last[5:0] >= FILL_MIN && last[5:0] <= FILL_MAX)
+      fail($sformatf("rs_delay %0d: fill %0d inside %0d to %0d", delay, last[5:0], FILL_MIN, FILL_MAX));
+    if (counted < periods - 1 || counted > periods + 1)
+      fail($sformatf("rs_delay %0d: %0d faults counted in %0d output periods", delay, counted, periods));
+  endtask
+
   // On-grid carrier through the resampler at a step of one and a fraction of 0.25, across resets
   task automatic test_resampler_grid();
     stream_smooth[0][0] = 1'b1;
@@ -1226,6 +1251,16 @@
     start_checking(4'b0001);
     wait_slots(2 * EMB_FRAMES, RECOVERY_TIMEOUT_NS, "fraction 0.25");
     note($sformatf("resampled carrier at offset %0d samples", slot_offset[0]));
+
+    // A fixed delay whose fill falls outside 3 to 15 counts a fault at every output (specification,
+    // Fixed-delay mode). The outputs are then not specified, so the checker stops first.
+    disarm_all();
+    check_fixed_faults(1);
+    check_fixed_faults(20);
+    set_rs(0, rs_channel(0, 0, rs_delay, 16'h4000, 1'b0));
+    #(SETTLE_NS + rs_fill_ns());
+    arm_all();
+    wait_slots(EMB_FRAMES, RECOVERY_TIMEOUT_NS, "fraction 0.25 after the faults");
     reset_links(4'b0001);
     reset_core();
     reset_cpri();

@@ -101,7 +101,12 @@ module write_latency (
   real    from_ns = 0.0;
   real    to_ns = 1.0e12;
 
+  // Fixed delay under test (the bench's rs_delay). Lookups at any other programmed delay, such as the bench's
+  // out-of-range phase that checks the fault count, are not judged.
+  int     judged_delay = 11;
+
   initial begin
+    void'($value$plusargs("rs_delay=%d", judged_delay));
     void'($value$plusargs("margin_from_ns=%f", from_ns));
     void'($value$plusargs("margin_to_ns=%f", to_ns));
     for (int l = 0; l < 4; l++) begin
@@ -194,13 +199,15 @@ module write_latency (
     end
 
     // Count the fill of each fixed-delay lookup
-    if (look_valid && !look_trim && $realtime >= from_ns && $realtime < to_ns)
+    if (look_valid && !look_trim && int'(ring_delay[look_channel]) == judged_delay && $realtime >= from_ns &&
+        $realtime < to_ns)
       fill_count[look_channel][look_fill]++;
 
     // Judge the four taps that a fixed-delay lookup reads at this edge, before a ring write at the same edge
     // The lookup takes x[k-1] to x[k+2] with k = n - rs_delay. The newest must be written, and the oldest must not
     // yet be overwritten by x[k+15].
-    if (look_valid && !look_trim && run_length[look_channel] >= 16 && count_run >= 64 &&
+    if (look_valid && !look_trim && int'(ring_delay[look_channel]) == judged_delay && run_length[look_channel] >= 16 &&
+        count_run >= 64 &&
         edge_number - last_write_edge[look_channel] <= PAUSE_EDGES && $realtime >= from_ns && $realtime < to_ns) begin
       channel = look_channel;
       position = int'(look_index) - int'(ring_delay[channel]);
@@ -388,7 +395,7 @@ bind sbr_top write_latency u_write_latency (
   .mem_wr_address (mem_wr_address),
   .mem_wr_mask    (mem_wr_mask),
   .look_valid     (u_resampler.look_valid),
-  .look_trim      (u_resampler.look_trim),
+  .look_trim      (u_resampler.ch_trim[u_resampler.look_channel]),
   .look_channel   (u_resampler.look_channel),
   .look_index     (u_resampler.look_index),
   .look_fill      (u_resampler.look_fill),
