@@ -334,3 +334,13 @@ on the final top of the run of record (``21-run-of-record.rst``, commit ``1bdc69
      - 0
      - 0 (router)
      - 9,197.2
+   * - ``26-fixed-delay-faults.rst``
+     - ``e96e4cb``
+     - ``sbr_top``
+     - RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -63,6 +63,9 @@ Closed:
   and a direct low end at the allowance of 3 stall cycles (runs/14-resampler-loop.rst, runs/15-mutants.rst,
   runs/16-delay-range.rst). Sign-off's bench, coverage and mutant checks pass at both levels (run of record:
   mutants 28 of 30 and 19 of 20 at the top, lines 99.65% and branches 98.33%; partition 29 of 30 and 19 of 20).
+- In fixed-delay mode a fill outside 3 to 15 counts as a fault, as the specification says, since commit
+  `e96e4cb`; test=resampler_grid checks the count at fixed delays of 1 and 20, and fails on the RTL before
+  (runs/26-fixed-delay-faults.rst). Not yet in a routed top: the layouts above are from the RTL before it.
 - The delay range in the specification is measured from the pipeline as built and run at its ends
   (runs/16-delay-range.rst), and `rs_delay` is run at 5, 10, 11, 12 and 15 with every resampled output exact
   at a half fraction, so 5 to 15 may be used; 4 and 16 fail (runs/22-rs-delay-ends.rst).
@@ -108,8 +111,6 @@ Open (each also in [signoff/pending](signoff/pending) where sign-off or a projec
   R21). The interface tells you to stop a channel with its port and carrier kept. Carrying them with each
   sample was tried and made test=packets fail with a memory slot collision that was not analysed, so the RTL
   is unchanged; test=packets still writes RS_CTRL as 0 at its end without checking the stale samples.
-- In fixed-delay mode the specification counts a fill outside 3 to 15 as a fault, but `sbr_resampler` counts
-  faults only with the trim on (runs/22-rs-delay-ends.rst).
 - Mutant survivors. Survivor 27 of the top's draw (one memory's write arbiter with a fixed order) is not
   equivalent: in the new phase of test=delays it moves a write past the delay range's allowance, which the
   sample RAM's collision assertion stops in RTL simulation, but sign-off's mutant netlists carry no assertion
@@ -123,9 +124,6 @@ Open (each also in [signoff/pending](signoff/pending) where sign-off or a projec
   cannot reach the output; `tests/rs_delay_ends.py` checks the taps outside sign-off (runs/22-rs-delay-ends.rst).
 - The packet output offers each word for one cycle and re-offers it two cycles later, at most one word every
   two cycles.
-- A comment in `constraints/sbr_top.func.sdc` puts the lane registers 84 to 119 ps after the top's reference
-  registers at SS; the run of record gives 62 to 92 ps (doc/integration.rst). The comment is kept until the
-  next change of the constraints, since the file is an input of every flow stage.
 
 ## Targets and results
 
