@@ -90,4 +90,21 @@ hold-buffer check gives the top 2.47% in func and 0.16% in shift. The others::
     PASS xprop: every control output known at every sampled edge after its reset
     signoff: every step passed
 
-Not run: ``signoff run --release`` on either level.
+Release bars
+------------
+
+``signoff run signoff/NAME.toml --release`` ran on both levels of this build, from the clean checkout of
+``bfe174e`` with its build folder (``-j 3`` for the partition, ``-j 6`` for the top, each with its own ``--out``),
+after the next clean build had started beside it. Both pass, with nothing open::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sbr_link: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+    PASS  rtl          7 of 7 items passed, 2018 s
+    PASS  mutants      2 of 2 items passed, 2556 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sbr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The figures equal those of the run above. Each ``report.json`` reads ``"release": true`` with no check left out.
+This build's stages came from three checkouts, so it is not the single-commit build that a release needs; it
+stands as the fallback if that build fails.
