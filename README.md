@@ -41,6 +41,12 @@ inputs are those of `3ccd2df`. The figures below come from the run of record,
   passes the clock tree check on the tree stage's database (`cpri_clk` 70.1 ps against 80), but no top with it
   has been routed or judged.
 
+- A build of commit `e96e4cb` from an empty build folder in one clean checkout (runs/27-release.rst) is the
+  release candidate. Its partition is byte for byte that of the run of record and gives SIGNOFF PASS (28
+  checks); its top, with the clock tree change of `1d005d0` and the fixed-delay fault count, reached detailed
+  routing with no global-routing overflow and hold met at every corner after global routing. Its top's
+  routing, sign-off, scripts, hand-off and `--release` runs have not finished, so no release is marked yet.
+
 Figures below name their run; records are in [runs/](runs/README.rst).
 
 RTL freeze is declared at commit `b2268ba`. Later RTL changes need a reason from a report, a review or a
