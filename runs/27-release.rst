@@ -62,15 +62,15 @@ Top
      - no overflow; setup 0.0 ps at the lockup latches, ``cpri_clk`` +985.2 ps at SS; hold +4.8 ps at FF;
        hold buffers 2.48% of cell area
    * - Detailed routing
-     - over 3 h 15 min so far
+     - about 3 h 40 min
      - 19,464, 2,191, 1,611, 63, 8 and 8 markers after its first six passes (the previous build: 19,398, 2,110,
-       1,716, 23, 0); the stubborn-tile pass was at 3 markers when this record was last written
+       1,716, 23, 0), and no marker after the stubborn-tile pass
 
-Not yet run
------------
+How it ended
+------------
 
-The top's detailed routing had not ended when this record was last written, so its ECO, final stage, GDS,
-sign-off, the project's scripts, the hand-off and ``signoff run --release`` have not run on this build. The
-stages that ended keep their stamps in the build folder, and ``make signoff SIGNOFF_CLEAN=0 THREADS=14
-sbr_link_THREADS=8`` in a clean checkout of ``e96e4cb`` with the same build folder resumes from them; every
-stage then still comes from ``e96e4cb``. If the build folder is lost, the build starts again from synthesis.
+The top's detailed routing ended with no router marker, and its ECO stage had started when the machine was
+shut down. The build folder did not survive, so the top's ECO, final stage, GDS, sign-off, the project's scripts,
+the hand-off and ``signoff run --release`` never ran on this build, and its logs are lost; the routing time and
+markers above are those printed while it ran. Nothing of the top of this build is signed off. The build was
+made again from an empty build folder in ``28-release.rst``.

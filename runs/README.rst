@@ -344,13 +344,13 @@ on the final top of the run of record (``21-run-of-record.rst``, commit ``1bdc69
      - -
      - -
      - -
-   * - ``27-release.rst``, not finished
+   * - ``27-release.rst``, build folder lost
      - ``e96e4cb``
      - both
-     - partition signed off; top in detailed routing
+     - partition signed off; top routed, not judged
      - 0.0 (latches, global routing)
      - 0
      - +4.8 (FF, global routing)
      - 0
-     - 3 (router, not ended)
+     - 0 (router)
      - 9,172.6 (global routing)
