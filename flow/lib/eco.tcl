@@ -520,24 +520,26 @@ global_route -end_incremental
 # Clear the stored pin access of every cell, so that the router finds it again for all
 # of them. New and resized cells have none, and the router's write-back of access
 # points crashes on a mix of both.
-set masters [dict create]
-set most -1
-foreach inst [$block getInsts] {
-  dict set masters [[$inst getMaster] getName] [$inst getMaster]
-  set most [expr {max($most, [$inst getPinAccessIdx])}]
-  $inst setPinAccessIdx -1
-}
-dict for {name master} $masters {
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      for {set index 0} {$index <= $most} {incr index} {
-        $mpin clearPinAccess $index
+proc clear_pin_access {block} {
+  set masters [dict create]
+  set most -1
+  foreach inst [$block getInsts] {
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+    set most [expr {max($most, [$inst getPinAccessIdx])}]
+    $inst setPinAccessIdx -1
+  }
+  dict for {name master} $masters {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set index 0} {$index <= $most} {incr index} {
+          $mpin clearPinAccess $index
+        }
       }
     }
   }
-}
-foreach point [$block getAccessPoints] {
-  odb::dbAccessPoint_destroy $point
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
 }
 
 # Hold every routed net while the unrouted ones are routed. A plain incremental route
@@ -546,39 +548,90 @@ foreach point [$block getAccessPoints] {
 # untouched wires. A held net's own wire is detached meanwhile, since the router's
 # write-back destroys it, and so are its guides, since the router rejects a guide whose
 # pins it skips.
-set held {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
+proc hold_routed_nets {block} {
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+        [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+    set wire [$net getWire]
+    set swire [hold_net $net]
+    $wire detach
+    lappend held $net $wire $swire $guides
   }
-  set guides {}
-  foreach guide [$net getGuides] {
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
-      [$guide isJumper] [$guide isConnectedToTerm]]
-  }
-  $net clearGuides
-  set wire [$net getWire]
-  set swire [hold_net $net]
-  $wire detach
-  lappend held $net $wire $swire $guides
+  return $held
 }
-::flow::log "eco: [expr {[llength $held] / 4}] routed nets held as special wiring"
-
-set violations $::flow::reports/5_3_eco_drc.rpt
-detailed_route -output_drc $violations -verbose 1
-set markers [drt::detailed_route_num_drvs]
 
 # Release the held nets with their own wires and guides.
-foreach {net wire swire guides} $held {
-  odb::dbSWire_destroy $swire
-  $net clearSpecial
-  $wire attach $net
-  foreach entry $guides {
-    lassign $entry layer via_layer box congested jumper to_term
-    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-    $guide setIsJumper $jumper
-    $guide setIsConnectedToTerm $to_term
+proc release_nets {held} {
+  foreach {net wire swire guides} $held {
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    $wire attach $net
+    foreach entry $guides {
+      lassign $entry layer via_layer box congested jumper to_term
+      set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $to_term
+    }
   }
+}
+
+# Signal nets named in a router report's markers
+proc marker_nets {block report} {
+  set names [dict create]
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    if {![string match *srcs:* $line]} {
+      continue
+    }
+    foreach token [lrange [split [string trim $line] " "] 1 end] {
+      if {[string match net:* $token]} {
+        set net [$block findNet [string range $token 4 end]]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set names [$net getName] $net
+        }
+      }
+    }
+  }
+  close $channel
+  return $names
+}
+
+# Route the touched nets with every other net held. Where a marker remains, the routed
+# nets that it names lose their wires and are routed again with the rest held, up to
+# three times.
+set violations $::flow::reports/5_3_eco_drc.rpt
+set rerouted {}
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  clear_pin_access $block
+  set held [hold_routed_nets $block]
+  ::flow::log "eco: route $attempt, [expr {[llength $held] / 4}] routed nets held as special wiring"
+  detailed_route -output_drc $violations -verbose 1
+  set markers [drt::detailed_route_num_drvs]
+  release_nets $held
+  if {$markers == 0 || $attempt == 3} {
+    break
+  }
+  set again [marker_nets $block $violations]
+  if {[dict size $again] == 0} {
+    break
+  }
+  dict for {name net} $again {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {$name ni $touched && $name ni $rerouted} {
+      lappend rerouted $name
+    }
+  }
+  ::flow::log "eco: $markers router markers; routing [dict size $again] nets named in them again"
 }
 
 # Check antennas, then fill and connect the supplies again. The kit's LEF has no
@@ -614,6 +667,10 @@ foreach name [lsort [dict keys $moved_drivers]] {
 puts $channel "cells moved by legalization: [llength $moved]"
 puts $channel "nets routed again: [llength $touched]"
 foreach name [lsort $touched] {
+  puts $channel "  $name"
+}
+puts $channel "untouched nets routed again for router markers: [llength $rerouted]"
+foreach name [lsort $rerouted] {
   puts $channel "  $name"
 }
 puts $channel "router_violations $markers"
