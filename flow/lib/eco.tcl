@@ -623,6 +623,9 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
   if {[dict size $again] == 0} {
     break
   }
+  # Their wires go inside an incremental global route, which gives them new guides;
+  # the router rejects the guides that a held net gets back.
+  global_route -start_incremental
   dict for {name net} $again {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -631,6 +634,7 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
       lappend rerouted $name
     }
   }
+  global_route -end_incremental
   ::flow::log "eco: $markers router markers; routing [dict size $again] nets named in them again"
 }
 
