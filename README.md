@@ -16,36 +16,23 @@ The notes for placing `sbr_top` in the hub are in [doc/integration.rst](doc/inte
 
 ## Status
 
-The release build below gives SIGNOFF PASS at both levels with every project script passing; the design
-inputs are those of `3ccd2df`. The figures below come from the run of record,
-`make signoff SIGNOFF_CLEAN=0 THREADS=14 sbr_link_THREADS=8` in a clean checkout of commit `1bdc698`
-(runs/21-run-of-record.rst), unless a row names another run.
+The release candidate is the build of runs/28-release.rst: the design inputs of `e96e4cb` built from an
+empty build folder in one clean checkout, with the ECO stage of `b868936`. Figures below come from the run of
+record, `make signoff` at `1bdc698` (runs/21-run-of-record.rst), unless a row names another run. No release
+is marked.
 
-- `sbr_link` is signed off: SIGNOFF PASS, 28 checks, setup +126.5 ps at SS, hold +2.8 ps at FF, 15,531 cells,
-  2.50 mW. Built again from an empty build folder at the same inputs, it gave the same netlist, DEF, LEF and
-  Liberty byte for byte.
-- `sbr_top` of the run of record is routed with no router marker, its ECO stage added one hold cell for a 0.6 ps
-  miss at FF, and sign-off passed 28 checks on that database. Two did not pass. The proof against the RTL
-  (`rtl`) stopped without a verdict, because the resampler had registers that synthesis drops and whose
-  outputs the random runs cannot move (runs/23-rtl-proof.rst). The `record` check compared with the older top
-  of runs/11, and `signoff.csv` now holds this top's figures. Of the project's scripts, the clock tree check
-  fails on `cpri_clk` skew, 98.1 ps against 80 ps; all others pass.
-- The release build (runs/25-release-build.rst) made both levels from an empty build folder with the design
-  inputs of `3ccd2df` (the resampler RTL of `c1e5eaa`) and the record file of `bfe174e`. `signoff run` gave
-  **SIGNOFF PASS for `sbr_link` (28 checks) and for `sbr_top` (30 checks)**, the proof against the RTL included.
-  Every project script passes on it as well (flat timing at SS, TT and FF in both modes, TT hold, hold-buffer
-  share, SLVT share, clock skew and insertion delay with `cpri_clk` at 70.7 ps, floorplan and scan, scan shift,
-  four-state simulation), and `make signoff` ended with "every step passed". `signoff run --release` has not
-  run, and no release is marked yet.
-- The top's clock tree stage is changed after that build began (commit `1d005d0`, runs/24-cpri-skew.rst): it
-  passes the clock tree check on the tree stage's database (`cpri_clk` 70.1 ps against 80), but no top with it
-  has been routed or judged.
-
-- A build of commit `e96e4cb` from an empty build folder in one clean checkout (runs/27-release.rst) is the
-  release candidate. Its partition is byte for byte that of the run of record and gives SIGNOFF PASS (28
-  checks); its top, with the clock tree change of `1d005d0` and the fixed-delay fault count, reached detailed
-  routing with no global-routing overflow and hold met at every corner after global routing. Its top's
-  routing, sign-off, scripts, hand-off and `--release` runs have not finished, so no release is marked yet.
+- `sbr_link` of runs/28 is signed off: SIGNOFF PASS, 28 checks, with every figure equal to the recorded one
+  (setup +126.5 ps at SS, hold +2.8 ps at FF, 15,531 cells, 114,086 um of wire, 2.50 mW); its detailed routing
+  took 27 minutes at 14 threads.
+- `sbr_top` of runs/28 routed with no marker in 1 h 23 min at 14 threads, and synthesis to the top's GDS took
+  2 h 29 min for both levels. On its first ECO database sign-off failed two checks: clock-pin slew at TT,
+  63.4 ps against 60 ps on six flops of one framer memory entry whose leaf buffer stood 20 um from them, and
+  `record`, whose exact count of excepted endpoints fell from 482 to 480 with the RTL of `e96e4cb`. Every
+  project script passed on that database. The ECO stage now moves such a clock driver to its loads
+  (`b1efc0c`, `882d244`, `b868936`); its run and the sign-off after it are in runs/28-release.rst.
+- The earlier release build (runs/25-release-build.rst, design inputs of `3ccd2df`) gave SIGNOFF PASS at both
+  levels, passed `signoff run --release`, and every project script passed, but its stages came from three
+  checkouts and its RTL lacks the fixed-delay fault count of `e96e4cb`.
 
 Figures below name their run; records are in [runs/](runs/README.rst).
 
@@ -105,14 +92,13 @@ Open (each also in [signoff/pending](signoff/pending) where sign-off or a projec
   hangs each gate ahead of its leaf; the check passes at 70.1 ps on the tree stage's database, with estimated
   wires, and `core_clk` insertion reads 339.7 ps against 350 there (runs/24-cpri-skew.rst). It has not been
   routed.
-- Run time. A `make signoff` from a clean checkout takes about 7 hours on 15 cores: 2 hours of detailed
-  routing for the partition at 8 threads and 2 h 46 min for the top at 14. The router's first three passes
-  reroute every net, and three quarters of each pass goes into marking costs around the shapes near each net,
-  which follows the density of shapes, not the strap pitch or the pin access. Sparse rail vias save less than a
-  tenth, six access points per pin change nothing, larger router cells halved the top's use of 14 threads, and
-  neither the M2 rails nor a scan order by clock leaf shortened it (runs/13-route-runtime.rst,
-  runs/18-top-rebuild.rst, runs/06-scan-reorder.rst). A top from synthesis through sign-off does not fit in one
-  working session with its other work.
+- Run time. On the machine of runs/28 the partition's detailed routing took 27 minutes at 14 threads and the
+  top's 1 h 23 min, with the same markers pass for pass as the earlier runs at a third of their CPU time, and
+  synthesis to GDS of both levels took 2 h 29 min. The earlier diagnosis found no single cause in the design:
+  three quarters of each pass goes into marking costs around the shapes near each net, which follows the
+  density of shapes, not the strap pitch or the pin access; sparse rail vias save less than a tenth
+  (runs/13-route-runtime.rst, runs/18-top-rebuild.rst). The run time therefore depends on the machine; on
+  the earlier one a rebuild took about 7 hours.
 - A resampler channel's outputs still in its pipeline take a new RS_CTRL's port and carrier (design review
   R21). The interface tells you to stop a channel with its port and carrier kept. Carrying them with each
   sample was tried and made test=packets fail with a memory slot collision that was not analysed, so the RTL
