@@ -28,4 +28,4 @@ $(B)/5_3_eco.odb: $(B)/stamps/eco.sha
 	fi
 	@for report in $(ECO_REPORTS); do if [ -f $$report ]; then cat $$report; echo; fi; done \
 	  > $(B)/reports/5_3_eco.txt
-	@grep -E "^(failing|changed|clock|cells|nets|router)" $(B)/reports/5_3_eco_changes.txt
+	@grep -E "^(failing|changed|cells|nets|router)" $(B)/reports/5_3_eco_changes.txt

@@ -113,11 +113,66 @@ written.
   ``look_trim`` register. The count is recorded exactly, so the record is renewed from this build once it
   passes.
 
-Second ECO
-----------
+Clock driver move in the ECO stage
+----------------------------------
 
-The first move of the clock driver routed its four nets with one M6 spacing marker against a held net
-(``net5211``), which the held net cannot give way to. ``882d244`` routes the nets named in a marker again with
-the rest held; the router then rejected the held net's restored guides (DRT-0218), so ``b868936`` gives those
-nets new guides from an incremental global route. This record is written while that ECO runs; its result is
-added below when it ends.
+Three ECO runs on the routed top of this build (``make BLOCK=sbr_top final`` in clean checkouts of each
+commit, 14 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - ECO stage
+     - Result
+   * - ``b1efc0c``
+     - moves the driver of each clock net with a register or latch clock pin over 58 ps at TT to the middle of
+       its loads, routes its two nets again with every other net held
+     - the check found the one net that sign-off found (63.4 ps); the move, the hold cell and four nets routed
+       again left one M6 spacing marker between the leaf's input net
+       (``clknet_0_u_framer0.g_memory[0].g_entry[5].entry_clock``) and a held net (``net5211``)
+   * - ``882d244``
+     - routes the nets that a marker names again, with the rest held, up to three times
+     - the second route stopped with ``[ERROR DRT-0218] Guide is not connected to design for net net5211``:
+       the router rejects the guides that a held net gets back
+   * - ``b868936``
+     - gives those nets new guides from an incremental global route first
+     - the same error; the incremental global route does not route a net again only because its wire was
+       removed, so ``net5211`` kept the guides it got back
+
+The ECO stage went back to that of ``e96e4cb``, whose database routes clean and fails sign-off only on the
+slew of these six pins and on the record. The slew miss stays open in ``signoff/pending``. Two ways remain
+untried: a new leaf buffer among the loads, fed by the old one, which leaves the held wires as they are; and
+the same move before detailed routing, in the clock tree stage, where the router is still free to give way.
+The top of this build was therefore not signed off, ``signoff run --record`` and ``--release`` were not run on
+it, and its hand-off views are those of the first ECO database.
+
+Release bars of the partition
+-----------------------------
+
+``signoff run signoff/sbr_link.toml --release --out ... -j 3`` on this build's partition, beside the top's
+routing, from the checkout of ``e96e4cb``::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sbr_link: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Its ``report.json`` reads ``"release": true`` with no check left out. A first try with ``--release --record``
+together stopped with "SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of
+your own"; the partition's figures equal the record, so none was written.
+
+Hand-off reports of the first ECO database
+------------------------------------------
+
+``make signoff`` wrote the hand-off of both levels from the final databases of the first ECO (before the
+clock driver move), at 15:50. First lines of the hold reports (func; shift gives the same worst slacks)::
+
+    hold_func_SS sbr_top: Worst hold slack 16.8 ps at u_framer1.g_memory[1].g_entry[7].entry_q[8]$_DFF_P_/SI, 27054 endpoints timed, 0 below zero.
+    hold_func_TT sbr_top: Worst hold slack 8.3 ps at u_resampler.held_quadrature[23]$_DFFE_PP_/SI, 27054 endpoints timed, 0 below zero.
+    hold_func_FF sbr_top: Worst hold slack 0.3 ps at u_xbar.rs_in_data[30]$_DFF_P_/SI, 27054 endpoints timed, 0 below zero.
+    hold_func_SS sbr_link: Worst hold slack 17.9 ps at g_buffer[0].u_buffer.g_entry[5].data[8]$_DFF_P_/SI, 12013 endpoints timed, 0 below zero.
+    hold_func_TT sbr_link: Worst hold slack 8.1 ps at g_buffer[1].u_buffer.g_entry[19].data[57]$_DFF_P_/SI, 12013 endpoints timed, 0 below zero.
+    hold_func_FF sbr_link: Worst hold slack 2.8 ps at g_buffer[1].u_buffer.g_entry[19].data[57]$_DFF_P_/SI, 12013 endpoints timed, 0 below zero.
+
+Hold buffers: top 2.30% of standard-cell area in func and 0.18% in shift; partition 5.30% and 1.39%.
+Sign-off's figures of that top: 48,278 cells, 9,172.7 um2 of cells, 392,427 um of wire, 65.26 mW at TT,
+IR drop 0.97% (VSS) and 0.94% (VDD) against 2%, lines 99.65% and branches 98.33%, mutants 28 of 30 and 19 of 20.

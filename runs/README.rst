@@ -355,7 +355,7 @@ on the final top of the run of record (``21-run-of-record.rst``, commit ``1bdc69
      - 0 (router)
      - 9,172.6 (global routing)
    * - ``28-release.rst``
-     - ``e96e4cb``, ECO of ``b868936``
+     - ``e96e4cb``
      - both
      - partition signed off; top sign-off on its first ECO: clock slew and record fail
      - 0.0 (latches)

@@ -7,10 +7,6 @@ set step $::env(ECO_STEP)
 set corners $::env(CORNERS)
 set margin $::env(ECO_HOLD_MARGIN_PS)
 set modes [dict create func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)]
-# Sign-off holds every clock pin to 60 ps of slew at TT on ASAP7. The ECO moves the
-# driver of a clock net with a pin over the trigger below to the middle of its loads.
-set clock_slew_limit_ps 60.0
-set clock_slew_trigger_ps 58.0
 set input $::flow::build/5_route.odb
 set output $::flow::build/5_3_eco.odb
 
@@ -70,70 +66,6 @@ proc electrical_violations {} {
   }
   close $channel
   return $lines
-}
-
-# Worst slew at TT of one pin, in ps, from report_slews (rise and fall, early:late)
-proc pin_slew_tt {pin} {
-  sta::redirect_string_begin
-  report_slews -scenes TT $pin
-  set text [sta::redirect_string_end]
-  set worst 0.0
-  foreach {match value} [regexp -all -inline {:([-0-9.]+)} $text] {
-    set worst [expr {max($worst, $value)}]
-  }
-  return $worst
-}
-
-# Clock nets with a register or latch clock pin over a slew, as {net {worst pin}}. These
-# are the pins that sign-off's limit counts; clock gates, partitions and memories are
-# left out, as there.
-proc slow_clock_nets {trigger} {
-  set found [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK" || [$master isBlock]
-          || [string match ICG* [$master getName]]} {
-        continue
-      }
-      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      set slew [pin_slew_tt [get_pins $name]]
-      if {$slew > $trigger && (![dict exists $found [$net getName]]
-          || $slew > [lindex [dict get $found [$net getName]] 0])} {
-        dict set found [$net getName] [list $slew $name]
-      }
-    }
-  }
-  return $found
-}
-
-# The driver of a clock net and the middle of its loads, as {instance x y} in database
-# units, or {} where the driver is not a clock buffer or inverter
-proc clock_driver_move {net_name} {
-  set net [[ord::get_db_block] findNet $net_name]
-  set driver {}
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[$iterm isInputSignal]} {
-      set box [[$iterm getInst] getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
-    }
-  }
-  if {$driver eq {} || [llength $xs] == 0
-      || ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} {
-    return {}
-  }
-  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-  set master [$driver getMaster]
-  return [list [$driver getName] [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]]
 }
 
 # Insert one delay cell in front of a load pin or output port, placed beside it.
@@ -295,30 +227,6 @@ if {$step eq "check"} {
     puts $channel "  $line"
   }
 
-  # Clock pin slew at TT, which is the same in both modes' trees, so only func plans.
-  set clock_moves {}
-  if {$mode eq "func"} {
-    set slow [slow_clock_nets $clock_slew_trigger_ps]
-    set over 0
-    dict for {net worst} $slow {
-      if {[lindex $worst 0] > $clock_slew_limit_ps} {
-        incr over
-      }
-    }
-    puts $channel "clock nets with a pin over $clock_slew_limit_ps ps of slew at TT: $over;\
-      over $clock_slew_trigger_ps ps: [dict size $slow]"
-    dict for {net worst} $slow {
-      set move [expr {$when eq "before" ? [clock_driver_move $net] : {}}]
-      puts $channel [format "  %-60s %8.1f at %s%s" $net [lindex $worst 0] [lindex $worst 1] \
-        [expr {$move eq {} ? "" : ", driver [lindex $move 0] to be moved to its loads"}]]
-      if {$move ne {}} {
-        lappend clock_moves $move
-      } elseif {$when eq "before"} {
-        puts $channel "    its driver is not a clock buffer or inverter, so the ECO leaves it"
-      }
-    }
-  }
-
   # Plan the hold repair on the database that is checked before the ECO. Delay cells
   # go in front of each failing pin, one at a time, until its hold slack reaches the
   # margin at every corner, and never so many that its setup slack goes below zero.
@@ -353,7 +261,7 @@ if {$step eq "check"} {
   if {$when eq "before"} {
     set channel [open [plan_file $mode] w]
     puts $channel [list hold $plan hold_failing [dict size $hold] setup [dict size $setup] \
-      electrical [llength $electrical] clock_moves $clock_moves]
+      electrical [llength $electrical]]
     close $channel
   }
   exit
@@ -376,8 +284,6 @@ foreach mode [dict keys $modes] {
   lappend failing "failing in $mode: [dict get $plan hold_failing] hold and [dict get $plan setup] setup\
     endpoints, [dict get $plan electrical] slew, capacitance and fanout violations"
 }
-set clock_moves [dict get $plans func clock_moves]
-lappend failing "clock drivers to move to their loads for slew at TT: [llength $clock_moves]"
 set setup [dict get $plans func setup]
 set electrical [expr {[dict get $plans func electrical] + [dict get $plans shift electrical]}]
 set report $::flow::reports/5_3_eco_changes.txt
@@ -389,7 +295,7 @@ if {[dict get $plans shift setup] > 0} {
 
 # Copy the input when there is nothing to repair, so that the final stage's stamp stays
 # unchanged.
-if {[dict size $hold] == 0 && $setup == 0 && $electrical == 0 && [llength $clock_moves] == 0} {
+if {[dict size $hold] == 0 && $setup == 0 && $electrical == 0} {
   file copy -force $input $::flow::build/tmp/5_3_eco.odb
   file rename -force $::flow::build/tmp/5_3_eco.odb $output
 
@@ -420,18 +326,9 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair inside an incremental global route: the clock drivers moved to their loads,
-# setup and electrical violations in the functional mode, then the planned delay cells
-# of both modes.
+# Repair inside an incremental global route: setup and electrical violations in the
+# functional mode, then the planned delay cells of both modes.
 global_route -start_incremental
-set moved_drivers [dict create]
-foreach move $clock_moves {
-  lassign $move name x y
-  set inst [$block findInst $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  dict set moved_drivers $name 1
-}
 if {$setup > 0} {
   repair_timing -setup -setup_margin 0 -verbose
 }
@@ -451,8 +348,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
-      && ![dict exists $moved_drivers $name]} {
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -520,26 +416,24 @@ global_route -end_incremental
 # Clear the stored pin access of every cell, so that the router finds it again for all
 # of them. New and resized cells have none, and the router's write-back of access
 # points crashes on a mix of both.
-proc clear_pin_access {block} {
-  set masters [dict create]
-  set most -1
-  foreach inst [$block getInsts] {
-    dict set masters [[$inst getMaster] getName] [$inst getMaster]
-    set most [expr {max($most, [$inst getPinAccessIdx])}]
-    $inst setPinAccessIdx -1
-  }
-  dict for {name master} $masters {
-    foreach mterm [$master getMTerms] {
-      foreach mpin [$mterm getMPins] {
-        for {set index 0} {$index <= $most} {incr index} {
-          $mpin clearPinAccess $index
-        }
+set masters [dict create]
+set most -1
+foreach inst [$block getInsts] {
+  dict set masters [[$inst getMaster] getName] [$inst getMaster]
+  set most [expr {max($most, [$inst getPinAccessIdx])}]
+  $inst setPinAccessIdx -1
+}
+dict for {name master} $masters {
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      for {set index 0} {$index <= $most} {incr index} {
+        $mpin clearPinAccess $index
       }
     }
   }
-  foreach point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $point
-  }
+}
+foreach point [$block getAccessPoints] {
+  odb::dbAccessPoint_destroy $point
 }
 
 # Hold every routed net while the unrouted ones are routed. A plain incremental route
@@ -548,94 +442,39 @@ proc clear_pin_access {block} {
 # untouched wires. A held net's own wire is detached meanwhile, since the router's
 # write-back destroys it, and so are its guides, since the router rejects a guide whose
 # pins it skips.
-proc hold_routed_nets {block} {
-  set held {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set guides {}
-    foreach guide [$net getGuides] {
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
-        [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    $net clearGuides
-    set wire [$net getWire]
-    set swire [hold_net $net]
-    $wire detach
-    lappend held $net $wire $swire $guides
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
   }
-  return $held
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+      [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  $net clearGuides
+  set wire [$net getWire]
+  set swire [hold_net $net]
+  $wire detach
+  lappend held $net $wire $swire $guides
 }
+::flow::log "eco: [expr {[llength $held] / 4}] routed nets held as special wiring"
+
+set violations $::flow::reports/5_3_eco_drc.rpt
+detailed_route -output_drc $violations -verbose 1
+set markers [drt::detailed_route_num_drvs]
 
 # Release the held nets with their own wires and guides.
-proc release_nets {held} {
-  foreach {net wire swire guides} $held {
-    odb::dbSWire_destroy $swire
-    $net clearSpecial
-    $wire attach $net
-    foreach entry $guides {
-      lassign $entry layer via_layer box congested jumper to_term
-      set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-      $guide setIsJumper $jumper
-      $guide setIsConnectedToTerm $to_term
-    }
+foreach {net wire swire guides} $held {
+  odb::dbSWire_destroy $swire
+  $net clearSpecial
+  $wire attach $net
+  foreach entry $guides {
+    lassign $entry layer via_layer box congested jumper to_term
+    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $to_term
   }
-}
-
-# Signal nets named in a router report's markers
-proc marker_nets {block report} {
-  set names [dict create]
-  set channel [open $report]
-  foreach line [split [read $channel] "\n"] {
-    if {![string match *srcs:* $line]} {
-      continue
-    }
-    foreach token [lrange [split [string trim $line] " "] 1 end] {
-      if {[string match net:* $token]} {
-        set net [$block findNet [string range $token 4 end]]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          dict set names [$net getName] $net
-        }
-      }
-    }
-  }
-  close $channel
-  return $names
-}
-
-# Route the touched nets with every other net held. Where a marker remains, the routed
-# nets that it names lose their wires and are routed again with the rest held, up to
-# three times.
-set violations $::flow::reports/5_3_eco_drc.rpt
-set rerouted {}
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
-  clear_pin_access $block
-  set held [hold_routed_nets $block]
-  ::flow::log "eco: route $attempt, [expr {[llength $held] / 4}] routed nets held as special wiring"
-  detailed_route -output_drc $violations -verbose 1
-  set markers [drt::detailed_route_num_drvs]
-  release_nets $held
-  if {$markers == 0 || $attempt == 3} {
-    break
-  }
-  set again [marker_nets $block $violations]
-  if {[dict size $again] == 0} {
-    break
-  }
-  # Their wires go inside an incremental global route, which gives them new guides;
-  # the router rejects the guides that a held net gets back.
-  global_route -start_incremental
-  dict for {name net} $again {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    if {$name ni $touched && $name ni $rerouted} {
-      lappend rerouted $name
-    }
-  }
-  global_route -end_incremental
-  ::flow::log "eco: $markers router markers; routing [dict size $again] nets named in them again"
 }
 
 # Check antennas, then fill and connect the supplies again. The kit's LEF has no
@@ -664,17 +503,9 @@ puts $channel "cells removed: [llength $removed]"
 foreach name $removed {
   puts $channel "  $name"
 }
-puts $channel "clock drivers moved to their loads: [dict size $moved_drivers]"
-foreach name [lsort [dict keys $moved_drivers]] {
-  puts $channel "  $name"
-}
 puts $channel "cells moved by legalization: [llength $moved]"
 puts $channel "nets routed again: [llength $touched]"
 foreach name [lsort $touched] {
-  puts $channel "  $name"
-}
-puts $channel "untouched nets routed again for router markers: [llength $rerouted]"
-foreach name [lsort $rerouted] {
   puts $channel "  $name"
 }
 puts $channel "router_violations $markers"

@@ -16,8 +16,8 @@ The notes for placing `sbr_top` in the hub are in [doc/integration.rst](doc/inte
 
 ## Status
 
-The release candidate is the build of runs/28-release.rst: the design inputs of `e96e4cb` built from an
-empty build folder in one clean checkout, with the ECO stage of `b868936`. Figures below come from the run of
+The release candidate is the build of runs/28-release.rst: the design inputs of `e96e4cb` (the current
+design and flow) built from an empty build folder in one clean checkout. Figures below come from the run of
 record, `make signoff` at `1bdc698` (runs/21-run-of-record.rst), unless a row names another run. No release
 is marked.
 
@@ -25,11 +25,12 @@ is marked.
   (setup +126.5 ps at SS, hold +2.8 ps at FF, 15,531 cells, 114,086 um of wire, 2.50 mW); its detailed routing
   took 27 minutes at 14 threads.
 - `sbr_top` of runs/28 routed with no marker in 1 h 23 min at 14 threads, and synthesis to the top's GDS took
-  2 h 29 min for both levels. On its first ECO database sign-off failed two checks: clock-pin slew at TT,
-  63.4 ps against 60 ps on six flops of one framer memory entry whose leaf buffer stood 20 um from them, and
-  `record`, whose exact count of excepted endpoints fell from 482 to 480 with the RTL of `e96e4cb`. Every
-  project script passed on that database. The ECO stage now moves such a clock driver to its loads
-  (`b1efc0c`, `882d244`, `b868936`); its run and the sign-off after it are in runs/28-release.rst.
+  2 h 29 min for both levels. **It is not signed off**: sign-off failed two checks, clock-pin slew at TT,
+  63.4 ps against 60 ps on six flops of one framer memory entry whose leaf buffer stands 20 um from them, and
+  `record`, whose exact count of excepted endpoints fell from 482 to 480 with the RTL of `e96e4cb`. Both are
+  in signoff/pending. Every project script passed on that database, and its hand-off was written. Moving the
+  leaf buffer to its loads in the ECO stage left one router marker, and routing the marker's nets again
+  failed in the router, so the ECO stage stays that of `e96e4cb` (runs/28-release.rst).
 - The earlier release build (runs/25-release-build.rst, design inputs of `3ccd2df`) gave SIGNOFF PASS at both
   levels, passed `signoff run --release`, and every project script passed, but its stages came from three
   checkouts and its RTL lacks the fixed-delay fault count of `e96e4cb`.
@@ -84,6 +85,11 @@ Closed:
 - CI (`make ci`) as listed under Building.
 
 Open (each also in [signoff/pending](signoff/pending) where sign-off or a project script judges it):
+- Clock-pin slew of the top at TT: 63.4 ps against 60 ps on six flops of one framer memory entry in the
+  release build (runs/28-release.rst), and the record's count of excepted endpoints (480 against 482), which
+  is renewed once the top passes. Untried: a new leaf buffer among the loads in the ECO stage, or the move
+  in the clock tree stage before routing.
+- Release 1.0 is not marked: the top of the release build is not signed off.
 - `rtl` on the top is closed by the fix of `c1e5eaa`: 7 of 7 on the routed top of the release build
   (runs/25-release-build.rst, runs/23-rtl-proof.rst).
 - `cpri_clk` skew: 70.7 ps in the release build (pass), but 98.1 ps against 80 ps in the run of record's top, between a register that the tree builder
