@@ -546,8 +546,11 @@ The project's clock tree check (``scripts/check_clock_tree.py``) fails on the sa
 80 ps (``runs/21-run-of-record.rst``). The other project scripts pass on it, the TT hold check after a fix to
 the script itself (``3ccd2df``).
 
-A top built from the changed RTL has not been judged yet. So far its proof against the RTL has passed only on
-its floorplan database (``runs/23-rtl-proof.rst``).
+A top built from the current design (``runs/28-release.rst``, design inputs of ``e96e4cb``) has since been
+judged. Its proof against the RTL passes, as do 28 of sign-off's checks and every project script, but it
+fails two: the clock-pin slew at TT is 63.4 ps against 60 ps on six flops of one framer memory entry, and
+the recorded count of excepted endpoints (482) predates the RTL change that made it 480. The figures in this
+document are not yet taken from that build.
 
 The partition ``sbr_link`` is signed off. Rebuilt from synthesis with the current RTL and flow, it passed
 sign-off (SIGNOFF PASS, 28 checks) with the same figures as ``runs/04-link-route.rst``
