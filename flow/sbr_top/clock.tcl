@@ -116,6 +116,63 @@ foreach port {core_clk cpri_clk} {
   }
 }
 
+# Move each leaf buffer that stands far from its registers to their centre. Behind a
+# clock gate the tree builder put a framer memory entry's leaf with its siblings beside
+# the gate, 20 um from its ten flops; the wire from it gave those flops 63 ps of clock
+# slew at TT after routing, against the 60 ps limit. The wire moves to the leaf's input,
+# which a stronger buffer drives. Detailed placement below legalizes the moved buffers.
+set leaf_distance 6.0
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[::flow::output_pin $inst] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  set registers_only 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] ne "CLK" \
+          || ![regexp {^(SDF|DFF|ASYNC_DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      set registers_only 0
+      break
+    }
+    lappend loads $iterm
+  }
+  if {!$registers_only || [llength $loads] < 2 || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach iterm $loads {
+    lassign [::flow::pin_location $iterm] x y
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
+  }
+  set centre_x [expr {$x_sum / [llength $loads]}]
+  set centre_y [expr {$y_sum / [llength $loads]}]
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  set width [expr {double([$box xMax] - [$box xMin]) / $unit}]
+  set height [expr {double([$box yMax] - [$box yMin]) / $unit}]
+  set x [expr {double([$box xMin]) / $unit + $width / 2}]
+  set y [expr {double([$box yMin]) / $unit + $height / 2}]
+  set distance [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+  if {$distance > $leaf_distance} {
+    $inst setLocation [expr {round(($centre_x - $width / 2) * $unit)}] \
+      [expr {round(($centre_y - $height / 2) * $unit)}]
+    ::flow::log [format "leaf %s moved %.1f um to its %d registers at %.2f %.2f" \
+      [$inst getName] $distance [llength $loads] $centre_x $centre_y]
+    incr moved
+  }
+}
+::flow::log "$moved leaf buffers moved to their registers"
+
 # Feed each lockup latch from its clock's root through a buffer at each end.
 foreach entry $lockup_pins {
   lassign $entry port iterm
