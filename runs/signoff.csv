@@ -26,7 +26,7 @@ sbr_top,exceptions,30
 sbr_top,hold_slack_ns,0.002087
 sbr_top,max_delays_ns,11.548
 sbr_top,period_ns,0.941
-sbr_top,power_mw,55.0887
+sbr_top,power_mw,65.0982
 sbr_top,setup_slack_ns,0
 sbr_top,synth_cells,48278
 sbr_top,timed_endpoints,54260
