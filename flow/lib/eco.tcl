@@ -80,6 +80,15 @@ proc insert_delay_cell {name} {
   }
   set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] \
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]]
+
+  # Place the cell at a block's pin, since no row lies over the block.
+  if {[get_pins -quiet $name] ne ""} {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] found x y
+      set location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]]
+    }
+  }
   insert_buffer -buffer_cell [lindex $::flow::hold_cells 0] -load_pins $pin -location $location \
     -buffer_name hold_eco -net_name hold_eco_net
 }
@@ -284,11 +293,23 @@ foreach mode [dict keys $modes] {
   lappend failing "failing in $mode: [dict get $plan hold_failing] hold and [dict get $plan setup] setup\
     endpoints, [dict get $plan electrical] slew, capacitance and fanout violations"
 }
+
+# Pad the pins that no view times for hold with the block's fixed count of delay cells.
+if {[info exists ::env(ECO_PAD_PINS)]} {
+  foreach pin $::env(ECO_PAD_PINS) {
+    if {![dict exists $hold $pin] || [dict get $hold $pin] < $::env(ECO_PAD_CELLS)} {
+      dict set hold $pin $::env(ECO_PAD_CELLS)
+    }
+  }
+}
 set setup [dict get $plans func setup]
 set electrical [expr {[dict get $plans func electrical] + [dict get $plans shift electrical]}]
 set report $::flow::reports/5_3_eco_changes.txt
 set channel [open $report w]
 puts $channel [join $failing "\n"]
+if {[info exists ::env(ECO_PAD_PINS)]} {
+  puts $channel "padded with $::env(ECO_PAD_CELLS) delay cell each: [join $::env(ECO_PAD_PINS) {, }]"
+}
 if {[dict get $plans shift setup] > 0} {
   puts $channel "Setup fails in shift, which the repair does not time."
 }
