@@ -8,13 +8,11 @@ its two supplies and its timing views. The function behind the ports is given in
 and the ports themselves in the Grille-SBR interface.
 
 Every figure below names the run record that it comes from. Unless a table says otherwise, it comes from the
-final top of the run of record (``runs/21-run-of-record.rst``): one ``make signoff`` in a clean checkout of
-commit ``1bdc698``, whose RTL, constraint and flow files are those of ``382e0c0``. It built both levels from
-synthesis, so the partitions inside the top are those of the same run, and the hand-off views and reports were
-written from its final databases. Since that run the resampler's RTL has changed (``c1e5eaa``, which registers
-only the sum bits that reach a kept output). A top built from the changed RTL has not been judged yet, so pin
-positions, clock arrivals, slacks and power can move when it is. Timing figures rest on the partitions' Liberty
-views and on the memory's typical-only model, and are estimates for that reason too (see Memory model).
+final top of the run of record (``runs/29-run-of-record.rst``): ``make signoff`` at commit ``359be9d`` in a clean
+checkout. Both levels were built in that checkout from an empty build folder, so the partitions inside the top
+are those of the same build, and the hand-off views and reports were written from its final databases. The top's
+own timing figures rest on the partitions' Liberty views, and every figure that involves the memories rests on
+their typical-only model, so both are estimates (see Memory model).
 
 
 Outline and pins
@@ -22,12 +20,12 @@ Outline and pins
 
 The macro is 286.2 by 143.1 um, with its origin at the south-west corner. This outline is frozen in the flow's
 settings, so a rebuild keeps it. The abstract (``build/handoff/sbr_top/sbr_top.lef``, written by
-``make signoff`` from the final database, ``runs/21-run-of-record.rst``) obstructs M1 to M9 over the whole
+``make signoff`` from the final database, ``runs/29-run-of-record.rst``) obstructs M1 to M9 over the whole
 outline, so you must not route over it. Signal pins sit on M4 on the west and east edges and on M5 on the north
 edge. The south edge has no pins. The sides are fixed by ``flow/sbr_top/pins.tcl``, and the positions below are
 those that the pin placer chose in that run, read from the abstract at the pin centres.
 
-.. list-table:: Signal pins (``runs/21-run-of-record.rst``)
+.. list-table:: Signal pins (``runs/29-run-of-record.rst``)
    :header-rows: 1
    :widths: 22 34 8 8 8 20
 
@@ -48,13 +46,13 @@ those that the pin placer chose in that run, read from the abstract at the pin c
      - west
      - M4
      - 135
-     - y 78.5 to 104.9
+     - y 77.2 to 104.9
    * - Link 2
      - ``lane4_data``, ``lane5_data``, ``sysref2``, ``jlink_clk2``, ``jlink_rst_n2``
      - west
      - M4
      - 135
-     - y 46.5 to 70.7
+     - y 46.5 to 69.9
    * - Link 3
      - ``lane6_data``, ``lane7_data``, ``sysref3``, ``jlink_clk3``, ``jlink_rst_n3``
      - west
@@ -66,13 +64,13 @@ those that the pin placer chose in that run, read from the abstract at the pin c
      - east
      - M4
      - 66
-     - y 121.4 to 141.5
+     - y 126.6 to 141.9
    * - CPRI port 1
      - ``cpri1_data``
      - east
      - M4
      - 66
-     - y 71.6 to 77.8
+     - y 71.6 to 77.9
    * - CPRI port 2
      - ``cpri2_data``
      - east
@@ -90,49 +88,50 @@ those that the pin placer chose in that run, read from the abstract at the pin c
      - east
      - M4
      - 3
-     - y 17.1 to 78.2
+     - y 6.8 to 74.7
    * - Packets in
      - ``pkt_in_valid``, ``pkt_in_data``, ``pkt_in_last``, ``pkt_in_ready``
      - north
      - M5
      - 35
-     - x 200.0 to 226.2
+     - x 162.1 to 177.7
    * - Packets out
      - ``pkt_out_valid``, ``pkt_out_data``, ``pkt_out_last``, ``pkt_out_ready``
      - north
      - M5
      - 35
-     - x 215.8 to 227.6
+     - x 182.6 to 192.3
    * - Core clock and reset
      - ``core_clk``, ``core_rst_n``
      - north
      - M5
      - 2
-     - x 217.4 and 163.0
+     - x 217.4 and 159.6
    * - Scan out
      - ``scan_out``
      - north
      - M5
      - 4
-     - x 1.8 to 2.1
+     - x 158.7 to 159.0
    * - Scan control
      - ``scan_en``, ``scan_clk``, ``scan_mode``
      - north
      - M5
      - 3
-     - x 163.3, 181.4 and 181.5
+     - x 216.1, 159.1 and 158.7
    * - Scan in
      - ``scan_in``
      - north
      - M5
      - 4
-     - x 284.9 to 285.2
+     - x 283.8 to 284.1
 
 This makes 540 pins on the west edge, 267 on the east edge and 83 on the north edge. Each link's pins face its
 partition, link 0 to the north, with lane 2k in the north half of the partition's span and lane 2k+1 in the
 south half. The script holds each CPRI port to its quarter of the east edge, port 0 to the north, and
-``core_clk`` to within 4 um of the middle of the band east of the partitions. A rebuild can move a pin within
-these regions.
+``core_clk`` to within 4 um of the middle of the band east of the partitions. The packet, scan and ``core_rst_n``
+pins stay on the north edge above that band, from 2 um east of the partitions (x 158.6) to 2 um short of the
+east edge. A rebuild can move a pin within these regions.
 
 
 Supplies and IR drop
@@ -159,21 +158,22 @@ as 2% in the top and 1% in each partition. IR analysis counts at least 3 mW for 
      - 2%
      - 0.94%
      - 0.97%
-     - ``runs/21-run-of-record.rst``, sign-off of the final top
+     - ``runs/29-run-of-record.rst``, sign-off of the final top
    * - ``sbr_link``
      - 1%
      - 0.24%
      - 0.18%
-     - ``runs/21-run-of-record.rst``, sign-off of the partition
+     - ``runs/29-run-of-record.rst``, sign-off of the partition
    * - Sum, a cell inside a partition
      - 3%
      - 1.18%
      - 1.15%
      - sum of the two rows above, not measured as one
 
-The drop in your own grid up to the M9 pins is not in these figures. The power behind them is 65.2 mW at TT on
-the sustained workload, 44.9 mW of it from the memories and the partitions (``runs/21-run-of-record.rst``).
-The memory share is an estimate.
+The drop in your own grid up to the M9 pins is not in these figures. The power behind them is 65.1 mW at TT on
+the sustained workload (``runs/29-run-of-record.rst``). Of this, 34.9 mW is from the memories and 10.0 mW from
+the four partitions, each counted with the 2.50 mW of the partition's own sign-off in the same run. The memory
+share is an estimate.
 
 
 Clocks
@@ -214,10 +214,10 @@ Every clock is asynchronous to every other. The limits are 350 ps of insertion d
 
 The table gives the insertion delay from the clock port, midway between early and late arrival, from the flow's
 report on the extracted final database after the ECO stage (``build/sbr_top/reports/6_final_clocks.txt``,
-``runs/21-run-of-record.rst``). Partition registers are counted as the arrival at the partition's clock pin
+``runs/29-run-of-record.rst``). Partition registers are counted as the arrival at the partition's clock pin
 plus the clock tree inside, from the partition's Liberty view.
 
-.. list-table:: Insertion delay, mean / max, or min to max over the pins (ps)
+.. list-table:: Insertion delay, mean / max, or min to max over the pins (ps, ``runs/29-run-of-record.rst``)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -226,42 +226,44 @@ plus the clock tree inside, from the partition's Liberty view.
      - TT
      - FF
    * - ``core_clk``, top registers
-     - 274.5 / 305.8
-     - 208.7 / 230.7
-     - 173.9 / 191.1
+     - 275.4 / 310.6
+     - 209.8 / 236.6
+     - 175.0 / 198.1
    * - ``core_clk``, partition registers
-     - 253.3 to 265.4
-     - 190.7 to 200.6
-     - 156.3 to 164.9
+     - 255.6 to 267.6
+     - 192.8 to 202.8
+     - 158.1 to 166.9
    * - ``core_clk``, memory ``wclk`` pins
-     - 320.6 to 342.5
-     - 240.4 to 257.7
-     - 197.4 to 212.1
+     - 288.4 to 304.6
+     - 217.0 to 233.8
+     - 178.9 to 196.5
    * - ``cpri_clk``, registers
-     - 244.4 / 281.4
-     - 184.9 / 208.8
-     - 152.5 / 170.1
+     - 235.6 / 257.8
+     - 178.2 / 192.0
+     - 146.9 / 159.0
    * - ``cpri_clk``, memory ``rclk`` pins
-     - 297.8 to 315.6
-     - 223.0 to 238.8
-     - 181.9 to 196.4
+     - 240.7 to 252.0
+     - 181.1 to 190.4
+     - 148.1 to 157.1
    * - ``jlink_clk0`` to ``jlink_clk3``, partition registers
-     - 238.3 to 285.2
-     - 178.8 to 214.4
-     - 144.6 to 175.2
+     - 238.0 to 290.8
+     - 178.5 to 219.3
+     - 144.4 to 180.0
 
-The skew of the top's ``core_clk`` registers is 67.1, 49.1 and 39.7 ps at SS, TT and FF, and of the
-``cpri_clk`` registers 62.6, 41.4 and 31.5 ps (same report). ``scan_clk`` has no separate figure. The
-``cpri_clk`` registers and the memories' ``rclk`` pins together spread further, beyond the skew limit (What is
-not signed off).
+The skew of the top's ``core_clk`` registers is 62.6, 47.9 and 40.9 ps at SS, TT and FF, and of the
+``cpri_clk`` registers 39.0, 25.6 and 21.4 ps (same report). ``scan_clk`` has no separate figure.
+``scripts/check_clock_tree.py`` takes the rising-edge arrival at every register clock pin of the flat design at
+SS. In the run of record it found 46.9 ps of skew for ``core_clk`` across the hierarchy, 34.1 ps for
+``cpri_clk`` and at most 30.1 ps for a link clock, and at most 299.8 ps of insertion delay at the top's
+registers and 307.6 ps at partition registers, all within their limits (``runs/29-run-of-record.rst``).
 
 The lane and SYSREF budgets count from the mean clock arrival at the registers that capture them, in the first
 stage of each partition. ``scripts/check_flat_timing.py`` finds those 133 registers per copy on the flat
 netlists and reports their mean arrival from the top's clock port. The table gives it from the script's run in
-``make signoff`` at ``1bdc698`` (``runs/21-run-of-record.rst``), on the final databases of both levels with
+``make signoff`` at ``359be9d`` (``runs/29-run-of-record.rst``), on the final databases of both levels with
 extracted parasitics, in function mode.
 
-.. list-table:: Mean clock arrival at the lane and SYSREF registers (ps, ``runs/21-run-of-record.rst``)
+.. list-table:: Mean clock arrival at the lane and SYSREF registers (ps, ``runs/29-run-of-record.rst``)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -272,18 +274,18 @@ extracted parasitics, in function mode.
      - ``u_link3``
    * - SS
      - 275.4
-     - 274.0
-     - 267.8
+     - 286.0
+     - 267.4
      - 268.0
    * - TT
      - 203.3
-     - 202.3
-     - 198.2
+     - 213.8
+     - 197.9
      - 198.4
    * - FF
      - 163.0
-     - 162.2
-     - 159.0
+     - 173.6
+     - 158.8
      - 159.2
 
 The arrivals of the 133 registers of one copy lie within 10.9 ps of each other at SS (same run).
@@ -340,17 +342,18 @@ The budgets are the requirements' figures. They stand in ``constraints/sbr_top.f
 ``scan_out`` get 2.0 / 0 ns. In function mode the scan ports keep only a 2 ns bound. The resets are asynchronous
 and bounded to one period of their clock, with no removal check.
 
-The lanes and SYSREF have at least +2523.2 ps of setup (SS) and +192.2 ps of hold (FF) against the capturing
-registers (``scripts/check_flat_timing.py`` in ``make signoff`` at ``1bdc698``, ``runs/21-run-of-record.rst``).
-The top's outputs have at least +101.6, +70.1 and +51.9 ps of hold at SS, TT and FF in function mode (sign-off,
-``runs/21-run-of-record.rst``).
+The lanes and SYSREF have at least +2522.1 ps of setup (SS) and +191.0 ps of hold (FF) against the capturing
+registers (``scripts/check_flat_timing.py`` in ``make signoff`` at ``359be9d``, ``runs/29-run-of-record.rst``).
+The top's outputs have at least +86.0, +57.6 and +41.0 ps of hold at SS, TT and FF in function mode (sign-off,
+``runs/29-run-of-record.rst``). In scan shift, the flat timing finds one port path short of hold at FF, from
+``scan_in[1]`` (What is not signed off).
 
-Inside the macro, hold is met in both modes at every corner, with the same worst slack in function and shift
-mode. The hand-off's hold reports time each mode and corner in a session of its own
+Between registers inside the macro, hold is met in both modes at every corner, with the same worst slack in
+function and shift mode. The hand-off's hold reports time each level, mode and corner in a session of its own
 (``build/handoff/sbr_top/reports/hold_*.txt`` and ``build/handoff/sbr_link/reports/hold_*.txt``), and sign-off's
 slack check gives the same worst slacks.
 
-.. list-table:: Worst hold slack inside the macro, either mode (ps, ``runs/21-run-of-record.rst``)
+.. list-table:: Worst hold slack inside the macro, either mode (ps, ``runs/29-run-of-record.rst``)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -359,17 +362,17 @@ slack check gives the same worst slacks.
      - TT
      - FF
    * - ``sbr_top``
-     - +10.0
-     - +5.9
-     - +0.9
+     - +14.8
+     - +7.9
+     - +2.1
    * - ``sbr_link``
      - +17.9
      - +8.1
      - +2.8
 
-Hold buffers take 2.51% of the top's standard-cell area in function mode and 0.13% in shift mode, and 5.30%
+Hold buffers take 2.16% of the top's standard-cell area in function mode and 0.21% in shift mode, and 5.30%
 and 1.39% of the partition's, against 8% per mode (``scripts/check_hold_buffers.py``,
-``runs/21-run-of-record.rst``).
+``runs/29-run-of-record.rst``).
 
 Lane and SYSREF reference
 -------------------------
@@ -381,7 +384,7 @@ which are the scan lockup latches, and that is where the top's sign-off measures
 earlier than the capturing registers. The table gives the mean arrival in the Clocks section less the latch's
 arrival in the flow's clock report of the same run:
 
-.. list-table:: Capturing registers' mean arrival less the lockup latches' (ps, ``runs/21-run-of-record.rst``)
+.. list-table:: Capturing registers' mean arrival less the lockup latches' (ps, ``runs/29-run-of-record.rst``)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -391,27 +394,27 @@ arrival in the flow's clock report of the same run:
      - ``jlink_clk2``
      - ``jlink_clk3``
    * - SS
-     - 61.8
-     - 90.8
-     - 77.5
-     - 91.9
+     - 85.7
+     - 63.9
+     - 81.2
+     - 92.8
    * - TT
-     - 37.8
-     - 65.7
-     - 52.6
-     - 65.9
+     - 59.4
+     - 41.7
+     - 56.0
+     - 66.9
    * - FF
-     - 27.0
-     - 53.7
-     - 40.6
-     - 53.1
+     - 46.9
+     - 32.1
+     - 43.8
+     - 54.0
 
 For you this means the following.
 
 * Your PHY must meet the specification's window. A lane bit must change no earlier than 0.2 ns and no later
   than 2.4 ns (SYSREF 0.3 and 2.7 ns) after the link clock edge reaches the capturing registers, that is after
   the edge at ``jlink_clkN`` plus the mean arrival in the Clocks section (275.4 ps for link 0 at SS).
-* If you time your side against the top's SDC, its reference lies 27 to 92 ps ahead of the specification's,
+* If you time your side against the top's SDC, its reference lies 32 to 93 ps ahead of the specification's,
   so the window that it states is that much earlier. It shows less hold margin and more setup margin at these
   ports than the block has.
 * The hand-off of the run of record carries the current SDC unchanged, and the top was built and its hold
@@ -464,7 +467,7 @@ The macro has four scan chains of mux-D scan flops, with bit k of ``scan_in`` an
 Chain k runs through partition ``u_link<k>``'s link clock chain, the same partition's core clock chain, a top
 ``core_clk`` segment and a top ``cpri_clk`` segment, with a ``DLLx1`` lockup latch between each two segments.
 
-.. list-table:: Scan chains (``build/sbr_top/reports/scan_chains.txt``, ``runs/21-run-of-record.rst``)
+.. list-table:: Scan chains (``build/sbr_top/reports/scan_chains.txt``, ``runs/29-run-of-record.rst``)
    :header-rows: 1
    :widths: 12 17 17 17 17 10 10
 
@@ -511,9 +514,11 @@ To shift, set ``scan_mode`` and ``scan_en`` to 1, hold every reset high (release
 low, and clock ``scan_clk`` at up to 100 MHz. ``scan_mode`` selects ``scan_clk`` at the root of every clock,
 and ``scan_en`` also opens every clock gate. Change ``scan_in`` after the rising edge of ``scan_clk`` and sample
 ``scan_out`` before the next one. ``scripts/check_scan_shift.py`` simulates exactly this on the final netlist
-and passed on this database, with a 256-bit pattern through each chain (``runs/21-run-of-record.rst``).
+and passed on this database, with a 256-bit pattern through each chain (``runs/29-run-of-record.rst``).
 Falling-edge flops (the memories' launch registers) that follow a rising-edge flop directly add no shift cycle,
-so the number of cycles from ``scan_in`` to ``scan_out`` is less than the flop count.
+so the number of cycles from ``scan_in`` to ``scan_out`` can be less than the flop count. In that run it was
+8,988, 8,990, 8,988 and 8,992 cycles for chains 0 to 3. At FF, ``scan_in[1]`` has less hold margin than the
+shift SDC allows for (What is not signed off).
 
 
 Memory model
@@ -531,28 +536,15 @@ so the GDS of ``sbr_top`` holds empty memory cells, and DRC and LVS take the mem
 What is not signed off
 ======================
 
-``sbr_top`` is not signed off at the current commit. In the run of record (``runs/21-run-of-record.rst``,
-``make signoff`` at ``1bdc698``) its final top passed 28 of sign-off's checks and ended in SIGNOFF FAIL on two.
+The design is not signed off at ``359be9d``. In the run of record (``runs/29-run-of-record.rst``) both levels
+pass sign-off (SIGNOFF PASS, 28 checks for ``sbr_link`` and 30 for ``sbr_top``), and every project script but
+one passes. ``scripts/check_flat_timing.py`` fails on one hold path in scan shift at FF, so ``make signoff``
+ended with ``signoff: failed: check_flat_timing.py``.
 
-* The proof against the RTL (``rtl``) stopped without a verdict. The resampler's sum registers had bits that
-  synthesis drops, and the random cycles that judge what such bits feed never reach the resampler's arithmetic.
-  The cause and the fix are in ``runs/23-rtl-proof.rst``, and the RTL was changed for it in ``c1e5eaa``.
-* The record check (``record``) compared the figures with those of the older top of
-  ``runs/11-top-slvt-route.rst``, which differ in cell count, wire length and excepted endpoints.
-  ``signoff run signoff/sbr_top.toml --record`` on the same databases has since renewed the recorded figures.
-
-The project's clock tree check (``scripts/check_clock_tree.py``) fails on the same top. The skew of
-``cpri_clk``, from the earliest framer registers to the latest memory ``rclk`` pin, is 98.1 ps at SS against
-80 ps (``runs/21-run-of-record.rst``). The other project scripts pass on it, the TT hold check after a fix to
-the script itself (``3ccd2df``).
-
-A top built from the current design (``runs/28-release.rst``, design inputs of ``e96e4cb``) has since been
-judged. Its proof against the RTL passes, as do 28 of sign-off's checks and every project script, but it
-fails two: the clock-pin slew at TT is 63.4 ps against 60 ps on six flops of one framer memory entry, and
-the recorded count of excepted endpoints (482) predates the RTL change that made it 480. The figures in this
-document are not yet taken from that build.
-
-The partition ``sbr_link`` is signed off. Rebuilt from synthesis with the current RTL and flow, it passed
-sign-off (SIGNOFF PASS, 28 checks) with the same figures as ``runs/04-link-route.rst``
-(``runs/21-run-of-record.rst``), so the partition figures in this document stand for the current commit. The
-README (Status) gives the open items.
+The path ends at ``u_link1/u_fifo.g_entry[6].data[98]``, the first flop of scan chain 1, which ``scan_in[1]``
+feeds directly. Its hold slack is -2.3 ps at FF and +0.4 ps at TT, with the 0 ns minimum input delay of
+``constraints/sbr_top.shift.sdc``. The clock of ``u_link1`` reaches its registers later than that of the other
+copies in this build, with a mean arrival at its lane registers of 173.6 ps at FF against 158.8 to 163.0 ps. In
+``runs/21-run-of-record.rst``, where that arrival was 162.2 ps, the same script passed in shift. The top's
+sign-off, which times the partitions by their Liberty views, does not find this miss. Until it is mended,
+``scan_in[1]`` must change at least 2.3 ps later than the shift SDC's 0 ns minimum allows at FF.
