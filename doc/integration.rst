@@ -8,11 +8,12 @@ its two supplies and its timing views. The function behind the ports is given in
 and the ports themselves in the Grille-SBR interface.
 
 Every figure below names the run record that it comes from. Unless a table says otherwise, it comes from the
-final top of the run of record (``runs/29-run-of-record.rst``): ``make signoff`` at commit ``359be9d`` in a clean
-checkout. Both levels were built in that checkout from an empty build folder, so the partitions inside the top
-are those of the same build, and the hand-off views and reports were written from its final databases. The top's
-own timing figures rest on the partitions' Liberty views, and every figure that involves the memories rests on
-their typical-only model, so both are estimates (see Memory model).
+final top of the run of record (``runs/29-run-of-record.rst``): ``make signoff`` at commit ``93723e1`` in a clean
+checkout, which gave SIGNOFF PASS at both levels with every project script passing. Both levels were built in
+that checkout from an empty build folder, so the partitions inside the top are those of the same build, and
+the hand-off views and reports were written from its final databases. The top's own timing figures rest on the
+partitions' Liberty views, and every figure that involves the memories rests on their typical-only model, so
+both are estimates (see Memory model).
 
 
 Outline and pins
@@ -260,7 +261,7 @@ registers and 307.6 ps at partition registers, all within their limits (``runs/2
 The lane and SYSREF budgets count from the mean clock arrival at the registers that capture them, in the first
 stage of each partition. ``scripts/check_flat_timing.py`` finds those 133 registers per copy on the flat
 netlists and reports their mean arrival from the top's clock port. The table gives it from the script's run in
-``make signoff`` at ``359be9d`` (``runs/29-run-of-record.rst``), on the final databases of both levels with
+``make signoff`` at ``93723e1`` (``runs/29-run-of-record.rst``), on the final databases of both levels with
 extracted parasitics, in function mode.
 
 .. list-table:: Mean clock arrival at the lane and SYSREF registers (ps, ``runs/29-run-of-record.rst``)
@@ -343,10 +344,11 @@ The budgets are the requirements' figures. They stand in ``constraints/sbr_top.f
 and bounded to one period of their clock, with no removal check.
 
 The lanes and SYSREF have at least +2522.1 ps of setup (SS) and +191.0 ps of hold (FF) against the capturing
-registers (``scripts/check_flat_timing.py`` in ``make signoff`` at ``359be9d``, ``runs/29-run-of-record.rst``).
+registers (``scripts/check_flat_timing.py`` in ``make signoff`` at ``93723e1``, ``runs/29-run-of-record.rst``).
 The top's outputs have at least +86.0, +57.6 and +41.0 ps of hold at SS, TT and FF in function mode (sign-off,
-``runs/29-run-of-record.rst``). In scan shift, the flat timing finds one port path short of hold at FF, from
-``scan_in[1]`` (What is not signed off).
+``runs/29-run-of-record.rst``). In scan shift, each partition's scan input carries one delay cell at its pin,
+since the partitions' views hold no hold check there (Scan). Flat timing then gives at least +2.0 ps of hold
+in shift at FF.
 
 Between registers inside the macro, hold is met in both modes at every corner, with the same worst slack in
 function and shift mode. The hand-off's hold reports time each level, mode and corner in a session of its own
@@ -370,7 +372,7 @@ slack check gives the same worst slacks.
      - +8.1
      - +2.8
 
-Hold buffers take 2.16% of the top's standard-cell area in function mode and 0.21% in shift mode, and 5.30%
+Hold buffers take 2.17% of the top's standard-cell area in function mode and 0.21% in shift mode, and 5.30%
 and 1.39% of the partition's, against 8% per mode (``scripts/check_hold_buffers.py``,
 ``runs/29-run-of-record.rst``).
 
@@ -517,8 +519,12 @@ and ``scan_en`` also opens every clock gate. Change ``scan_in`` after the rising
 and passed on this database, with a 256-bit pattern through each chain (``runs/29-run-of-record.rst``).
 Falling-edge flops (the memories' launch registers) that follow a rising-edge flop directly add no shift cycle,
 so the number of cycles from ``scan_in`` to ``scan_out`` can be less than the flop count. In that run it was
-8,988, 8,990, 8,988 and 8,992 cycles for chains 0 to 3. At FF, ``scan_in[1]`` has less hold margin than the
-shift SDC allows for (What is not signed off).
+8,988, 8,990, 8,988 and 8,992 cycles for chains 0 to 3.
+
+The partitions' Liberty views carry no hold check at their ``scan_in`` pins, so the top's ECO stage puts one
+delay cell in front of each of the eight pins. Only the flat timing script times these paths. Without the cells
+it read -2.3 ps in shift at FF from ``scan_in[1]`` into the first flop of ``u_link1``'s link clock chain, whose
+clock arrives later than the other copies' (Clocks); with them it passes (``runs/29-run-of-record.rst``).
 
 
 Memory model
@@ -536,15 +542,12 @@ so the GDS of ``sbr_top`` holds empty memory cells, and DRC and LVS take the mem
 What is not signed off
 ======================
 
-The design is not signed off at ``359be9d``. In the run of record (``runs/29-run-of-record.rst``) both levels
-pass sign-off (SIGNOFF PASS, 28 checks for ``sbr_link`` and 30 for ``sbr_top``), and every project script but
-one passes. ``scripts/check_flat_timing.py`` fails on one hold path in scan shift at FF, so ``make signoff``
-ended with ``signoff: failed: check_flat_timing.py``.
+Nothing that sign-off or the project's scripts judge is open at ``93723e1``. These limits of the figures above
+remain:
 
-The path ends at ``u_link1/u_fifo.g_entry[6].data[98]``, the first flop of scan chain 1, which ``scan_in[1]``
-feeds directly. Its hold slack is -2.3 ps at FF and +0.4 ps at TT, with the 0 ns minimum input delay of
-``constraints/sbr_top.shift.sdc``. The clock of ``u_link1`` reaches its registers later than that of the other
-copies in this build, with a mean arrival at its lane registers of 173.6 ps at FF against 158.8 to 163.0 ps. In
-``runs/21-run-of-record.rst``, where that arrival was 162.2 ps, the same script passed in shift. The top's
-sign-off, which times the partitions by their Liberty views, does not find this miss. Until it is mended,
-``scan_in[1]`` must change at least 2.3 ps later than the shift SDC's 0 ns minimum allows at FF.
+* Timing of the top rests on the partitions' Liberty views and on the memory's typical-only model.
+* The hand-off's shift-mode hold reports of the top use the same views, so they do not show the paths into
+  the partitions' scan inputs. The flat timing script times them.
+* The link clock of ``u_link1`` reaches its registers about 11 ps after the other copies' (173.6 ps at FF against
+  158.8 to 163.0 ps at the lane registers), since the partition's root clock buffer sees 93 ps of slew through
+  the top's clock mux. Every check passes with it, and it has not been mended in the clock tree stage.

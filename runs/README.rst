@@ -8,7 +8,7 @@ reach the stage that gives the figure. Pictures are in ``images/``, written by t
 reduced with ``convert -resize 900x -colors 64``. ``signoff.csv`` holds the main figures that ``signoff run
 --record`` wrote, against which sign-off's ``record`` check compares every later run (2%): the partition's
 rows from its recorded run (``04-link-route.rst``), the top's from ``signoff run signoff/sbr_top.toml --record``
-on the final top of the run of record (``21-run-of-record.rst``, commit ``1bdc698``).
+on the routed top of the run of record (``29-run-of-record.rst``, commit ``359be9d``).
 
 .. list-table::
    :header-rows: 1
@@ -364,3 +364,13 @@ on the final top of the run of record (``21-run-of-record.rst``, commit ``1bdc69
      - 0
      - 0 (router)
      - 9,172.7
+   * - ``29-run-of-record.rst``
+     - ``93723e1``
+     - both
+     - signed off: SIGNOFF PASS at both levels, every project script passing
+     - 0.0 (latches); +27.5 at flops and memories
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0 (router)
+     - 9,159.2

@@ -8,7 +8,7 @@ the link partition `sbr_link`, hardened once and placed four times, and the top 
 crossbar, resampler, four CPRI framers, packet handler and eight `fakeregfile_128x64` memories. The core
 clock is 1.0625 GHz.
 
-![sbr_top of the run of record (runs/21-run-of-record.rst): the four partitions on the west, the memory columns on the east](runs/images/sbr_top_final_rec.png)
+![sbr_top of the run of record (runs/29-run-of-record.rst): the four partitions on the west, the memory columns on the east](runs/images/sbr_top_final_29.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review table is [doc/design_review.rst](doc/design_review.rst).
@@ -16,95 +16,68 @@ The notes for placing `sbr_top` in the hub are in [doc/integration.rst](doc/inte
 
 ## Status
 
-The release candidate is the build of runs/28-release.rst: the design inputs of `e96e4cb` (the current
-design and flow) built from an empty build folder in one clean checkout. Figures below come from the run of
-record, `make signoff` at `1bdc698` (runs/21-run-of-record.rst), unless a row names another run. No release
-is marked.
-
-- `sbr_link` of runs/28 is signed off: SIGNOFF PASS, 28 checks, with every figure equal to the recorded one
-  (setup +126.5 ps at SS, hold +2.8 ps at FF, 15,531 cells, 114,086 um of wire, 2.50 mW); its detailed routing
-  took 27 minutes at 14 threads.
-- `sbr_top` of runs/28 routed with no marker in 1 h 23 min at 14 threads, and synthesis to the top's GDS took
-  2 h 29 min for both levels. **It is not signed off**: sign-off failed two checks, clock-pin slew at TT,
-  63.4 ps against 60 ps on six flops of one framer memory entry whose leaf buffer stands 20 um from them, and
-  `record`, whose exact count of excepted endpoints fell from 482 to 480 with the RTL of `e96e4cb`. Both are
-  in signoff/pending. Every project script passed on that database, and its hand-off was written. Moving the
-  leaf buffer to its loads in the ECO stage left one router marker, and routing the marker's nets again
-  failed in the router, so the ECO stage stays that of `e96e4cb` (runs/28-release.rst).
-- The earlier release build (runs/25-release-build.rst, design inputs of `3ccd2df`) gave SIGNOFF PASS at both
-  levels, passed `signoff run --release`, and every project script passed, but its stages came from three
-  checkouts and its RTL lacks the fixed-delay fault count of `e96e4cb`.
-
-Figures below name their run; records are in [runs/](runs/README.rst).
+Grille-SBR is signed off at both levels. The run of record is one `make signoff` at commit `93723e1`
+(runs/29-run-of-record.rst): both levels built from an empty build folder in one checkout, SIGNOFF PASS for
+`sbr_link` (28 checks) and for `sbr_top` (30 checks), and every project script passing. Figures below come
+from that run unless a row names another. Release 1.0 is taken from its databases (Release 1.0, below).
 
 RTL freeze is declared at commit `b2268ba`. Later RTL changes need a reason from a report, a review or a
 failing test. Changes since: `u_cfg.group_q` carries `(* fsm_encoding = "none" *)`, because synthesis
 recoded it one-hot and sign-off's proof against the RTL then failed on the routed top (runs/10-rtl-proof.rst);
 a review of the RTL against the requirements found the resampler's phase update split into two 16-bit
 halves over two cycles, where the requirements fix a one-cycle loop (design review R20), so `sbr_resampler`
-now updates all 32 bits in one read-add-write cycle (runs/14-resampler-loop.rst); and the resampler registers
+now updates all 32 bits in one read-add-write cycle (runs/14-resampler-loop.rst); the resampler registers
 only the sum bits that reach a kept adder output, since the proof against the RTL stopped on the routed top
-(runs/23-rtl-proof.rst). `tests/prove_carry_rows.py` proves, for any register contents, that the bits left out
-never carry into a kept bit.
+(runs/23-rtl-proof.rst); and in fixed-delay mode a fill outside 3 to 15 counts as a fault, as the
+specification says (`e96e4cb`, runs/26-fixed-delay-faults.rst). `tests/prove_carry_rows.py` proves, for any
+register contents, that the bits left out never carry into a kept bit.
 
 Closed:
 - RTL of both levels at full size, with `EB_DEPTH` 24 chosen by the first synthesis, and the resampler's
-  phase loop in one cycle, +3.9 ps at SS after placement (runs/14-resampler-loop.rst); in the routed top of
-  the run of record the loop is the worst `core_clk` path at flops and memories, +21.6 ps at SS.
+  phase loop in one cycle (runs/14-resampler-loop.rst). In the run of record the loop is the worst `core_clk`
+  path at flops and memories, +27.5 ps at SS, from `u_resampler.input_index[0]` to `u_resampler.phase[86]`.
 - The self-checking testbench: eleven runs pass at the top and ten in the partition, which has no resampler.
   test=trim checks every output of four trimmed channels at fractional steps against the model; test=lanes puts
   CRC errors at both cycle parities; test=delays runs the measured ends of the direct and resampled delay ranges
   and a direct low end at the allowance of 3 stall cycles (runs/14-resampler-loop.rst, runs/15-mutants.rst,
-  runs/16-delay-range.rst). Sign-off's bench, coverage and mutant checks pass at both levels (run of record:
-  mutants 28 of 30 and 19 of 20 at the top, lines 99.65% and branches 98.33%; partition 29 of 30 and 19 of 20).
-- In fixed-delay mode a fill outside 3 to 15 counts as a fault, as the specification says, since commit
-  `e96e4cb`; test=resampler_grid checks the count at fixed delays of 1 and 20, and fails on the RTL before
-  (runs/26-fixed-delay-faults.rst). Not yet in a routed top: the layouts above are from the RTL before it.
+  runs/16-delay-range.rst). Sign-off's bench, coverage and mutant checks pass at both levels (run of record).
+- In fixed-delay mode a fill outside 3 to 15 counts as a fault; test=resampler_grid checks the count at fixed
+  delays of 1 and 20, and fails on the RTL before `e96e4cb` (runs/26-fixed-delay-faults.rst). The run of
+  record is the first routed top with this RTL to pass sign-off.
 - The delay range in the specification is measured from the pipeline as built and run at its ends
   (runs/16-delay-range.rst), and `rs_delay` is run at 5, 10, 11, 12 and 15 with every resampled output exact
   at a half fraction, so 5 to 15 may be used; 4 and 16 fail (runs/22-rs-delay-ends.rst).
-- `sbr_link` from RTL to GDS, with its LEF and its SS, TT and FF Liberty written one corner per session from
-  constraints without a driving cell, and signed off. Its gate-level simulation passes (20 of 20). The scan
-  shift, hold-buffer and SLVT scripts pass on it.
+- Both levels from RTL to GDS, with the partition's LEF and its SS, TT and FF Liberty written one corner per
+  session from constraints without a driving cell. Gate-level simulation passes at both levels.
+- Clock-pin slew at the top: the clock tree stage moves each leaf buffer that stands more than 6 um from its
+  registers to their centre (63 leaves, most of them framer memory entries behind their clock gates), which
+  took the worst slew at TT from 63.4 ps (runs/28-release.rst) to 32.2 ps against 60 (runs/29-run-of-record.rst).
+- Scan input hold across the partitions: the partitions' Liberty views carry no hold check at their scan
+  inputs, and flat timing found -2.3 ps in shift at FF into `u_link1`. The top's ECO stage pads each partition
+  scan input with one delay cell, and flat timing passes (runs/29-run-of-record.rst).
 - Flat timing across the hierarchy times the lane and SYSREF inputs of all four partitions from the mean clock
   arrival at the partition registers that capture them, as the specification counts them, and passes at SS, TT
-  and FF in both modes (run of record: lane hold +203.0 ps at worst, SS). This changed the check, not the
+  and FF in both modes (run of record: lane hold +191.0 ps at worst, FF). This changed the check, not the
   design; before it, the check counted from the partition's clock pin and read -0.8 ps (runs/17-lane-reference.rst).
 - The worst `core_clk` setup at flops and memories, which the lockup latches' time borrowing hides in
-  sign-off's 0.0 ps, is +21.6 ps at SS in func, from `u_resampler.input_index[1]` to `u_resampler.phase[26]`
-  (run of record, flat timing script).
+  sign-off's 0.0 ps, is +27.5 ps at SS in func (run of record, flat timing script).
 - The ECO stage runs between detailed routing and the final stage at both levels, inside `make final` and
-  `make signoff`, and repairs only what fails in either mode at SS, TT or FF, routing only the nets it
-  touched with every other wire held (runs/19-eco.rst). In the run of record it changed nothing in the
-  partition, and in the top it added one delay cell for a hold miss of 0.6 ps at FF, routed two nets again and
-  left no router marker; sign-off passed 28 checks on that database.
+  `make signoff`, repairs only what fails in either mode at SS, TT or FF, pads the pins that no view times, and
+  routes only the nets it touched with every other wire held (runs/19-eco.rst). In the run of record it changed
+  nothing in the partition, and in the top it added the eight scan input cells and routed 16 nets again with no
+  router marker.
 - The hand-off views and reports of both levels, written by `make signoff` from the final databases of the run
-  of record, with the hold-buffer share per mode (top 2.51% func and 0.13% shift; partition 5.30% and 1.39%).
+  of record, with the hold-buffer share per mode (top 2.16% func and 0.21% shift; partition 5.30% and 1.39%).
 - The outlines are frozen at 151.4 x 34.3 um and 286.2 x 143.1 um, and the planned sizes are corrected from
   the first synthesis to 14,500 cells for `sbr_link` and 43,000 for `sbr_top` (sign-off allows 1.5 times).
+- Run time. Synthesis to the top's GDS fits in one working session on this machine: partition detailed routing
+  29 min and top 1 h 1 min at 14 threads in the run of record. The earlier diagnosis found no single cause in
+  the design: three quarters of each pass goes into marking costs around the shapes near each net, which
+  follows the density of shapes, not the strap pitch or the pin access (runs/13-route-runtime.rst,
+  runs/18-top-rebuild.rst); the 5-hour routing of the earlier runs came from the machine (runs/28-release.rst).
 - CI (`make ci`) as listed under Building.
 
-Open (each also in [signoff/pending](signoff/pending) where sign-off or a project script judges it):
-- Clock-pin slew of the top at TT: 63.4 ps against 60 ps on six flops of one framer memory entry in the
-  release build (runs/28-release.rst), and the record's count of excepted endpoints (480 against 482), which
-  is renewed once the top passes. Untried: a new leaf buffer among the loads in the ECO stage, or the move
-  in the clock tree stage before routing.
-- Release 1.0 is not marked: the top of the release build is not signed off.
-- `rtl` on the top is closed by the fix of `c1e5eaa`: 7 of 7 on the routed top of the release build
-  (runs/25-release-build.rst, runs/23-rtl-proof.rst).
-- `cpri_clk` skew: 70.7 ps in the release build (pass), but 98.1 ps against 80 ps in the run of record's top, between a register that the tree builder
-  left without a leaf buffer (218.8 ps at SS) and the memories' read clock pins (up to 315.6 ps), which hung on
-  register leaves behind their clock gates. The fix of `1d005d0` gives every such register a leaf buffer and
-  hangs each gate ahead of its leaf; the check passes at 70.1 ps on the tree stage's database, with estimated
-  wires, and `core_clk` insertion reads 339.7 ps against 350 there (runs/24-cpri-skew.rst). It has not been
-  routed.
-- Run time. On the machine of runs/28 the partition's detailed routing took 27 minutes at 14 threads and the
-  top's 1 h 23 min, with the same markers pass for pass as the earlier runs at a third of their CPU time, and
-  synthesis to GDS of both levels took 2 h 29 min. The earlier diagnosis found no single cause in the design:
-  three quarters of each pass goes into marking costs around the shapes near each net, which follows the
-  density of shapes, not the strap pitch or the pin access; sparse rail vias save less than a tenth
-  (runs/13-route-runtime.rst, runs/18-top-rebuild.rst). The run time therefore depends on the machine; on
-  the earlier one a rebuild took about 7 hours.
+Open (signoff/pending lists no sign-off item; these are weaknesses found by probes, reviews or reasoning):
 - A resampler channel's outputs still in its pipeline take a new RS_CTRL's port and carrier (design review
   R21). The interface tells you to stop a channel with its port and carrier kept. Carrying them with each
   sample was tried and made test=packets fail with a memory slot collision that was not analysed, so the RTL
@@ -122,38 +95,56 @@ Open (each also in [signoff/pending](signoff/pending) where sign-off or a projec
   cannot reach the output; `tests/rs_delay_ends.py` checks the taps outside sign-off (runs/22-rs-delay-ends.rst).
 - The packet output offers each word for one cycle and re-offers it two cycles later, at most one word every
   two cycles.
+- The partitions' Liberty views carry no hold check at the scan inputs (`write_timing_model` leaves them out;
+  a shift-mode view with one clock on both clock ports left them out too), so only the flat timing script
+  times those paths, and the ECO's padding of one delay cell is a fixed margin, not a repair to a target.
+- The hand-off's shift-mode hold reports of the top rest on the same views, so they do not show the partitions'
+  scan input paths either.
+- `u_link1`'s link clock reaches its registers about 11 ps after the other copies' (lane registers at 173.6 ps
+  at FF against 158.8 to 163.0 ps), and the partition's root clock buffer sees 93 ps of slew through the top's clock mux. The
+  cause has not been mended in the clock tree stage.
 
 ## Targets and results
 
-Run of record: `make signoff` at `1bdc698` (runs/21-run-of-record.rst), routed and extracted databases.
+Run of record: `make signoff` at `93723e1` (runs/29-run-of-record.rst), routed and extracted databases.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS, `sbr_link`, func / shift | met | +126.5 / +167.1 ps | run of record, signoff run (and 04-link-route) |
+| Setup at SS, `sbr_link`, func / shift | met | +126.5 / +167.1 ps | run of record, signoff run |
 | Hold at SS, TT and FF, `sbr_link`, both modes | met | +17.9, +8.1, +2.8 ps | run of record, signoff run and hand-off reports |
-| `core_clk` setup at SS, `sbr_top` | met | 0.0 ps at the lockup latches (borrowing); +21.6 ps at flops and memories | run of record, signoff run; flat timing script |
-| `cpri_clk` setup at SS, `sbr_top` | met | +987.9 ps | run of record, ECO stage report |
-| Hold at SS, TT and FF, `sbr_top` | met | +10.0, +5.9, +0.9 ps (both modes, partition views); flat, lanes counted from their capturing registers: +203.0 ps at worst (SS) | run of record, signoff run and hand-off reports; flat timing script |
+| `core_clk` setup at SS, `sbr_top` | met | 0.0 ps at the lockup latches (borrowing); +27.5 ps at flops and memories | run of record, signoff run; flat timing script |
+| `cpri_clk` setup at SS, `sbr_top` | met | +997.0 ps | run of record, ECO stage report |
+| Hold at SS, TT and FF, `sbr_top` | met | +14.8, +7.9, +2.1 ps (both modes, partition views); flat, both modes: +2.0 ps at worst (FF, shift), lanes counted from their capturing registers +191.0 ps at worst (FF) | run of record, signoff run and hand-off reports; flat timing script |
 | Throughput, `link_words_per_cycle` | at least 1.0 | 1.0 | run of record, bench (test=workload) |
 | `carriers_out` | 24 | 24 | run of record, bench (test=workload) |
 | `latency_spread_ps` | at most 2712 | 0 | run of record, bench (test=latency) |
 | Lines / branches covered | 90% / 90% | 99.65% / 98.33% (top), 98.8% / 98.44% (link) | run of record |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 19 (top), 29 / 19 (link) | run of record |
-| Starting utilization, partition | 62% | 62.5% (71.7% routed) | 02-placement, 04-link-route |
-| Starting utilization, top | 56% | 57.4% | run of record, floorplan script |
+| Starting utilization, partition | 62% | 62.5% (71.7% routed) | run of record, floorplan script and signoff run |
+| Starting utilization, top | 56% | 57.5% | run of record, floorplan script |
 | Channels between macros | at most 10 um | 9.78 um | run of record, floorplan script |
-| SLVT share of instances | at most 35% | 5.1% (top), 0.3% (link), 2.2% in all | run of record, script |
-| Hold buffers, share of cell area | at most 8% at each level, all modes | top 2.51% func, 0.13% shift (2.64% in all); link 5.30% func, 1.39% shift (6.69%) | run of record, script |
-| Static IR drop, partition | at most 1% | 0.24% (VDD), ideal supplies at the M6 pins | 04-link-route, signoff run |
+| SLVT share of instances | at most 35% | 5.2% (top), 0.3% (link), 2.2% in all | run of record, script |
+| Hold buffers, share of cell area | at most 8% at each level, all modes | top 2.17% func, 0.21% shift (2.38% in all); link 5.30% func, 1.39% shift (6.69%) | run of record, script |
+| Static IR drop, partition | at most 1% | 0.24% (VDD), ideal supplies at the M6 pins | run of record, signoff run |
 | Static IR drop, top | at most 2% | 0.97% (VSS), 0.94% (VDD), ideal supplies at the M9 pins | run of record, signoff run |
-| Skew, insertion delay | 80 / 100 ps, 350 / 600 ps | core_clk 59.7 ps, across the hierarchy 59.7 ps, link clocks 29.9 ps; **cpri_clk 98.1 ps (miss)**; 319.8 ps at the top, 296.8 ps into the partitions | run of record, clock tree script at `d6177a8` |
+| Clock-pin slew at TT, top | at most 60 ps | 32.2 ps | run of record, signoff run |
+| Skew, insertion delay | 80 / 100 ps, 350 / 600 ps | core_clk 46.9 ps, across the hierarchy 46.9 ps, cpri_clk 34.1 ps, link clocks 30.1 ps at most; 299.8 ps at the top, 307.6 ps into the partitions | run of record, clock tree script |
 | DRC, LVS, equivalence, `sbr_link` | clean | clean (no class beyond a stock block's) | run of record, signoff run |
-| DRC, LVS, equivalence, `sbr_top` | clean | DRC deck passes on 87 of 435 windows, LVS and equiv pass; rtl stopped without a verdict | run of record, signoff run |
+| DRC, LVS, equivalence, proof against the RTL, `sbr_top` | clean | clean; DRC deck passes; `rtl` 7 of 7 | run of record, signoff run |
 | Sign-off, `sbr_link` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run of record |
-| Sign-off, `sbr_top` | SIGNOFF PASS | SIGNOFF PASS, 30 checks (run of record, older resampler RTL: SIGNOFF FAIL, rtl and record) | 25-release-build, `make signoff` |
-| Power, `sbr_top` with partitions and memories | none stated | 65.2 mW at TT | run of record, signoff run |
+| Sign-off, `sbr_top` | SIGNOFF PASS | SIGNOFF PASS, 30 checks | run of record |
+| Power, `sbr_top` with partitions and memories | none stated | 65.1 mW at TT (44.9 mW of it memories and partitions) | run of record, signoff run |
 | Synthesized cells, `sbr_link` | about 21,000 (estimate); 14,500 planned | 15,531 | run of record |
-| Synthesized cells, `sbr_top` own | about 19,000 (estimate); 43,000 planned | 48,181 (43,961 without buffers and ties) | run of record, signoff run |
+| Synthesized cells, `sbr_top` own | about 19,000 (estimate); 43,000 planned | 48,278 (44,033 without buffers and ties) | run of record, signoff run |
+| Detailed routing time, 14 threads | within one session | 29 min (partition), 1 h 1 min (top) | run of record |
+
+## Release 1.0
+
+Release 1.0 is the run of record: the databases that `make signoff` at `93723e1` built and signed off
+(runs/29-run-of-record.rst), and the hand-off views and reports that it wrote from them (Hand-off, below). The
+release bars, `signoff run signoff/LEVEL.toml --release`, were run on those databases at the commit that marks
+the release, with the results in runs/29-run-of-record.rst. The release is tagged `v1.0`. The hand-off files
+are build outputs and are not in the repository; `make signoff` or `make handoff` writes them again.
 
 ## Building
 
@@ -169,7 +160,7 @@ and the `signoff` command, which is the project's sign-off. `build/` holds every
 | `make final BLOCK=...`, `make views BLOCK=sbr_link` | clock trees, routing, fill and GDS; the partition's LEF and SS, TT and FF Liberty, one corner per session |
 | `make eco BLOCK=...` | the ECO stage alone: both modes timed at SS, TT and FF on the extracted routed database, repair of the failing endpoints only, and routing of only the nets it touched; `make final` runs it before the final stage, and its report is `build/BLOCK/reports/5_3_eco.txt` |
 | `make handoff THREADS=2` | the hand-off views and reports of both levels from their final databases (below); `make handoff-sbr_link` or `make handoff-sbr_top` writes one level |
-| `make signoff THREADS=14 sbr_link_THREADS=8` | both levels from a clean checkout to GDS (the partition at 8 threads, the count its signed-off databases were built at), then `signoff run` on each, the project's scripts and the hand-off; the partition's sign-off run goes alongside the top's build on 3 more cores, and the target fails if any step failed (steps in `build/signoff/failed.txt`). `SIGNOFF_CLEAN=0` keeps the stages whose inputs have not changed. |
+| `make signoff THREADS=14 sbr_link_THREADS=14` | both levels from a clean checkout to GDS (both at 14 threads, the count of the run of record), then `signoff run` on each, the project's scripts and the hand-off; the partition's sign-off run goes alongside the top's build on 3 more cores, and the target fails if any step failed (steps in `build/signoff/failed.txt`). `SIGNOFF_CLEAN=0` keeps the stages whose inputs have not changed. |
 
 The project's own checks are `scripts/check_*.py` (floorplan and scan targets, scan shift simulation, flat
 timing across the hierarchy, TT hold, hold-buffer share, SLVT share, clock skew and insertion delay, and a
