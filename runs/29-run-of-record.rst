@@ -228,3 +228,16 @@ reports leave those paths out and the padding is a fixed margin that only the fl
 .. image:: images/sbr_top_final_29.png
 
 .. image:: images/sbr_link_final_29.png
+
+Release bars
+------------
+
+``signoff run signoff/LEVEL.toml --release`` on the databases of the run of record, from the checkout of
+``10deb0d`` (whose changes since ``93723e1`` are documents and an empty ``signoff/pending``), the two levels side
+by side at 6 and 9 jobs::
+
+    SIGNOFF PASS sbr_link: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sbr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Each ``report.json`` reads ``"release": true`` with no check left out (``not_run`` empty). The top's run took
+15 minutes, its DRC deck 13 of them. Release 1.0 is tagged on the commit that records these results.

@@ -142,8 +142,8 @@ Run of record: `make signoff` at `93723e1` (runs/29-run-of-record.rst), routed a
 
 Release 1.0 is the run of record: the databases that `make signoff` at `93723e1` built and signed off
 (runs/29-run-of-record.rst), and the hand-off views and reports that it wrote from them (Hand-off, below). The
-release bars, `signoff run signoff/LEVEL.toml --release`, were run on those databases at the commit that marks
-the release, with the results in runs/29-run-of-record.rst. The release is tagged `v1.0`. The hand-off files
+release bars, `signoff run signoff/LEVEL.toml --release`, passed at both levels on those databases (SIGNOFF
+PASS, release true, no check left out; runs/29-run-of-record.rst). The release is tagged `v1.0`. The hand-off files
 are build outputs and are not in the repository; `make signoff` or `make handoff` writes them again.
 
 ## Building
