@@ -1,0 +1,432 @@
+#!/usr/bin/env python3
+"""Crossbar cycle model"""
+
+import numpy as np
+
+# Clock periods in ps, as the testbench runs them
+CORE_PS = 941
+LINK_PS = 5424
+CPRI_PS = 2712
+PAIR_PS = 3 * LINK_PS
+COUNT_PS = 3 * CPRI_PS
+CORE_PHASE_PS = 200
+CPRI_PHASE_PS = 600
+LINKS = 4
+STREAMS = 6
+MEMORIES = 8
+CHANNELS = 4
+RESAMPLER = 8
+NONE = -1
+
+# Edges from the first core edge that samples the count toggle to the write register of channel c,
+# and from a write register capture to the macro write
+RS_OFFER = 17
+RS_SPACING = 2
+MACRO_LAG = 1
+
+VERSIONS = ("1.0", "fix")
+
+
+def memory_of(port, carrier):
+    return 2 * port + (1 if carrier >= 3 else 0)
+
+
+def ring_of(carrier):
+    return carrier % 3
+
+
+def decode_route(value):
+    """(enable, resampled, channel, port, carrier) of a ROUTE register value"""
+    return (value & 1, (value >> 1) & 1, (value >> 2) & 3, (value >> 4) & 3, (value >> 6) & 7)
+
+
+def route_value(kind, port=0, carrier=0, channel=0):
+    """ROUTE register value: kind is 'off', 'direct' or 'resampled'"""
+    if kind == "off":
+        return 0
+    if kind == "direct":
+        return 1 | (port << 4) | (carrier << 6)
+    return 3 | (channel << 2)
+
+
+def rs_ctrl_value(port, carrier, enable=1, trim=0, delay=11):
+    return enable | (trim << 1) | (port << 2) | (carrier << 4) | (delay << 8)
+
+
+def check_routes(routes, rs_ctrl, off_grid=(0, 0, 0, 0)):
+    """Problems with a map under the interface's route rules (an empty list when legal)"""
+    problems = []
+    slots = {}
+    channels = {}
+    rs_slots = {}
+    for ch, value in enumerate(rs_ctrl):
+        enable, port, carrier = value & 1, (value >> 2) & 3, (value >> 4) & 7
+        if enable:
+            if carrier > 5:
+                problems.append(f"channel {ch} carrier {carrier}")
+            if (port, carrier) in rs_slots:
+                problems.append(f"channels {rs_slots[(port, carrier)]} and {ch} share port {port} carrier {carrier}")
+            rs_slots[(port, carrier)] = ch
+    for e, value in enumerate(routes):
+        enable, resampled, channel, port, carrier = decode_route(value)
+        if not enable:
+            continue
+        if resampled:
+            if channel in channels:
+                problems.append(f"routes {channels[channel]} and {e} share channel {channel}")
+            channels[channel] = e
+            continue
+        if off_grid[e // STREAMS]:
+            problems.append(f"direct route {e} from an off-grid link")
+        if carrier > 5:
+            problems.append(f"route {e} carrier {carrier}")
+        if (port, carrier) in slots:
+            problems.append(f"routes {slots[(port, carrier)]} and {e} share port {port} carrier {carrier}")
+        if (port, carrier) in rs_slots:
+            problems.append(f"route {e} meets channel {rs_slots[(port, carrier)]}")
+        slots[(port, carrier)] = e
+    return problems
+
+
+# Round robin over four requesters, first after the last grant
+def _round_robin_table(direction=1):
+    table = np.full((4, 16), NONE, dtype=np.int8)
+    for last in range(4):
+        for request in range(16):
+            for k in range(1, 5):
+                candidate = (last + direction * k) % 4
+                if request >> candidate & 1:
+                    table[last, request] = candidate
+                    break
+    return table
+
+
+ROUND_ROBIN = _round_robin_table()
+
+# Fault for the agreement test: one arbiter searching downwards from its last grant
+REVERSED_ROUND_ROBIN = _round_robin_table(-1)
+LOWEST = np.array([NONE] + [(v & -v).bit_length() - 1 for v in range(1, 64)], dtype=np.int8)
+BELOW = np.array([[bin(active & ((1 << s) - 1)).count("1") for s in range(STREAMS)] for active in range(64)],
+                 dtype=np.int16)
+
+
+class Setup:
+    """One configuration: map, clock phases, synchronizer resolution and arbiter states
+
+    Link l writes frame F into its FIFO at link_write_ps[l] + (3 * (F // 2) + F % 2) * LINK_PS, and releases it
+    2 link cycles (even F) or 1.5 (odd F) before that. The count toggle for count n flips at
+    toggle_ps + n * COUNT_PS. A late resolution moves the first sampling core edge one edge later.
+    """
+
+    def __init__(self, routes, rs_ctrl=(0, 0, 0, 0), link_write_ps=(0, 0, 0, 0), link_late=(0, 0, 0, 0),
+                 toggle_ps=0, toggle_late=0, memory_last=(3,) * 8, resampler_last=3, core_phase_ps=CORE_PHASE_PS,
+                 link_start=(0, 0, 0, 0), count_start=0, link_frames=None):
+        self.routes = list(routes)
+        self.rs_ctrl = list(rs_ctrl)
+        self.link_write_ps = list(link_write_ps)
+        self.link_late = list(link_late)
+        self.toggle_ps = toggle_ps
+        self.toggle_late = toggle_late
+        self.memory_last = list(memory_last)
+        self.resampler_last = resampler_last
+        self.core_phase_ps = core_phase_ps
+        self.link_start = list(link_start)
+        self.count_start = count_start
+        self.link_frames = link_frames
+
+    def destinations(self):
+        dest = np.full((LINKS, STREAMS), NONE, dtype=np.int16)
+        for e, value in enumerate(self.routes):
+            enable, resampled, channel, port, carrier = decode_route(value)
+            if enable:
+                dest[e // STREAMS, e % STREAMS] = RESAMPLER if resampled else memory_of(port, carrier)
+        return dest
+
+    def rs_memories(self):
+        out = np.full(CHANNELS, NONE, dtype=np.int16)
+        for ch, value in enumerate(self.rs_ctrl):
+            if value & 1:
+                out[ch] = memory_of((value >> 2) & 3, (value >> 4) & 7)
+        return out
+
+
+class Batch:
+    """Configurations simulated side by side, one row each"""
+
+    def __init__(self, setups):
+        self.setups = setups
+        n = len(setups)
+        self.size = n
+        self.dest = np.stack([s.destinations() for s in setups])
+        self.active = np.zeros((n, LINKS), dtype=np.int16)
+        for s in range(STREAMS):
+            self.active |= ((self.dest[:, :, s] != NONE).astype(np.int16) << s)
+        self.rs_mem = np.stack([s.rs_memories() for s in setups])
+        self.write_ps = np.array([s.link_write_ps for s in setups], dtype=np.int64)
+        self.link_late = np.array([s.link_late for s in setups], dtype=np.int64)
+        self.toggle_ps = np.array([s.toggle_ps for s in setups], dtype=np.int64)
+        self.toggle_late = np.array([s.toggle_late for s in setups], dtype=np.int64)
+        self.core_phase = np.array([s.core_phase_ps for s in setups], dtype=np.int64)
+        self.memory_last = np.array([s.memory_last for s in setups], dtype=np.int16)
+        self.resampler_last = np.array([s.resampler_last for s in setups], dtype=np.int16)
+        self.link_start = np.array([s.link_start for s in setups], dtype=np.int64)
+        self.count_start = np.array([s.count_start for s in setups], dtype=np.int64)
+        limit = [s.link_frames if s.link_frames is not None else [1 << 40] * LINKS for s in setups]
+        self.link_frames = np.array(limit, dtype=np.int64)
+
+    # Times of frame F
+    def write_time(self, frame):
+        return self.write_ps + (3 * (frame // 2) + frame % 2) * LINK_PS
+
+    def release_time(self, frame):
+        return self.write_time(frame) - np.where(frame % 2 == 0, 2 * LINK_PS, 3 * LINK_PS // 2)
+
+    def first_edge(self, time_ps, late):
+        """Index of the first core edge strictly after time_ps, one later when late"""
+        return (time_ps - self.core_phase[:, None]) // CORE_PS + 1 + late
+
+    def available_edge(self, frame):
+        """First core edge at which the FIFO output register can load frame F"""
+        return self.first_edge(self.write_time(frame), self.link_late) + 2
+
+    def edge_time(self, edge):
+        return self.core_phase[:, None] + edge * CORE_PS
+
+    def toggle_edge(self, count):
+        """Core edge 1 of count n (first edge that samples its toggle)"""
+        return ((self.toggle_ps + count * COUNT_PS - self.core_phase) // CORE_PS + 1 + self.toggle_late)
+
+
+class Result:
+    pass
+
+
+
+def _take(array, index):
+    return np.take_along_axis(array, index[:, :, None], 2)[:, :, 0]
+
+
+def _put(array, index, values):
+    np.put_along_axis(array, index[:, :, None], values[:, :, None], 2)
+
+
+def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_edges=0, reversed_arbiter=None):
+    """Run the crossbar for a number of core edges
+
+    Figures count from settle_edges on. Lateness is taken against the transfer edges that an unstalled
+    serializer would have had with the same arrivals. With trace, row 0's ports are kept per edge.
+    """
+    if version not in VERSIONS:
+        raise ValueError(f"unknown version {version}")
+    n = batch.size
+    rows = np.arange(n)
+    link_index = np.arange(LINKS)
+    link_bits = (1 << link_index).astype(np.int16)
+    ring = 32
+
+    # Serializers and FIFO read sides
+    frame_valid = np.zeros((n, LINKS), dtype=bool)
+    pending = np.zeros((n, LINKS), dtype=np.int16)
+    ready = np.zeros((n, LINKS), dtype=bool)
+    valid = np.zeros((n, LINKS), dtype=bool)
+    req_dest = np.zeros((n, LINKS), dtype=np.int16)
+    req_stream = np.zeros((n, LINKS), dtype=np.int16)
+    req_frame = np.zeros((n, LINKS), dtype=np.int64)
+    frame_reg = np.zeros((n, LINKS), dtype=np.int64)
+    out_valid = np.zeros((n, LINKS), dtype=bool)
+    out_frame = np.zeros((n, LINKS), dtype=np.int64)
+    read_pointer = batch.link_start.copy()
+    check_frame = batch.link_start.copy()
+
+    # Arbiters and the resampler output register
+    memory_last = batch.memory_last.copy()
+    resampler_last = batch.resampler_last.copy()
+    rs_valid = np.zeros(n, dtype=bool)
+    rs_memory = np.zeros(n, dtype=np.int16)
+    rs_tag = np.zeros((n, 2), dtype=np.int64)
+
+    # Resampler rounds, one at a time since a round spans 7 edges and counts begin 8 or 9 edges apart
+    count_next = batch.count_start.copy()
+    round_edge = np.full(n, -(1 << 40), dtype=np.int64)
+    round_count = np.zeros(n, dtype=np.int64)
+
+    # Unstalled transfer edges by frame
+    unstalled = np.zeros((n, LINKS, ring), dtype=np.int64)
+    unstalled_last = np.full((n, LINKS), -(1 << 40), dtype=np.int64)
+    count = np.array([bin(v).count("1") for v in range(64)])
+    step = np.maximum(count[batch.active], 1) + 1
+
+    # Figures
+    stall_total = np.zeros((n, LINKS), dtype=np.int64)
+    pair_stalls = np.zeros((n, LINKS, ring), dtype=np.int64)
+    pair_seen = np.full((n, LINKS, ring), -1, dtype=np.int64)
+    worst_pair = np.zeros((n, LINKS), dtype=np.int64)
+    worst_pair_at = np.zeros((n, LINKS), dtype=np.int64)
+    lateness = np.full((n, LINKS, STREAMS, 2), -1, dtype=np.int64)
+    write_from_release = np.full((n, LINKS, STREAMS, 2), -(1 << 40), dtype=np.int64)
+    level_max = np.zeros((n, LINKS), dtype=np.int64)
+    first_pair = np.full((n, LINKS), -1, dtype=np.int64)
+    last_pair = np.full((n, LINKS), -1, dtype=np.int64)
+    ports = []
+    tables = [ROUND_ROBIN] * MEMORIES
+    if reversed_arbiter is not None:
+        tables[reversed_arbiter] = REVERSED_ROUND_ROBIN
+
+    for edge in range(1, edges + 1):
+        counted = edge > settle_edges
+
+        # Resampler output offered in the cycle before this edge
+        upcoming = batch.toggle_edge(count_next)
+        begin = upcoming + RS_OFFER <= edge - 1
+        round_edge = np.where(begin, upcoming, round_edge)
+        round_count = np.where(begin, count_next, round_count)
+        count_next = count_next + begin
+        offset = edge - 1 - RS_OFFER - round_edge
+        channel = np.clip(offset // RS_SPACING, 0, CHANNELS - 1)
+        offer_memory = batch.rs_mem[rows, channel]
+        offer = (offset >= 0) & (offset % RS_SPACING == 0) & (offset < RS_SPACING * CHANNELS)
+        offer &= offer_memory != NONE
+
+        # FIFO read side
+        available = (batch.available_edge(read_pointer) <= edge) & (read_pointer < batch.link_frames)
+        load = available & (~out_valid | ready)
+        transfer = out_valid & ready
+
+        # Serializer
+        candidates = pending & batch.active
+        pick = LOWEST[candidates]
+        pick_safe = np.maximum(pick, 0)
+        pick_bit = np.where(pick >= 0, 1 << pick_safe, 0).astype(np.int16)
+        remaining = candidates & ~pick_bit
+        next_valid = frame_valid & (candidates != 0)
+        next_dest = np.where(pick >= 0, batch.dest[rows[:, None], link_index[None, :], pick_safe], 0)
+
+        # Write arbiters, the resampler output first
+        granted = np.zeros((n, LINKS), dtype=bool)
+        memory_enable = np.zeros((n, MEMORIES), dtype=bool)
+        memory_winner = np.full((n, MEMORIES), NONE, dtype=np.int16)
+        memory_resampler = np.zeros((n, MEMORIES), dtype=bool)
+        for m in range(MEMORIES):
+            wants = valid & (req_dest == m)
+            request = (wants * link_bits).sum(axis=1)
+            resampler_here = rs_valid & (rs_memory == m)
+            if contention:
+                winner = np.where(resampler_here, NONE, tables[m][memory_last[:, m], request])
+                granted |= winner[:, None] == link_index[None, :]
+            else:
+                winner = tables[m][memory_last[:, m], request]
+                granted |= wants
+            memory_enable[:, m] = resampler_here | (request != 0)
+            memory_winner[:, m] = winner
+            memory_resampler[:, m] = resampler_here
+            memory_last[:, m] = np.where(winner != NONE, winner, memory_last[:, m])
+
+        # Resampler input arbiter
+        wants = valid & (req_dest == RESAMPLER)
+        rs_request = (wants * link_bits).sum(axis=1)
+        rs_winner = ROUND_ROBIN[resampler_last, rs_request]
+        if contention:
+            granted |= rs_winner[:, None] == link_index[None, :]
+        else:
+            granted |= wants
+        resampler_last = np.where(rs_request != 0, rs_winner, resampler_last).astype(np.int16)
+
+        # Stalls per frame pair
+        waiting = valid & ~granted
+        pair = req_frame // 2
+        slot = pair % ring
+        seen = _take(pair_seen, slot)
+        fresh = valid & (seen != pair)
+        old = _take(pair_stalls, slot)
+        flush = fresh & (seen >= 0) & counted & (old > worst_pair)
+        worst_pair = np.where(flush, old, worst_pair)
+        worst_pair_at = np.where(flush, seen, worst_pair_at)
+        _put(pair_stalls, slot, np.where(fresh, 0, old) + waiting)
+        _put(pair_seen, slot, np.where(valid, pair, seen))
+        stall_total += waiting & counted
+        first_pair = np.where(valid & counted & (first_pair < 0), pair, first_pair)
+        last_pair = np.where(valid & counted, pair, last_pair)
+
+        # Lateness and write time of every granted request
+        done = valid & granted
+        if counted and done.any():
+            base = _take(unstalled, req_frame % ring)
+            position = BELOW[batch.active, req_stream]
+            late = edge - (base + 2 + position)
+            write = batch.edge_time(edge + MACRO_LAG) - batch.release_time(req_frame)
+            parity = req_frame % 2
+            for l in range(LINKS):
+                sel = np.nonzero(done[:, l])[0]
+                if sel.size:
+                    index = (sel, l, req_stream[sel, l], parity[sel, l])
+                    lateness[index] = np.maximum(lateness[index], late[sel, l])
+                    write_from_release[index] = np.maximum(write_from_release[index], write[sel, l])
+
+        if trace:
+            winner_tag = [(int(req_dest[0, l]), int(req_stream[0, l]), int(req_frame[0, l])) for l in range(LINKS)]
+            saved = dict(memory_enable=memory_enable[0].copy(), memory_winner=memory_winner[0].copy(),
+                         memory_resampler=memory_resampler[0].copy(), tags=winner_tag,
+                         rs_tag=(int(rs_tag[0, 0]), int(rs_tag[0, 1]), int(rs_memory[0])),
+                         rs_in=int(rs_winner[0]) if rs_request[0] else NONE,
+                         smp_valid=out_valid[0].copy(), smp_frame=out_frame[0].copy(),
+                         rs_out=(bool(offer[0]), int(channel[0]), int(round_count[0])))
+
+        # Serializer registers
+        advance = ~valid | granted
+        frame_done = ~frame_valid | (candidates == 0) | (advance & (remaining == 0))
+        pending = np.where(transfer, 63, np.where(frame_done, pending, np.where(advance, remaining, pending)))
+        pending = pending.astype(np.int16)
+        ready_next = ~transfer & (~frame_valid | frame_done)
+        frame_valid = np.where(transfer, True, np.where(frame_done, False, frame_valid))
+        valid = np.where(advance, next_valid, valid)
+        req_dest = np.where(advance, next_dest, req_dest).astype(np.int16)
+        req_stream = np.where(advance, pick_safe, req_stream).astype(np.int16)
+        req_frame = np.where(advance, frame_reg, req_frame)
+        frame_reg = np.where(transfer, out_frame, frame_reg)
+
+        # FIFO output register, and the unstalled transfer edge of each frame it loads
+        if load.any():
+            base = np.maximum(batch.available_edge(read_pointer) + 1, unstalled_last + step)
+            slot = read_pointer % ring
+            _put(unstalled, slot, np.where(load, base, _take(unstalled, slot)))
+            unstalled_last = np.where(load, base, unstalled_last)
+        out_valid = np.where(load, True, np.where(ready, False, out_valid))
+        out_frame = np.where(load, read_pointer, out_frame)
+        read_pointer = read_pointer + load
+        ready = ready_next
+
+        # Resampler output register
+        rs_valid = offer
+        rs_memory = np.where(offer, offer_memory, rs_memory).astype(np.int16)
+        rs_tag = np.where(offer[:, None], np.stack([channel, round_count], axis=1), rs_tag)
+
+        # Write-side level of the frames whose full check comes before the next edge. The check at link
+        # edge k sees the read pointer as it stood at link edge k - 2.
+        due = batch.write_time(check_frame) - 2 * LINK_PS <= batch.edge_time(edge + 1)
+        if due.any():
+            level = check_frame + 1 - read_pointer
+            level_max = np.where(due & counted, np.maximum(level_max, level), level_max)
+            check_frame = check_frame + due
+
+        if trace:
+            saved["ready"] = ready[0].copy()
+            ports.append(saved)
+
+    # Pairs still open at the end
+    for k in range(ring):
+        old = pair_stalls[:, :, k]
+        flush = (pair_seen[:, :, k] >= 0) & (old > worst_pair)
+        worst_pair = np.where(flush, old, worst_pair)
+        worst_pair_at = np.where(flush, pair_seen[:, :, k], worst_pair_at)
+
+    result = Result()
+    result.stall_total = stall_total
+    result.pairs = np.maximum(last_pair - first_pair, 0)
+    result.worst_pair = worst_pair
+    result.worst_pair_at = worst_pair_at
+    result.lateness = lateness
+    result.write_from_release = write_from_release
+    result.level_max = level_max
+    result.frames = read_pointer - batch.link_start
+    result.ports = ports
+    return result

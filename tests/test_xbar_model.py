@@ -1,0 +1,195 @@
+#!/usr/bin/env python3
+"""Crossbar cycle model against the RTL"""
+
+import argparse
+import os
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+import xbar_cycle as xc
+
+RESETS = 4
+HARNESS_SOURCES = ["tests/xbar_trace.sv", "rtl/sbr_xbar.sv", "rtl/sbr_clock_gate.sv", "tests/xprop_icg.sv"]
+
+
+def log(text):
+    print(f"test_xbar_model: {text}", flush=True)
+
+
+def agreement_setup():
+    """Three links at each of memories 0 to 3, two links and a resampler channel at each of 4 to 7"""
+    plan = [[0, 1, 2, 4, "r0", 5], [1, 0, 3, 4, 6, "r1"], [2, 3, 0, "r2", 5, 7], [3, 2, 1, 6, "r3", 7]]
+    used = [0] * xc.MEMORIES
+    routes = []
+    for link in plan:
+        for target in link:
+            if isinstance(target, str):
+                routes.append(xc.route_value("resampled", channel=int(target[1])))
+                continue
+            port, carrier = target // 2, 3 * (target % 2) + used[target]
+            used[target] += 1
+            routes.append(xc.route_value("direct", port=port, carrier=carrier))
+    rs_ctrl = [xc.rs_ctrl_value(m // 2, 3 * (m % 2) + used[m]) for m in range(4, 8)]
+    return xc.Setup(routes, rs_ctrl, link_write_ps=[1200, 1500, 2300, 9000], link_late=[0, 1, 0, 0],
+                    toggle_ps=700)
+
+
+def schedule_lines(setup, ports):
+    route_word = 0
+    for e, value in enumerate(setup.routes):
+        route_word |= value << (9 * e)
+    lines = [f"{len(ports)} {RESETS} {route_word:054x}"]
+    for port in ports:
+        valid = sum(int(v) << l for l, v in enumerate(port["smp_valid"]))
+        frames = " ".join(f"{int(f) & 0xffffff:06x}" for f in port["smp_frame"])
+        offer, channel, count = port["rs_out"]
+        ctrl = setup.rs_ctrl[channel]
+        out_port, out_carrier = (ctrl >> 2) & 3, (ctrl >> 4) & 7
+        lines.append(f"{valid:x} {frames} {int(offer):x} {out_port:x} {out_carrier:x} {channel:x} "
+                     f"{count & 0xffffff:06x}")
+    return lines
+
+
+def stream_word(link, stream, frame):
+    return ((6 * link + stream) << 24) | (frame & 0xffffff)
+
+
+def expected_lines(setup, ports):
+    lines = []
+    for port in ports:
+        ready = sum(int(v) << l for l, v in enumerate(port["ready"]))
+        enable = sum(int(v) << m for m, v in enumerate(port["memory_enable"]))
+        fields = [f"{ready:x}", f"{enable:02x}"]
+        for m in range(xc.MEMORIES):
+            address, data, upper = 0, 0, 0
+            if port["memory_resampler"][m]:
+                channel, count, _ = port["rs_tag"]
+                carrier = (setup.rs_ctrl[channel] >> 4) & 7
+                address = (xc.ring_of(carrier) << 5) | ((count & 63) >> 1)
+                data = (0b110000 << 26) | (channel << 24) | (count & 0xffffff)
+                upper = count & 1
+            elif port["memory_winner"][m] != xc.NONE:
+                link = int(port["memory_winner"][m])
+                _, stream, frame = port["tags"][link]
+                carrier = xc.decode_route(setup.routes[6 * link + stream])[4]
+                address = (xc.ring_of(carrier) << 5) | ((frame & 63) >> 1)
+                data = stream_word(link, stream, frame)
+                upper = frame & 1
+            mask = 0xffffffff00000000 if upper else 0x00000000ffffffff
+            fields += [f"{address:02x}", f"{(data << 32) | data:016x}", f"{mask:016x}"]
+        if port["rs_in"] != xc.NONE:
+            link = port["rs_in"]
+            _, stream, frame = port["tags"][link]
+            channel = xc.decode_route(setup.routes[6 * link + stream])[2]
+            fields += ["1", f"{channel:x}", f"{frame & 63:02x}", f"{stream_word(link, stream, frame):08x}"]
+        else:
+            fields += ["0", "0", "00", "00000000"]
+        lines.append(" ".join(fields))
+    return lines
+
+
+def build_harness(rtl_root, work):
+    binary = work / "obj" / "xbar_trace"
+    shutil.rmtree(work / "obj", ignore_errors=True)
+    sources = [str(ROOT / s) for s in HARNESS_SOURCES]
+    sources[1] = str(Path(rtl_root) / "rtl/sbr_xbar.sv")
+    command = ["nice", "-n", "10", "verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--top-module", "xbar_trace", "--Mdir", str(work / "obj"), "-j", "3", "--build-jobs", "3",
+               "-CFLAGS", "-O1", "-o", "xbar_trace"] + sources
+    log(f"compile the harness with Verilator from {sources[1]}")
+    result = subprocess.run(command, capture_output=True, text=True, timeout=600)
+    (work / "compile.log").write_text(result.stdout + result.stderr)
+    if result.returncode != 0 or not binary.exists():
+        raise SystemExit(f"test_xbar_model: Verilator failed, see {work / 'compile.log'}")
+    return binary
+
+
+def run_harness(binary, work, schedule):
+    schedule_path = work / "schedule.txt"
+    response_path = work / "response.txt"
+    schedule_path.write_text("\n".join(schedule) + "\n")
+    result = subprocess.run(["nice", "-n", "10", str(binary), f"+schedule={schedule_path}",
+                             f"+response={response_path}"], capture_output=True, text=True, timeout=600,
+                            cwd=work)
+    if result.returncode != 0 or "TRACE-DONE" not in result.stdout:
+        raise SystemExit(f"test_xbar_model: harness stopped: {result.stdout[-400:]} {result.stderr[-400:]}")
+    return response_path.read_text().split("\n")[:len(schedule) - 1]
+
+
+def compare(expected, actual):
+    """Index and text of the first cycle that differs, or None"""
+    if len(actual) != len(expected):
+        return (min(len(actual), len(expected)), f"{len(actual)} response lines for {len(expected)} cycles")
+    for j, (e, a) in enumerate(zip(expected, actual)):
+        if e.split() != a.split():
+            names = ["smp_ready", "mem_wr_enable"] + [f"mem{m}_{f}" for m in range(8) for f in
+                                                     ("address", "data", "mask")] + ["rs_in_valid",
+                                                     "rs_in_channel", "rs_in_index", "rs_in_data"]
+            diff = [f"{n} model {x} rtl {y}" for n, x, y in zip(names, e.split(), a.split()) if x != y]
+            return (j, "; ".join(diff[:4]))
+    return None
+
+
+def agreement(rtl_root, version, work, edges, reversed_arbiter=None):
+    setup = agreement_setup()
+    result = xc.simulate(xc.Batch([setup]), edges, version=version, trace=True, reversed_arbiter=reversed_arbiter)
+    stalls = int(result.stall_total.sum())
+    grants = sum(int(p["memory_resampler"].sum()) for p in result.ports)
+    log(f"model: {edges} edges, {stalls} stall cycles, {grants} resampler writes, "
+        f"worst pair {result.worst_pair[0].tolist()}")
+    binary = work / "obj" / "xbar_trace"
+    if not binary.exists():
+        binary = build_harness(rtl_root, work)
+    actual = run_harness(binary, work, schedule_lines(setup, result.ports))
+    return compare(expected_lines(setup, result.ports), actual), stalls
+
+
+def test_agreement_1_0():
+    work = ROOT / "build" / "xbar_trace_1.0"
+    work.mkdir(parents=True, exist_ok=True)
+    miss, stalls = agreement(ROOT, "1.0", work, 3000)
+    assert stalls > 100, "the agreement map meets too few stalls to test the arbiters"
+    assert miss is None, f"model and RTL differ at edge {miss[0] + 1}: {miss[1]}"
+    log("model and RTL agree on every port for 3000 cycles")
+
+
+def test_agreement_fails_on_fault():
+    work = ROOT / "build" / "xbar_trace_1.0"
+    work.mkdir(parents=True, exist_ok=True)
+    miss, _ = agreement(ROOT, "1.0", work, 3000, reversed_arbiter=0)
+    assert miss is not None, "a model with memory 0's arbiter reversed still agrees"
+    log(f"a model with memory 0's arbiter reversed differs at edge {miss[0] + 1}: {miss[1]}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--rtl", default=str(ROOT), help="clone whose rtl/sbr_xbar.sv is compared")
+    parser.add_argument("--version", default="1.0", choices=xc.VERSIONS)
+    parser.add_argument("--edges", type=int, default=3000)
+    args = parser.parse_args()
+    work = ROOT / "build" / f"xbar_trace_{args.version}"
+    work.mkdir(parents=True, exist_ok=True)
+    shutil.rmtree(work / "obj", ignore_errors=True)
+    failed = 0
+    miss, stalls = agreement(args.rtl, args.version, work, args.edges)
+    if miss is None and stalls > 100:
+        log(f"PASS agreement: {args.edges} cycles, every port equal")
+    else:
+        failed += 1
+        log(f"FAIL agreement: {'too few stalls' if miss is None else f'edge {miss[0] + 1}: {miss[1]}'}")
+    miss, _ = agreement(args.rtl, args.version, work, args.edges, reversed_arbiter=0)
+    if miss is not None:
+        log(f"PASS fault seen: memory 0's arbiter reversed differs at edge {miss[0] + 1}: {miss[1]}")
+    else:
+        failed += 1
+        log("FAIL fault not seen: memory 0's arbiter reversed still agrees")
+    print(f"{2 - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
