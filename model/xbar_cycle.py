@@ -403,6 +403,7 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
         # Write-side level of the frames whose full check comes before the next edge. The check at link
         # edge k sees the read pointer as it stood at link edge k - 2.
         due = batch.write_time(check_frame) - 2 * LINK_PS <= batch.edge_time(edge + 1)
+        due &= check_frame < batch.link_frames
         if due.any():
             level = check_frame + 1 - read_pointer
             level_max = np.where(due & counted, np.maximum(level_max, level), level_max)

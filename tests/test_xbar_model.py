@@ -148,6 +148,58 @@ def agreement(rtl_root, version, work, edges, reversed_arbiter=None):
     return compare(expected_lines(setup, result.ports), actual), stalls
 
 
+FIFO_SOURCES = ["tests/xbar_fifo_trace.sv", "rtl/sbr_xbar.sv", "rtl/sbr_frame_fifo.sv", "rtl/sbr_sync.sv",
+                "rtl/sbr_clock_gate.sv", "tests/xprop_icg.sv"]
+FIFO_RESETS = 8
+FIFO_FIRST_EDGE = 12
+
+
+def fifo_setup(phases_ps, frames):
+    """The agreement map fed through four frame FIFOs on link clocks of the given phases"""
+    setup = agreement_setup()
+    setup.link_write_ps = [p + FIFO_FIRST_EDGE * xc.LINK_PS for p in phases_ps]
+    setup.link_late = [0] * 4
+    setup.core_phase_ps = xc.CORE_PHASE_PS + (FIFO_RESETS - 1) * xc.CORE_PS
+    setup.link_frames = [frames] * 4
+    return setup
+
+
+def fifo_schedule_lines(setup, phases_ps, frames, ports):
+    route_word = 0
+    for e, value in enumerate(setup.routes):
+        route_word |= value << (9 * e)
+    lines = [f"{len(ports)} {FIFO_RESETS} {route_word:054x}"]
+    lines += [f"{p} {FIFO_FIRST_EDGE} {frames}" for p in phases_ps]
+    for port in ports:
+        offer, channel, count = port["rs_out"]
+        ctrl = setup.rs_ctrl[channel]
+        lines.append(f"{int(offer):x} {(ctrl >> 2) & 3:x} {(ctrl >> 4) & 7:x} {channel:x} {count & 0xffffff:06x}")
+    return lines
+
+
+def fifo_agreement(rtl_root, version, work, edges, phases_ps, frames):
+    setup = fifo_setup(phases_ps, frames)
+    result = xc.simulate(xc.Batch([setup]), edges, version=version, trace=True)
+    log(f"model through the FIFOs, link phases {phases_ps} ps: {edges} edges, "
+        f"{int(result.stall_total.sum())} stall cycles, FIFO level up to {result.level_max[0].tolist()}")
+    binary = work / "obj" / "xbar_fifo_trace"
+    if not binary.exists():
+        shutil.rmtree(work / "obj", ignore_errors=True)
+        sources = [str(ROOT / s) for s in FIFO_SOURCES]
+        sources[1] = str(Path(rtl_root) / "rtl/sbr_xbar.sv")
+        command = ["nice", "-n", "10", "verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint",
+                   "-Wno-style", "--top-module", "xbar_fifo_trace", "--Mdir", str(work / "obj"), "-j", "3",
+                   "--build-jobs", "3", "-CFLAGS", "-O1", "-o", "xbar_fifo_trace"] + sources
+        log(f"compile the FIFO harness with Verilator from {sources[1]}")
+        built = subprocess.run(command, capture_output=True, text=True, timeout=600)
+        (work / "compile_fifo.log").write_text(built.stdout + built.stderr)
+        if built.returncode != 0 or not binary.exists():
+            raise SystemExit(f"test_xbar_model: Verilator failed, see {work / 'compile_fifo.log'}")
+    schedule = fifo_schedule_lines(setup, phases_ps, frames, result.ports)
+    actual = run_harness(binary, work, schedule)[:edges]
+    return compare(expected_lines(setup, result.ports), actual)
+
+
 def test_agreement_1_0():
     work = ROOT / "build" / "xbar_trace_1.0"
     work.mkdir(parents=True, exist_ok=True)
@@ -163,6 +215,18 @@ def test_agreement_fails_on_fault():
     miss, _ = agreement(ROOT, "1.0", work, 3000, reversed_arbiter=0)
     assert miss is not None, "a model with memory 0's arbiter reversed still agrees"
     log(f"a model with memory 0's arbiter reversed differs at edge {miss[0] + 1}: {miss[1]}")
+
+
+FIFO_PHASES = [[610, 620, 630, 640], [610, 3000, 4800, 1700], [5000, 100, 2222, 4444]]
+
+
+def test_fifo_agreement_1_0():
+    work = ROOT / "build" / "xbar_fifo_1.0"
+    work.mkdir(parents=True, exist_ok=True)
+    for phases in FIFO_PHASES:
+        miss = fifo_agreement(ROOT, "1.0", work, 2500, phases, 200)
+        assert miss is None, f"model and RTL differ at edge {miss[0] + 1}: {miss[1]}"
+    log("model and RTL agree through the FIFOs at every phase set")
 
 
 def main():
@@ -187,7 +251,18 @@ def main():
     else:
         failed += 1
         log("FAIL fault not seen: memory 0's arbiter reversed still agrees")
-    print(f"{2 - failed} passed, {failed} failed")
+    work = ROOT / "build" / f"xbar_fifo_{args.version}"
+    work.mkdir(parents=True, exist_ok=True)
+    shutil.rmtree(work / "obj", ignore_errors=True)
+    for phases in FIFO_PHASES:
+        miss = fifo_agreement(args.rtl, args.version, work, 2500, phases, 200)
+        if miss is None:
+            log(f"PASS FIFO agreement at link phases {phases} ps")
+        else:
+            failed += 1
+            log(f"FAIL FIFO agreement at link phases {phases} ps, edge {miss[0] + 1}: {miss[1]}")
+    total = 2 + len(FIFO_PHASES)
+    print(f"{total - failed} passed, {failed} failed")
     return 1 if failed else 0
 
 
