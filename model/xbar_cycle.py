@@ -120,7 +120,7 @@ class Setup:
 
     def __init__(self, routes, rs_ctrl=(0, 0, 0, 0), link_write_ps=(0, 0, 0, 0), link_late=(0, 0, 0, 0),
                  toggle_ps=0, toggle_late=0, memory_last=(3,) * 8, resampler_last=3, core_phase_ps=CORE_PHASE_PS,
-                 link_start=(0, 0, 0, 0), count_start=0, link_frames=None):
+                 link_start=(0, 0, 0, 0), count_start=0, link_frames=None, pointer_late=0):
         self.routes = list(routes)
         self.rs_ctrl = list(rs_ctrl)
         self.link_write_ps = list(link_write_ps)
@@ -133,6 +133,7 @@ class Setup:
         self.link_start = list(link_start)
         self.count_start = count_start
         self.link_frames = link_frames
+        self.pointer_late = pointer_late
 
     def destinations(self):
         dest = np.full((LINKS, STREAMS), NONE, dtype=np.int16)
@@ -170,6 +171,7 @@ class Batch:
         self.memory_last = np.array([s.memory_last for s in setups], dtype=np.int16)
         self.resampler_last = np.array([s.resampler_last for s in setups], dtype=np.int16)
         self.link_start = np.array([s.link_start for s in setups], dtype=np.int64)
+        self.pointer_late = np.array([s.pointer_late for s in setups], dtype=np.int64)
         self.count_start = np.array([s.count_start for s in setups], dtype=np.int64)
         limit = [s.link_frames if s.link_frames is not None else [1 << 40] * LINKS for s in setups]
         self.link_frames = np.array(limit, dtype=np.int64)
@@ -235,8 +237,19 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
     frame_reg = np.zeros((n, LINKS), dtype=np.int64)
     out_valid = np.zeros((n, LINKS), dtype=bool)
     out_frame = np.zeros((n, LINKS), dtype=np.int64)
-    read_pointer = batch.link_start.copy()
-    check_frame = batch.link_start.copy()
+    read_pointer = np.zeros((n, LINKS), dtype=np.int64)
+
+    # FIFO entries with their frame and the first core edge that can load each, and the read pointer
+    # history that the write side sees through its synchronizer
+    depth = 8
+    entry_frame = np.zeros((n, LINKS, 16), dtype=np.int64)
+    entry_edge = np.zeros((n, LINKS, 16), dtype=np.int64)
+    written = np.zeros((n, LINKS), dtype=np.int64)
+    next_frame = batch.link_start.copy()
+    drops = np.zeros((n, LINKS), dtype=np.int64)
+    first_drop = np.full((n, LINKS), -1, dtype=np.int64)
+    history = np.zeros((n, LINKS, ring), dtype=np.int64)
+    pointer_lag = (2 + batch.pointer_late[:, None]) * LINK_PS
 
     # Arbiters and the resampler output register
     memory_last = batch.memory_last.copy()
@@ -288,7 +301,7 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
         offer &= offer_memory != NONE
 
         # FIFO read side
-        available = (batch.available_edge(read_pointer) <= edge) & (read_pointer < batch.link_frames)
+        available = (read_pointer < written) & (_take(entry_edge, read_pointer % 16) <= edge)
         load = available & (~out_valid | ready)
         transfer = out_valid & ready
 
@@ -386,13 +399,14 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
 
         # FIFO output register, and the unstalled transfer edge of each frame it loads
         if load.any():
-            base = np.maximum(batch.available_edge(read_pointer) + 1, unstalled_last + step)
+            base = np.maximum(_take(entry_edge, read_pointer % 16) + 1, unstalled_last + step)
             slot = read_pointer % ring
             _put(unstalled, slot, np.where(load, base, _take(unstalled, slot)))
             unstalled_last = np.where(load, base, unstalled_last)
         out_valid = np.where(load, True, np.where(ready, False, out_valid))
-        out_frame = np.where(load, read_pointer, out_frame)
+        out_frame = np.where(load, _take(entry_frame, read_pointer % 16), out_frame)
         read_pointer = read_pointer + load
+        history[:, :, edge % ring] = read_pointer
         ready = ready_next
 
         # Resampler output register
@@ -400,14 +414,25 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
         rs_memory = np.where(offer, offer_memory, rs_memory).astype(np.int16)
         rs_tag = np.where(offer[:, None], np.stack([channel, round_count], axis=1), rs_tag)
 
-        # Write-side level of the frames whose full check comes before the next edge. The check at link
-        # edge k sees the read pointer as it stood at link edge k - 2.
-        due = batch.write_time(check_frame) - 2 * LINK_PS <= batch.edge_time(edge + 1)
-        due &= check_frame < batch.link_frames
+        # FIFO writes before the next edge. The full check at link edge k sees the read pointer as it stood at
+        # link edge k - 2, so it counts the loads at core edges before that time.
+        write = batch.write_time(next_frame)
+        due = (write < batch.edge_time(edge + 1)) & (next_frame < batch.link_frames)
         if due.any():
-            level = check_frame + 1 - read_pointer
-            level_max = np.where(due & counted, np.maximum(level_max, level), level_max)
-            check_frame = check_frame + due
+            seen_edge = -((batch.core_phase[:, None] - (write - pointer_lag)) // CORE_PS) - 1
+            seen = np.where(seen_edge >= 1, _take(history, np.maximum(seen_edge, 0) % ring), 0)
+            full = written - seen >= depth
+            accept = due & ~full
+            dropped = due & full
+            drops += dropped
+            first_drop = np.where(dropped & (first_drop < 0), next_frame, first_drop)
+            slot = written % 16
+            _put(entry_frame, slot, np.where(accept, next_frame, _take(entry_frame, slot)))
+            _put(entry_edge, slot, np.where(accept, batch.first_edge(write, batch.link_late) + 2,
+                                            _take(entry_edge, slot)))
+            written = written + accept
+            level_max = np.where(accept & counted, np.maximum(level_max, written - seen), level_max)
+            next_frame = next_frame + due
 
         if trace:
             saved["ready"] = ready[0].copy()
@@ -428,6 +453,8 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
     result.lateness = lateness
     result.write_from_release = write_from_release
     result.level_max = level_max
-    result.frames = read_pointer - batch.link_start
+    result.frames = read_pointer
+    result.drops = drops
+    result.first_drop = first_drop
     result.ports = ports
     return result

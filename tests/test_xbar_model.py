@@ -117,6 +117,8 @@ def run_harness(binary, work, schedule):
                             cwd=work)
     if result.returncode != 0 or "TRACE-DONE" not in result.stdout:
         raise SystemExit(f"test_xbar_model: harness stopped: {result.stdout[-400:]} {result.stderr[-400:]}")
+    done = [line for line in result.stdout.split("\n") if "TRACE-DONE" in line]
+    (work / "drops.txt").write_text(done[0].split("drops")[-1] if "drops" in done[0] else "")
     return response_path.read_text().split("\n")[:len(schedule) - 1]
 
 
@@ -154,9 +156,9 @@ FIFO_RESETS = 8
 FIFO_FIRST_EDGE = 12
 
 
-def fifo_setup(phases_ps, frames):
-    """The agreement map fed through four frame FIFOs on link clocks of the given phases"""
-    setup = agreement_setup()
+def fifo_setup(phases_ps, frames, setup=None):
+    """A map (the agreement map by default) fed through four frame FIFOs on link clocks of the given phases"""
+    setup = setup or agreement_setup()
     setup.link_write_ps = [p + FIFO_FIRST_EDGE * xc.LINK_PS for p in phases_ps]
     setup.link_late = [0] * 4
     setup.core_phase_ps = xc.CORE_PHASE_PS + (FIFO_RESETS - 1) * xc.CORE_PS
@@ -177,8 +179,8 @@ def fifo_schedule_lines(setup, phases_ps, frames, ports):
     return lines
 
 
-def fifo_agreement(rtl_root, version, work, edges, phases_ps, frames):
-    setup = fifo_setup(phases_ps, frames)
+def fifo_agreement(rtl_root, version, work, edges, phases_ps, frames, setup=None):
+    setup = fifo_setup(phases_ps, frames, setup)
     result = xc.simulate(xc.Batch([setup]), edges, version=version, trace=True)
     log(f"model through the FIFOs, link phases {phases_ps} ps: {edges} edges, "
         f"{int(result.stall_total.sum())} stall cycles, FIFO level up to {result.level_max[0].tolist()}")
@@ -197,6 +199,7 @@ def fifo_agreement(rtl_root, version, work, edges, phases_ps, frames):
             raise SystemExit(f"test_xbar_model: Verilator failed, see {work / 'compile_fifo.log'}")
     schedule = fifo_schedule_lines(setup, phases_ps, frames, result.ports)
     actual = run_harness(binary, work, schedule)[:edges]
+    fifo_agreement.drops = (work / "drops.txt").read_text().strip() if (work / "drops.txt").exists() else ""
     return compare(expected_lines(setup, result.ports), actual)
 
 
