@@ -120,7 +120,8 @@ class Setup:
 
     def __init__(self, routes, rs_ctrl=(0, 0, 0, 0), link_write_ps=(0, 0, 0, 0), link_late=(0, 0, 0, 0),
                  toggle_ps=0, toggle_late=0, memory_last=(3,) * 8, resampler_last=3, core_phase_ps=CORE_PHASE_PS,
-                 link_start=(0, 0, 0, 0), count_start=0, link_frames=None, pointer_late=0):
+                 link_start=(0, 0, 0, 0), count_start=0, link_frames=None, pointer_late=0,
+                 fifo_mutant=(0, 0, 0, 0)):
         self.routes = list(routes)
         self.rs_ctrl = list(rs_ctrl)
         self.link_write_ps = list(link_write_ps)
@@ -134,6 +135,7 @@ class Setup:
         self.count_start = count_start
         self.link_frames = link_frames
         self.pointer_late = pointer_late
+        self.fifo_mutant = list(fifo_mutant)
 
     def destinations(self):
         dest = np.full((LINKS, STREAMS), NONE, dtype=np.int16)
@@ -172,6 +174,7 @@ class Batch:
         self.resampler_last = np.array([s.resampler_last for s in setups], dtype=np.int16)
         self.link_start = np.array([s.link_start for s in setups], dtype=np.int64)
         self.pointer_late = np.array([s.pointer_late for s in setups], dtype=np.int64)
+        self.fifo_mutant = np.array([s.fifo_mutant for s in setups], dtype=bool)
         self.count_start = np.array([s.count_start for s in setups], dtype=np.int64)
         limit = [s.link_frames if s.link_frames is not None else [1 << 40] * LINKS for s in setups]
         self.link_frames = np.array(limit, dtype=np.int64)
@@ -278,8 +281,7 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
     lateness = np.full((n, LINKS, STREAMS, 2), -1, dtype=np.int64)
     write_from_release = np.full((n, LINKS, STREAMS, 2), -(1 << 40), dtype=np.int64)
     level_max = np.zeros((n, LINKS), dtype=np.int64)
-    first_pair = np.full((n, LINKS), -1, dtype=np.int64)
-    last_pair = np.full((n, LINKS), -1, dtype=np.int64)
+    served = np.zeros((n, LINKS), dtype=np.int64)
     ports = []
     tables = [ROUND_ROBIN] * MEMORIES
     if reversed_arbiter is not None:
@@ -302,7 +304,8 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
 
         # FIFO read side
         available = (read_pointer < written) & (_take(entry_edge, read_pointer % 16) <= edge)
-        load = available & (~out_valid | ready)
+        # A FIFO mutant loads its output register only while the crossbar is ready
+        load = available & ((~out_valid & ~batch.fifo_mutant) | ready)
         transfer = out_valid & ready
 
         # Serializer
@@ -357,8 +360,6 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
         _put(pair_stalls, slot, np.where(fresh, 0, old) + waiting)
         _put(pair_seen, slot, np.where(valid, pair, seen))
         stall_total += waiting & counted
-        first_pair = np.where(valid & counted & (first_pair < 0), pair, first_pair)
-        last_pair = np.where(valid & counted, pair, last_pair)
 
         # Lateness and write time of every granted request
         done = valid & granted
@@ -400,12 +401,13 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
         # FIFO output register, and the unstalled transfer edge of each frame it loads
         if load.any():
             base = np.maximum(_take(entry_edge, read_pointer % 16) + 1, unstalled_last + step)
-            slot = read_pointer % ring
+            slot = _take(entry_frame, read_pointer % 16) % ring
             _put(unstalled, slot, np.where(load, base, _take(unstalled, slot)))
             unstalled_last = np.where(load, base, unstalled_last)
         out_valid = np.where(load, True, np.where(ready, False, out_valid))
         out_frame = np.where(load, _take(entry_frame, read_pointer % 16), out_frame)
         read_pointer = read_pointer + load
+        served += load & counted
         history[:, :, edge % ring] = read_pointer
         ready = ready_next
 
@@ -447,7 +449,8 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
 
     result = Result()
     result.stall_total = stall_total
-    result.pairs = np.maximum(last_pair - first_pair, 0)
+    result.pairs = served / 2.0
+    result.rate = stall_total / np.maximum(served / 2.0, 1.0)
     result.worst_pair = worst_pair
     result.worst_pair_at = worst_pair_at
     result.lateness = lateness
@@ -458,3 +461,138 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
     result.first_drop = first_drop
     result.ports = ports
     return result
+
+
+# Latest direct write of the delay range (2 link and 16 core cycles from release) and the margin that each
+# carrier's direct low end keeps with it, in ps
+LATEST_WRITE_PS = 2 * LINK_PS + 16 * CORE_PS
+GUARD_PS = 350
+
+
+def low_end_margin_ps(carrier):
+    start = (-1, 15, 31, 44, 60, 76)[carrier]
+    latest = LATEST_WRITE_PS / CPRI_PS
+    low_end = int((latest + 0.13 + 77 - start) // 3) + 1
+    return (3 * low_end - (latest + 77 - start)) * CPRI_PS
+
+
+def random_setup(rng, family, phases):
+    """A legal map of a family ('direct' or 'mixed') with clock phases of a kind ('bench', 'window', 'any')"""
+    slots = [(p, c) for p in range(4) for c in range(6)]
+    order = rng.permutation(len(slots))
+    slots = [slots[k] for k in order]
+    routes = [0] * 24
+    rs_ctrl = [0] * 4
+    if family == "direct":
+        for e in range(24):
+            routes[e] = route_value("direct", port=slots[e][0], carrier=slots[e][1])
+    else:
+        channels = [ch for ch in range(4) if rng.random() < 0.8]
+        for ch in channels:
+            port, carrier = slots.pop()
+            rs_ctrl[ch] = rs_ctrl_value(port, carrier)
+        entries = rng.permutation(24)
+        free_channels = list(rng.permutation(4))
+        for e in entries:
+            draw = rng.random()
+            if draw < 0.12 and free_channels:
+                routes[e] = route_value("resampled", channel=int(free_channels.pop()))
+            elif draw < 0.92 and slots:
+                port, carrier = slots.pop()
+                routes[e] = route_value("direct", port=port, carrier=carrier)
+    late = [int(v) for v in rng.integers(0, 2, LINKS)]
+    if phases == "bench":
+        write = [610 + 10 * l + 12 * LINK_PS for l in range(LINKS)]
+        toggle = write[0] - 2 * LINK_PS - 10
+        memory_last, resampler_last = [3] * 8, 3
+    else:
+        span = LINK_PS if phases == "window" else PAIR_PS
+        write = [12 * LINK_PS + int(v) for v in rng.integers(0, span, LINKS)]
+        toggle = write[0] - 2 * LINK_PS + int(rng.integers(0, COUNT_PS))
+        memory_last = [int(v) for v in rng.integers(0, 4, 8)]
+        resampler_last = int(rng.integers(0, 4))
+    return Setup(routes, rs_ctrl, link_write_ps=write, link_late=late, toggle_ps=toggle,
+                 toggle_late=int(rng.integers(0, 2)), memory_last=memory_last, resampler_last=resampler_last,
+                 pointer_late=int(rng.integers(0, 2)))
+
+
+def figures(setup, result, row):
+    """Summary of one row: rates, worst pair, lateness and margins per carrier, FIFO level and drops"""
+    dest = setup.destinations()
+    out = dict(rate=[round(float(v), 3) for v in result.rate[row]],
+               worst_pair=result.worst_pair[row].tolist(), level=result.level_max[row].tolist(),
+               drops=result.drops[row].tolist())
+    carrier_late = [-1] * 6
+    carrier_margin = [None] * 6
+    for e, value in enumerate(setup.routes):
+        enable, resampled, _, _, carrier = decode_route(value)
+        link, stream = e // STREAMS, e % STREAMS
+        if not enable or resampled:
+            continue
+        late = int(result.lateness[row, link, stream].max())
+        write = int(result.write_from_release[row, link, stream].max())
+        carrier_late[carrier] = max(carrier_late[carrier], late)
+        if write > 0:
+            margin = low_end_margin_ps(carrier) + LATEST_WRITE_PS - write
+            if carrier_margin[carrier] is None or margin < carrier_margin[carrier]:
+                carrier_margin[carrier] = int(margin)
+    out["carrier_lateness"] = carrier_late
+    out["carrier_margin_ps"] = carrier_margin
+    out["stream_lateness"] = result.lateness[row].max(axis=2).tolist()
+    out["dest"] = dest.tolist()
+    return out
+
+
+def search(seed, family, phases, count, edges, settle):
+    import json
+    rng = np.random.default_rng(seed)
+    setups = []
+    for _ in range(count):
+        while True:
+            setup = random_setup(rng, family, phases)
+            if not check_routes(setup.routes, setup.rs_ctrl):
+                break
+        setups.append(setup)
+    result = simulate(Batch(setups), edges, settle_edges=settle)
+    rows = []
+    for row, setup in enumerate(setups):
+        item = figures(setup, result, row)
+        item.update(routes=setup.routes, rs_ctrl=setup.rs_ctrl, link_write_ps=setup.link_write_ps,
+                    link_late=setup.link_late, toggle_ps=setup.toggle_ps, toggle_late=setup.toggle_late,
+                    memory_last=setup.memory_last, resampler_last=setup.resampler_last,
+                    pointer_late=setup.pointer_late)
+        rows.append(item)
+    return rows
+
+
+def main():
+    import argparse
+    import json
+    import time
+    parser = argparse.ArgumentParser(description="crossbar cycle model")
+    sub = parser.add_subparsers(dest="command", required=True)
+    run = sub.add_parser("random", help="random legal maps, phases and arbiter states")
+    run.add_argument("--seed", type=int, default=1)
+    run.add_argument("--family", choices=("direct", "mixed"), default="direct")
+    run.add_argument("--phases", choices=("bench", "window", "any"), default="window")
+    run.add_argument("--count", type=int, default=1000)
+    run.add_argument("--edges", type=int, default=3000)
+    run.add_argument("--settle", type=int, default=500)
+    run.add_argument("--out", required=True)
+    args = parser.parse_args()
+    if args.command == "random":
+        start = time.time()
+        print(f"xbar_cycle: {args.count} {args.family} maps, {args.phases} phases, seed {args.seed}, "
+              f"{args.edges} edges", flush=True)
+        rows = search(args.seed, args.family, args.phases, args.count, args.edges, args.settle)
+        with open(args.out, "w") as handle:
+            for item in rows:
+                handle.write(json.dumps(item) + "\n")
+        runaway = sum(1 for item in rows if max(item["drops"]) > 0)
+        worst = max(max(item["rate"]) for item in rows)
+        print(f"xbar_cycle: done in {time.time() - start:.0f} s, {runaway} maps drop frames, "
+              f"worst rate {worst:.2f} stall cycles per pair, written to {args.out}", flush=True)
+
+
+if __name__ == "__main__":
+    main()
