@@ -232,12 +232,46 @@ def test_fifo_agreement_1_0():
     log("model and RTL agree through the FIFOs at every phase set")
 
 
+def run_case(args):
+    """A stored map at the bench's link phases plus offsets, model against RTL, with drops from both"""
+    import json
+    case = json.loads((ROOT / "tests/cases/xbar_maps.json").read_text())[args.case]
+    if args.offsets:
+        offsets = [int(v) for v in args.offsets.split(",")]
+    else:
+        offsets = [xc.CORE_PS * late for late in case["link_late"]]
+    phases = [610 + 10 * l + offsets[l] for l in range(4)]
+    frames = int(args.edges / 8.6) - 40
+    work = ROOT / "build" / f"xbar_fifo_{args.version}"
+    work.mkdir(parents=True, exist_ok=True)
+    setup = xc.Setup(case["routes"], case["rs_ctrl"])
+    model = xc.simulate(xc.Batch([fifo_setup(phases, frames, xc.Setup(case["routes"], case["rs_ctrl"]))]),
+                        args.edges, version=args.version, settle_edges=500)
+    summary = xc.figures(setup, model, 0)
+    log(f"case {args.case}, link phases {phases} ps, {frames} frames per link")
+    for key in ("rate", "worst_pair", "level", "drops", "carrier_lateness", "carrier_margin_ps"):
+        log(f"model {key}: {summary[key]}")
+    miss = fifo_agreement(args.rtl, args.version, work, args.edges, phases, frames, setup)
+    log(f"RTL drops per link:{fifo_agreement.drops}")
+    if miss is None:
+        log(f"PASS model and RTL agree for {args.edges} cycles")
+        print("1 passed, 0 failed")
+        return 0
+    log(f"FAIL edge {miss[0] + 1}: {miss[1]}")
+    print("0 passed, 1 failed")
+    return 1
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--rtl", default=str(ROOT), help="clone whose rtl/sbr_xbar.sv is compared")
     parser.add_argument("--version", default="1.0", choices=xc.VERSIONS)
     parser.add_argument("--edges", type=int, default=3000)
+    parser.add_argument("--case", help="run a map of tests/cases/xbar_maps.json through the FIFO harness")
+    parser.add_argument("--offsets", help="link clock offsets in ps, comma separated, for --case")
     args = parser.parse_args()
+    if args.case:
+        return run_case(args)
     work = ROOT / "build" / f"xbar_trace_{args.version}"
     work.mkdir(parents=True, exist_ok=True)
     shutil.rmtree(work / "obj", ignore_errors=True)
