@@ -121,7 +121,7 @@ class Setup:
     def __init__(self, routes, rs_ctrl=(0, 0, 0, 0), link_write_ps=(0, 0, 0, 0), link_late=(0, 0, 0, 0),
                  toggle_ps=0, toggle_late=0, memory_last=(3,) * 8, resampler_last=3, core_phase_ps=CORE_PHASE_PS,
                  link_start=(0, 0, 0, 0), count_start=0, link_frames=None, pointer_late=0,
-                 fifo_mutant=(0, 0, 0, 0)):
+                 fifo_mutant=(0, 0, 0, 0), route_changes=()):
         self.routes = list(routes)
         self.rs_ctrl = list(rs_ctrl)
         self.link_write_ps = list(link_write_ps)
@@ -136,6 +136,7 @@ class Setup:
         self.link_frames = link_frames
         self.pointer_late = pointer_late
         self.fifo_mutant = list(fifo_mutant)
+        self.route_changes = list(route_changes)
 
     def destinations(self):
         dest = np.full((LINKS, STREAMS), NONE, dtype=np.int16)
@@ -272,6 +273,16 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
     count = np.array([bin(v).count("1") for v in range(64)])
     step = np.maximum(count[batch.active], 1) + 1
 
+    # Route writes, each in effect from the cycle after its edge (the route decode register)
+    dest_now = batch.dest.copy()
+    active_now = batch.active.copy()
+    value_now = np.array([s.routes for s in batch.setups], dtype=np.int64).reshape(n, LINKS, STREAMS)
+    req_value = np.zeros((n, LINKS), dtype=np.int64)
+    changes = {}
+    for row, setup in enumerate(batch.setups):
+        for change_edge, entry, value in setup.route_changes:
+            changes.setdefault(change_edge + 1, []).append((row, entry, value))
+
     # Figures
     stall_total = np.zeros((n, LINKS), dtype=np.int64)
     pair_stalls = np.zeros((n, LINKS, ring), dtype=np.int64)
@@ -289,6 +300,13 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
 
     for edge in range(1, edges + 1):
         counted = edge > settle_edges
+        for row, entry, value in changes.get(edge, ()):
+            enable, resampled, _, port, carrier = decode_route(value)
+            link, stream = entry // STREAMS, entry % STREAMS
+            dest_now[row, link, stream] = (RESAMPLER if resampled else memory_of(port, carrier)) if enable else NONE
+            value_now[row, link, stream] = value
+            active_now[row, link] = (active_now[row, link] & ~(1 << stream)) | (enable << stream)
+            step[row, link] = max(count[active_now[row, link]], 1) + 1
 
         # Resampler output offered in the cycle before this edge
         upcoming = batch.toggle_edge(count_next)
@@ -309,13 +327,13 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
         transfer = out_valid & ready
 
         # Serializer
-        candidates = pending & batch.active
+        candidates = pending & active_now
         pick = LOWEST[candidates]
         pick_safe = np.maximum(pick, 0)
         pick_bit = np.where(pick >= 0, 1 << pick_safe, 0).astype(np.int16)
         remaining = candidates & ~pick_bit
         next_valid = frame_valid & (candidates != 0)
-        next_dest = np.where(pick >= 0, batch.dest[rows[:, None], link_index[None, :], pick_safe], 0)
+        next_dest = np.where(pick >= 0, dest_now[rows[:, None], link_index[None, :], pick_safe], 0)
 
         # Write arbiters, the resampler output first
         granted = np.zeros((n, LINKS), dtype=bool)
@@ -365,7 +383,7 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
         done = valid & granted
         if counted and done.any():
             base = _take(unstalled, req_frame % ring)
-            position = BELOW[batch.active, req_stream]
+            position = BELOW[active_now, req_stream]
             late = edge - (base + 2 + position)
             write = batch.edge_time(edge + MACRO_LAG) - batch.release_time(req_frame)
             parity = req_frame % 2
@@ -377,7 +395,8 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
                     write_from_release[index] = np.maximum(write_from_release[index], write[sel, l])
 
         if trace:
-            winner_tag = [(int(req_dest[0, l]), int(req_stream[0, l]), int(req_frame[0, l])) for l in range(LINKS)]
+            winner_tag = [(int(req_dest[0, l]), int(req_stream[0, l]), int(req_frame[0, l]), int(req_value[0, l]))
+                          for l in range(LINKS)]
             saved = dict(memory_enable=memory_enable[0].copy(), memory_winner=memory_winner[0].copy(),
                          memory_resampler=memory_resampler[0].copy(), tags=winner_tag,
                          rs_tag=(int(rs_tag[0, 0]), int(rs_tag[0, 1]), int(rs_memory[0])),
@@ -395,6 +414,8 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
         valid = np.where(advance, next_valid, valid)
         req_dest = np.where(advance, next_dest, req_dest).astype(np.int16)
         req_stream = np.where(advance, pick_safe, req_stream).astype(np.int16)
+        if trace:
+            req_value = np.where(advance, value_now[rows[:, None], link_index[None, :], pick_safe], req_value)
         req_frame = np.where(advance, frame_reg, req_frame)
         frame_reg = np.where(transfer, out_frame, frame_reg)
 
@@ -501,7 +522,9 @@ def random_setup(rng, family, phases):
                 port, carrier = slots.pop()
                 routes[e] = route_value("direct", port=port, carrier=carrier)
     late = [int(v) for v in rng.integers(0, 2, LINKS)]
-    if phases == "bench":
+    if phases == "early":
+        late = [0] * LINKS
+    if phases in ("bench", "early"):
         write = [610 + 10 * l + 12 * LINK_PS for l in range(LINKS)]
         toggle = write[0] - 2 * LINK_PS - 10
         memory_last, resampler_last = [3] * 8, 3
@@ -511,9 +534,10 @@ def random_setup(rng, family, phases):
         toggle = write[0] - 2 * LINK_PS + int(rng.integers(0, COUNT_PS))
         memory_last = [int(v) for v in rng.integers(0, 4, 8)]
         resampler_last = int(rng.integers(0, 4))
+    early = phases == "early"
     return Setup(routes, rs_ctrl, link_write_ps=write, link_late=late, toggle_ps=toggle,
-                 toggle_late=int(rng.integers(0, 2)), memory_last=memory_last, resampler_last=resampler_last,
-                 pointer_late=int(rng.integers(0, 2)))
+                 toggle_late=0 if early else int(rng.integers(0, 2)), memory_last=memory_last,
+                 resampler_last=resampler_last, pointer_late=0 if early else int(rng.integers(0, 2)))
 
 
 def figures(setup, result, row):
@@ -539,6 +563,7 @@ def figures(setup, result, row):
     out["carrier_lateness"] = carrier_late
     out["carrier_margin_ps"] = carrier_margin
     out["stream_lateness"] = result.lateness[row].max(axis=2).tolist()
+    out["stream_write_ps"] = result.write_from_release[row].tolist()
     out["dest"] = dest.tolist()
     return out
 
@@ -574,7 +599,7 @@ def main():
     run = sub.add_parser("random", help="random legal maps, phases and arbiter states")
     run.add_argument("--seed", type=int, default=1)
     run.add_argument("--family", choices=("direct", "mixed"), default="direct")
-    run.add_argument("--phases", choices=("bench", "window", "any"), default="window")
+    run.add_argument("--phases", choices=("bench", "early", "window", "any"), default="window")
     run.add_argument("--count", type=int, default=1000)
     run.add_argument("--edges", type=int, default=3000)
     run.add_argument("--settle", type=int, default=500)
@@ -596,3 +621,20 @@ def main():
 
 if __name__ == "__main__":
     main()
+
+
+def variations(routes, rs_ctrl, offsets_ps, rng, count, toggle_ps=None):
+    """Setups of one map at the bench's link phases plus offsets, from reset and from drawn starts and states
+
+    Row 0 starts every link at frame 0 with the arbiters in their reset state. The others start each link
+    0 to 3 extended multiblocks (64 frames) late and draw the arbiter states.
+    """
+    write = [610 + 10 * l + offsets_ps[l] + 12 * LINK_PS for l in range(LINKS)]
+    toggle = write[0] - offsets_ps[0] - 2 * LINK_PS - 10 if toggle_ps is None else toggle_ps
+    setups = [Setup(routes, rs_ctrl, link_write_ps=write, toggle_ps=toggle)]
+    for _ in range(count - 1):
+        setups.append(Setup(routes, rs_ctrl, link_write_ps=write, toggle_ps=toggle,
+                            memory_last=[int(v) for v in rng.integers(0, 4, 8)],
+                            resampler_last=int(rng.integers(0, 4)),
+                            link_start=[64 * int(v) for v in rng.integers(0, 4, LINKS)]))
+    return setups

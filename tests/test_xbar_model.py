@@ -38,19 +38,39 @@ def agreement_setup():
                     toggle_ps=700)
 
 
+def changing_setup():
+    """The agreement map with link 3's routes written one by one in traffic and one route off for a while"""
+    setup = agreement_setup()
+    final = list(setup.routes)
+    setup.routes = final[:18] + [0] * 6
+    setup.route_changes = [(400 + 37 * k, 18 + k, final[18 + k]) for k in range(6)]
+    setup.route_changes += [(1500, 2, 0), (1713, 2, final[2])]
+    return setup
+
+
+def route_word(routes):
+    word = 0
+    for e, value in enumerate(routes):
+        word |= value << (9 * e)
+    return word
+
+
 def schedule_lines(setup, ports):
-    route_word = 0
-    for e, value in enumerate(setup.routes):
-        route_word |= value << (9 * e)
-    lines = [f"{len(ports)} {RESETS} {route_word:054x}"]
-    for port in ports:
+    lines = [f"{len(ports)} {RESETS} {route_word(setup.routes):054x}"]
+    routes = list(setup.routes)
+    changes = sorted(setup.route_changes)
+    for edge, port in enumerate(ports, start=1):
+        # The route input of the cycle before a change's edge already carries it
+        while changes and changes[0][0] <= edge:
+            _, entry, value = changes.pop(0)
+            routes[entry] = value
         valid = sum(int(v) << l for l, v in enumerate(port["smp_valid"]))
         frames = " ".join(f"{int(f) & 0xffffff:06x}" for f in port["smp_frame"])
         offer, channel, count = port["rs_out"]
         ctrl = setup.rs_ctrl[channel]
         out_port, out_carrier = (ctrl >> 2) & 3, (ctrl >> 4) & 7
         lines.append(f"{valid:x} {frames} {int(offer):x} {out_port:x} {out_carrier:x} {channel:x} "
-                     f"{count & 0xffffff:06x}")
+                     f"{count & 0xffffff:06x} {route_word(routes):054x}")
     return lines
 
 
@@ -74,8 +94,8 @@ def expected_lines(setup, ports):
                 upper = count & 1
             elif port["memory_winner"][m] != xc.NONE:
                 link = int(port["memory_winner"][m])
-                _, stream, frame = port["tags"][link]
-                carrier = xc.decode_route(setup.routes[6 * link + stream])[4]
+                _, stream, frame, value = port["tags"][link]
+                carrier = xc.decode_route(value)[4]
                 address = (xc.ring_of(carrier) << 5) | ((frame & 63) >> 1)
                 data = stream_word(link, stream, frame)
                 upper = frame & 1
@@ -83,8 +103,8 @@ def expected_lines(setup, ports):
             fields += [f"{address:02x}", f"{(data << 32) | data:016x}", f"{mask:016x}"]
         if port["rs_in"] != xc.NONE:
             link = port["rs_in"]
-            _, stream, frame = port["tags"][link]
-            channel = xc.decode_route(setup.routes[6 * link + stream])[2]
+            _, stream, frame, value = port["tags"][link]
+            channel = xc.decode_route(value)[2]
             fields += ["1", f"{channel:x}", f"{frame & 63:02x}", f"{stream_word(link, stream, frame):08x}"]
         else:
             fields += ["0", "0", "00", "00000000"]
@@ -137,7 +157,7 @@ def compare(expected, actual):
 
 
 def agreement(rtl_root, version, work, edges, reversed_arbiter=None):
-    setup = agreement_setup()
+    setup = changing_setup()
     result = xc.simulate(xc.Batch([setup]), edges, version=version, trace=True, reversed_arbiter=reversed_arbiter)
     stalls = int(result.stall_total.sum())
     grants = sum(int(p["memory_resampler"].sum()) for p in result.ports)

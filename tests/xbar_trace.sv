@@ -92,9 +92,10 @@ module xbar_trace;
     repeat (resets) @(posedge clk);
     #1 rst = 1'b0;
     for (int j = 0; j < cycles; j++) begin
-      fields = $fscanf(schedule, "%h %h %h %h %h %h %h %h %h %h\n", valid_word, frame[0], frame[1], frame[2],
-                       frame[3], out_valid, out_port, out_carrier, out_channel, out_count);
-      if (fields != 10) $fatal(1, "bad schedule line %0d", j);
+      fields = $fscanf(schedule, "%h %h %h %h %h %h %h %h %h %h %h\n", valid_word, frame[0], frame[1], frame[2],
+                       frame[3], out_valid, out_port, out_carrier, out_channel, out_count, route_word);
+      if (fields != 11) $fatal(1, "bad schedule line %0d", j);
+      route = route_word;
       smp_valid = valid_word;
       for (int l = 0; l < 4; l++) begin
         smp_data[l] = frame_data(l, frame[l]);
