@@ -590,6 +590,74 @@ def search(seed, family, phases, count, edges, settle):
     return rows
 
 
+def load_case(name):
+    import json
+    from pathlib import Path
+    path = Path(__file__).resolve().parent.parent / "tests/cases/xbar_maps.json"
+    return json.loads(path.read_text())[name]
+
+
+def target_margin(case, result):
+    link, stream = case["target"]
+    carrier = decode_route(case["routes"][STREAMS * link + stream])[4]
+    write = result.write_from_release[:, link, stream, 0]
+    return write, low_end_margin_ps(carrier) + LATEST_WRITE_PS - write
+
+
+def robust(name, version, seed):
+    """A stored map from drawn starts, route writes in traffic and link offsets"""
+    case = load_case(name)
+    rng = np.random.default_rng(seed)
+    report = []
+
+    # Staggered releases and drawn arbiter states, row 0 from reset
+    setups = variations(case["routes"], case["rs_ctrl"], [0] * LINKS, rng, 40)
+    result = simulate(Batch(setups), 5200, version=version, settle_edges=2200)
+    write, margin = target_margin(case, result)
+    report.append(("staggered starts and arbiter states", len(setups), result, write, margin))
+
+    # Routes written one by one in traffic, in the bench's loop order
+    setups = []
+    for k in range(45):
+        base = variations(case["routes"], case["rs_ctrl"], [0] * LINKS, rng, 2)[k % 2]
+        spacing = (25, 50, 100)[k % 3]
+        first = int(rng.integers(0, 1500))
+        base.routes = [0] * 24
+        base.route_changes = [(first + spacing * e, e, case["routes"][e]) for e in range(24)]
+        setups.append(base)
+    result = simulate(Batch(setups), 7000, version=version, settle_edges=4500)
+    write, margin = target_margin(case, result)
+    report.append(("routes written in traffic", len(setups), result, write, margin))
+
+    # Link clock offsets drawn up to a span
+    for span in (100, CORE_PS, LINK_PS):
+        setups = []
+        for _ in range(200):
+            offsets = [0] + [int(v) for v in rng.integers(0, span, LINKS - 1)]
+            setups += variations(case["routes"], case["rs_ctrl"], offsets, rng, 1)
+        result = simulate(Batch(setups), 5200, version=version, settle_edges=2200)
+        write, margin = target_margin(case, result)
+        report.append((f"offsets drawn in 0 to {span} ps", len(setups), result, write, margin))
+
+    for what, count, result, write, margin in report:
+        dropping = int((result.drops.sum(axis=1) > 0).sum())
+        print(f"xbar_cycle: {name} ({version}), {what}: {count} runs, {dropping} drop frames, "
+              f"target write {int(write.min())} to {int(write.max())} ps from release, margin below 0 in "
+              f"{int((margin < 0).sum())}, below {GUARD_PS} ps in {int((margin < GUARD_PS).sum())}, "
+              f"FIFO level up to {int(result.level_max.max())}", flush=True)
+
+
+def from_reset(name, version):
+    """Per-window figures of a stored map from reset at the bench's link phases"""
+    case = load_case(name)
+    setup = variations(case["routes"], case["rs_ctrl"], [0] * LINKS, np.random.default_rng(0), 1)[0]
+    for edges in (300, 600, 900, 1200, 1500, 2000, 3000, 5200):
+        result = simulate(Batch([setup]), edges, version=version, settle_edges=edges - 300)
+        print(f"xbar_cycle: {name} ({version}) edges {edges - 300} to {edges}: stalls per pair "
+              f"{np.round(result.rate[0], 2).tolist()}, lateness {result.lateness[0].max(axis=(1, 2)).tolist()}, "
+              f"level {result.level_max[0].tolist()}, drops so far {result.drops[0].tolist()}", flush=True)
+
+
 def main():
     import argparse
     import json
@@ -604,7 +672,18 @@ def main():
     run.add_argument("--edges", type=int, default=3000)
     run.add_argument("--settle", type=int, default=500)
     run.add_argument("--out", required=True)
+    check = sub.add_parser("robust", help="a stored map from drawn starts, route writes and offsets")
+    check.add_argument("--case", required=True)
+    check.add_argument("--version", choices=VERSIONS, default="1.0")
+    check.add_argument("--seed", type=int, default=5)
+    reset = sub.add_parser("reset", help="a stored map from reset, window by window")
+    reset.add_argument("--case", required=True)
+    reset.add_argument("--version", choices=VERSIONS, default="1.0")
     args = parser.parse_args()
+    if args.command == "robust":
+        robust(args.case, args.version, args.seed)
+    if args.command == "reset":
+        from_reset(args.case, args.version)
     if args.command == "random":
         start = time.time()
         print(f"xbar_cycle: {args.count} {args.family} maps, {args.phases} phases, seed {args.seed}, "
@@ -618,9 +697,6 @@ def main():
         print(f"xbar_cycle: done in {time.time() - start:.0f} s, {runaway} maps drop frames, "
               f"worst rate {worst:.2f} stall cycles per pair, written to {args.out}", flush=True)
 
-
-if __name__ == "__main__":
-    main()
 
 
 def variations(routes, rs_ctrl, offsets_ps, rng, count, toggle_ps=None):
@@ -638,3 +714,7 @@ def variations(routes, rs_ctrl, offsets_ps, rng, count, toggle_ps=None):
                             resampler_last=int(rng.integers(0, 4)),
                             link_start=[64 * int(v) for v in rng.integers(0, 4, LINKS)]))
     return setups
+
+
+if __name__ == "__main__":
+    main()
