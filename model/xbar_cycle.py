@@ -658,6 +658,54 @@ def from_reset(name, version):
               f"level {result.level_max[0].tolist()}, drops so far {result.drops[0].tolist()}", flush=True)
 
 
+# Write lead that the bench requires at the memory pins: a late synchronizer's core cycle and the guard
+BENCH_LEAD_PS = CORE_PS + GUARD_PS
+
+
+def mutant_search(seed, family, phases, count, mutant_links=(3, 2)):
+    """Maps where a link's FIFO output-register mutant gives a port-visible difference
+
+    Each map runs unmutated and with the mutant on each listed link. A stream kills a mutant when, fed into
+    carrier 1 or 4 at its low end, it leads its read by the bench's margin unmutated and not with the mutant, or
+    when the mutant drops frames and the original does not.
+    """
+    rng = np.random.default_rng(seed)
+    maps = []
+    while len(maps) < count:
+        setup = random_setup(rng, family, phases)
+        if not check_routes(setup.routes, setup.rs_ctrl):
+            maps.append(setup)
+    rows = []
+    for setup in maps:
+        rows.append(setup)
+        for link in mutant_links:
+            copy = Setup(setup.routes, setup.rs_ctrl, link_write_ps=setup.link_write_ps, link_late=setup.link_late,
+                         toggle_ps=setup.toggle_ps, toggle_late=setup.toggle_late, memory_last=setup.memory_last,
+                         resampler_last=setup.resampler_last, pointer_late=setup.pointer_late,
+                         fifo_mutant=[int(l == link) for l in range(LINKS)])
+            rows.append(copy)
+    result = simulate(Batch(rows), 5000, settle_edges=1500)
+    width = 1 + len(mutant_links)
+    lead = low_end_margin_ps(1) + LATEST_WRITE_PS - result.write_from_release.max(axis=3)
+    kills = []
+    for k, setup in enumerate(maps):
+        base = k * width
+        for j, link in enumerate(mutant_links):
+            row = base + 1 + j
+            dropped = bool(result.drops[row].sum() > 0 and result.drops[base].sum() == 0)
+            good = (lead[base] >= BENCH_LEAD_PS) & (lead[row] < BENCH_LEAD_PS) & (result.drops[base].sum() == 0)
+            if dropped or good.any():
+                ls = np.argwhere(good)
+                pick = min(ls.tolist(), key=lambda x: lead[row][x[0], x[1]]) if len(ls) else None
+                kills.append(dict(link=link, dropped=dropped, stream=pick, routes=setup.routes,
+                                  rs_ctrl=setup.rs_ctrl, link_write_ps=setup.link_write_ps,
+                                  link_late=setup.link_late, toggle_ps=setup.toggle_ps,
+                                  lead_original=int(lead[base][tuple(pick)]) if pick else None,
+                                  lead_mutant=int(lead[row][tuple(pick)]) if pick else None,
+                                  drops_mutant=result.drops[row].tolist()))
+    return kills
+
+
 def main():
     import argparse
     import json
@@ -672,6 +720,12 @@ def main():
     run.add_argument("--edges", type=int, default=3000)
     run.add_argument("--settle", type=int, default=500)
     run.add_argument("--out", required=True)
+    kill = sub.add_parser("mutant", help="maps that tell a FIFO output-register mutant from the design")
+    kill.add_argument("--seed", type=int, default=1)
+    kill.add_argument("--family", choices=("direct", "mixed"), default="direct")
+    kill.add_argument("--phases", choices=("bench", "early", "window", "any"), default="early")
+    kill.add_argument("--count", type=int, default=500)
+    kill.add_argument("--out", required=True)
     check = sub.add_parser("robust", help="a stored map from drawn starts, route writes and offsets")
     check.add_argument("--case", required=True)
     check.add_argument("--version", choices=VERSIONS, default="1.0")
@@ -682,6 +736,14 @@ def main():
     args = parser.parse_args()
     if args.command == "robust":
         robust(args.case, args.version, args.seed)
+    if args.command == "mutant":
+        kills = mutant_search(args.seed, args.family, args.phases, args.count)
+        with open(args.out, "w") as handle:
+            json.dump(kills, handle)
+        for link in (3, 2):
+            found = [k for k in kills if k["link"] == link]
+            print(f"xbar_cycle: mutant on link {link}: {len(found)} of {args.count} maps tell it apart, "
+                  f"{sum(1 for k in found if k['dropped'])} by dropped frames", flush=True)
     if args.command == "reset":
         from_reset(args.case, args.version)
     if args.command == "random":

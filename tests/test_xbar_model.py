@@ -199,8 +199,39 @@ def fifo_schedule_lines(setup, phases_ps, frames, ports):
     return lines
 
 
-def fifo_agreement(rtl_root, version, work, edges, phases_ps, frames, setup=None):
+def mutant_sources(work, link):
+    """The FIFO harness with link's FIFO replaced by the output-register mutant (survivors 9 and 96)"""
+    fifo = (ROOT / "rtl/sbr_frame_fifo.sv").read_text()
+    original = "assign load = !empty && (!output_valid || read_ready);"
+    if original not in fifo:
+        raise SystemExit("test_xbar_model: the FIFO's load expression is not where the mutant expects it")
+    mutant = fifo.replace(original, "assign load = !empty && read_ready;")
+    mutant = mutant.replace("module sbr_frame_fifo ", "module sbr_frame_fifo_mutant ")
+    (work / "sbr_frame_fifo_mutant.sv").write_text(mutant)
+    harness = (ROOT / "tests/xbar_fifo_trace.sv").read_text()
+    instance = "    sbr_frame_fifo #(.WIDTH(198)) u_fifo ("
+    if instance not in harness:
+        raise SystemExit("test_xbar_model: the harness's FIFO instance is not where the mutant expects it")
+    harness = harness.replace("  for (genvar l = 0; l < 4; l++) begin : g_fifo\n" + instance,
+                              "  for (genvar l = 0; l < 4; l++) begin : g_fifo\n"
+                              f"    if (l == {link}) begin : g_mutant\n"
+                              "    sbr_frame_fifo_mutant #(.WIDTH(198)) u_fifo (", 1)
+    harness = harness.replace("      .read_data   ({smp_index[l], smp_data[l]})\n    );\n  end",
+                              "      .read_data   ({smp_index[l], smp_data[l]})\n    );\n    end else begin : g_plain\n"
+                              + instance + "\n"
+                              "      .write_clk (link_clk[l]), .write_rst (link_rst[l]), .scan_en (1'b0),\n"
+                              "      .write_valid (write_valid[l]), .write_data (write_data[l]),\n"
+                              "      .write_drop (write_drop[l]), .read_clk (core_clk), .read_rst (core_rst),\n"
+                              "      .read_valid (smp_valid[l]), .read_ready (smp_ready[l]),\n"
+                              "      .read_data ({smp_index[l], smp_data[l]})\n    );\n    end\n  end", 1)
+    (work / "xbar_fifo_trace_mutant.sv").write_text(harness)
+    return [work / "xbar_fifo_trace_mutant.sv", work / "sbr_frame_fifo_mutant.sv"]
+
+
+def fifo_agreement(rtl_root, version, work, edges, phases_ps, frames, setup=None, mutant=None):
     setup = fifo_setup(phases_ps, frames, setup)
+    if mutant is not None:
+        setup.fifo_mutant = [int(l == mutant) for l in range(4)]
     result = xc.simulate(xc.Batch([setup]), edges, version=version, trace=True)
     log(f"model through the FIFOs, link phases {phases_ps} ps: {edges} edges, "
         f"{int(result.stall_total.sum())} stall cycles, FIFO level up to {result.level_max[0].tolist()}")
@@ -209,6 +240,10 @@ def fifo_agreement(rtl_root, version, work, edges, phases_ps, frames, setup=None
         shutil.rmtree(work / "obj", ignore_errors=True)
         sources = [str(ROOT / s) for s in FIFO_SOURCES]
         sources[1] = str(Path(rtl_root) / "rtl/sbr_xbar.sv")
+        if mutant is not None:
+            harness, fifo = mutant_sources(work, mutant)
+            sources[0] = str(harness)
+            sources.append(str(fifo))
         command = ["nice", "-n", "10", "verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint",
                    "-Wno-style", "--top-module", "xbar_fifo_trace", "--Mdir", str(work / "obj"), "-j", "3",
                    "--build-jobs", "3", "-CFLAGS", "-O1", "-o", "xbar_fifo_trace"] + sources
@@ -262,16 +297,27 @@ def run_case(args):
         offsets = [xc.CORE_PS * late for late in case["link_late"]]
     phases = [610 + 10 * l + offsets[l] for l in range(4)]
     frames = int(args.edges / 8.6) - 40
-    work = ROOT / "build" / f"xbar_fifo_{args.version}"
+    suffix = "" if args.mutant is None else f"_mutant{args.mutant}"
+    work = ROOT / "build" / f"xbar_fifo_{args.version}{suffix}"
     work.mkdir(parents=True, exist_ok=True)
     setup = xc.Setup(case["routes"], case["rs_ctrl"])
-    model = xc.simulate(xc.Batch([fifo_setup(phases, frames, xc.Setup(case["routes"], case["rs_ctrl"]))]),
-                        args.edges, version=args.version, settle_edges=500)
+    modelled = fifo_setup(phases, frames, xc.Setup(case["routes"], case["rs_ctrl"]))
+    if args.mutant is not None:
+        modelled.fifo_mutant = [int(l == args.mutant) for l in range(4)]
+    model = xc.simulate(xc.Batch([modelled]), args.edges, version=args.version, settle_edges=500)
     summary = xc.figures(setup, model, 0)
-    log(f"case {args.case}, link phases {phases} ps, {frames} frames per link")
+    log(f"case {args.case}, link phases {phases} ps, {frames} frames per link"
+        + ("" if args.mutant is None else f", FIFO output-register mutant on link {args.mutant}"))
     for key in ("rate", "worst_pair", "level", "drops", "carrier_lateness", "carrier_margin_ps"):
         log(f"model {key}: {summary[key]}")
-    miss = fifo_agreement(args.rtl, args.version, work, args.edges, phases, frames, setup)
+    miss = fifo_agreement(args.rtl, args.version, work, args.edges, phases, frames, setup, args.mutant)
+    if "target" in case:
+        link, stream = case["target"]
+        carrier = xc.decode_route(case["routes"][6 * link + stream])[4]
+        write = int(model.write_from_release[0, link, stream].max())
+        log(f"model: target link {link} stream {stream} (carrier {carrier}) written up to {write} ps after "
+            f"release, {xc.low_end_margin_ps(carrier) + xc.LATEST_WRITE_PS - write:.0f} ps before its read "
+            f"at the low end")
     log(f"RTL drops per link:{fifo_agreement.drops}")
     if miss is None:
         log(f"PASS model and RTL agree for {args.edges} cycles")
@@ -289,6 +335,7 @@ def main():
     parser.add_argument("--edges", type=int, default=3000)
     parser.add_argument("--case", help="run a map of tests/cases/xbar_maps.json through the FIFO harness")
     parser.add_argument("--offsets", help="link clock offsets in ps, comma separated, for --case")
+    parser.add_argument("--mutant", type=int, help="link whose FIFO loads its output register only when ready")
     args = parser.parse_args()
     if args.case:
         return run_case(args)
