@@ -604,15 +604,21 @@ def target_margin(case, result):
     return write, low_end_margin_ps(carrier) + LATEST_WRITE_PS - write
 
 
-def robust(name, version, seed):
+def robust(name, version, seed, mutant=None, offsets=True):
     """A stored map from drawn starts, route writes in traffic and link offsets"""
     case = load_case(name)
     rng = np.random.default_rng(seed)
     report = []
+    marks = [int(l == mutant) for l in range(LINKS)]
+
+    def simulate_marked(setups, edges, settle):
+        for setup in setups:
+            setup.fifo_mutant = marks
+        return simulate(Batch(setups), edges, version=version, settle_edges=settle)
 
     # Staggered releases and drawn arbiter states, row 0 from reset
     setups = variations(case["routes"], case["rs_ctrl"], [0] * LINKS, rng, 40)
-    result = simulate(Batch(setups), 5200, version=version, settle_edges=2200)
+    result = simulate_marked(setups, 5200, 2200)
     write, margin = target_margin(case, result)
     report.append(("staggered starts and arbiter states", len(setups), result, write, margin))
 
@@ -625,23 +631,24 @@ def robust(name, version, seed):
         base.routes = [0] * 24
         base.route_changes = [(first + spacing * e, e, case["routes"][e]) for e in range(24)]
         setups.append(base)
-    result = simulate(Batch(setups), 7000, version=version, settle_edges=4500)
+    result = simulate_marked(setups, 7000, 4500)
     write, margin = target_margin(case, result)
     report.append(("routes written in traffic", len(setups), result, write, margin))
 
     # Link clock offsets drawn up to a span
-    for span in (100, CORE_PS, LINK_PS):
+    for span in (100, CORE_PS, LINK_PS) if offsets else ():
         setups = []
         for _ in range(200):
             offsets = [0] + [int(v) for v in rng.integers(0, span, LINKS - 1)]
             setups += variations(case["routes"], case["rs_ctrl"], offsets, rng, 1)
-        result = simulate(Batch(setups), 5200, version=version, settle_edges=2200)
+        result = simulate_marked(setups, 5200, 2200)
         write, margin = target_margin(case, result)
         report.append((f"offsets drawn in 0 to {span} ps", len(setups), result, write, margin))
 
     for what, count, result, write, margin in report:
         dropping = int((result.drops.sum(axis=1) > 0).sum())
-        print(f"xbar_cycle: {name} ({version}), {what}: {count} runs, {dropping} drop frames, "
+        label = "" if mutant is None else f", FIFO mutant on link {mutant}"
+        print(f"xbar_cycle: {name} ({version}{label}), {what}: {count} runs, {dropping} drop frames, "
               f"target write {int(write.min())} to {int(write.max())} ps from release, margin below 0 in "
               f"{int((margin < 0).sum())}, below {GUARD_PS} ps in {int((margin < GUARD_PS).sum())}, "
               f"FIFO level up to {int(result.level_max.max())}", flush=True)
@@ -730,12 +737,14 @@ def main():
     check.add_argument("--case", required=True)
     check.add_argument("--version", choices=VERSIONS, default="1.0")
     check.add_argument("--seed", type=int, default=5)
+    check.add_argument("--mutant", type=int, help="link whose FIFO loads its output register only when ready")
+    check.add_argument("--no-offsets", action="store_true", help="leave out the drawn link offsets")
     reset = sub.add_parser("reset", help="a stored map from reset, window by window")
     reset.add_argument("--case", required=True)
     reset.add_argument("--version", choices=VERSIONS, default="1.0")
     args = parser.parse_args()
     if args.command == "robust":
-        robust(args.case, args.version, args.seed)
+        robust(args.case, args.version, args.seed, args.mutant, not args.no_offsets)
     if args.command == "mutant":
         kills = mutant_search(args.seed, args.family, args.phases, args.count)
         with open(args.out, "w") as handle:
