@@ -273,11 +273,31 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
     count = np.array([bin(v).count("1") for v in range(64)])
     step = np.maximum(count[batch.active], 1) + 1
 
+    # The fixed design issues every target of a frame at once, one stream per target and cycle
+    fix = version == "fix"
+    targets = MEMORIES + 1
+
+    def target_tables(dest, active):
+        masks = np.zeros(dest.shape[:2] + (targets,), dtype=np.int16)
+        for t in range(targets):
+            for st in range(STREAMS):
+                masks[:, :, t] |= (((dest[:, :, st] == t) & ((active >> st) & 1).astype(bool)) << st).astype(np.int16)
+        rank = np.zeros(dest.shape, dtype=np.int64)
+        for st in range(STREAMS):
+            same = np.zeros(dest.shape[:2], dtype=np.int64)
+            for earlier in range(st):
+                same += (dest[:, :, earlier] == dest[:, :, st]) & ((active >> earlier) & 1).astype(bool)
+            rank[:, :, st] = same
+        widest = np.max(count[np.maximum(masks, 0)], axis=2)
+        return masks, rank, np.maximum(widest, 1) + 1
+
     # Route writes, each in effect from the cycle after its edge (the route decode register)
     dest_now = batch.dest.copy()
     active_now = batch.active.copy()
     value_now = np.array([s.routes for s in batch.setups], dtype=np.int64).reshape(n, LINKS, STREAMS)
     req_value = np.zeros((n, LINKS), dtype=np.int64)
+    if fix:
+        target_mask, rank, step = target_tables(dest_now, active_now)
     changes = {}
     for row, setup in enumerate(batch.setups):
         for change_edge, entry, value in setup.route_changes:
@@ -307,6 +327,9 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
             value_now[row, link, stream] = value
             active_now[row, link] = (active_now[row, link] & ~(1 << stream)) | (enable << stream)
             step[row, link] = max(count[active_now[row, link]], 1) + 1
+            if fix:
+                masks, ranks, steps = target_tables(dest_now[row:row + 1], active_now[row:row + 1])
+                target_mask[row], rank[row], step[row] = masks[0], ranks[0], steps[0]
 
         # Resampler output offered in the cycle before this edge
         upcoming = batch.toggle_edge(count_next)
@@ -326,8 +349,12 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
         load = available & ((~out_valid & ~batch.fifo_mutant) | ready)
         transfer = out_valid & ready
 
-        # Serializer
-        candidates = pending & active_now
+        # Serializer (1.0), or one request per target straight from the frame register (fixed design)
+        if fix:
+            candidates = np.where(frame_valid, pending & active_now, 0).astype(np.int16)
+            target_pick = LOWEST[candidates[:, :, None] & target_mask]
+            link_request = target_pick >= 0
+        candidates = pending & active_now if not fix else candidates
         pick = LOWEST[candidates]
         pick_safe = np.maximum(pick, 0)
         pick_bit = np.where(pick >= 0, 1 << pick_safe, 0).astype(np.int16)
@@ -340,8 +367,10 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
         memory_enable = np.zeros((n, MEMORIES), dtype=bool)
         memory_winner = np.full((n, MEMORIES), NONE, dtype=np.int16)
         memory_resampler = np.zeros((n, MEMORIES), dtype=bool)
+        memory_tags = [None] * MEMORIES
+        granted_bits = np.zeros((n, LINKS), dtype=np.int16)
         for m in range(MEMORIES):
-            wants = valid & (req_dest == m)
+            wants = link_request[:, :, m] if fix else valid & (req_dest == m)
             request = (wants * link_bits).sum(axis=1)
             resampler_here = rs_valid & (rs_memory == m)
             if contention:
@@ -354,9 +383,19 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
             memory_winner[:, m] = winner
             memory_resampler[:, m] = resampler_here
             memory_last[:, m] = np.where(winner != NONE, winner, memory_last[:, m])
+            if fix:
+                win = (winner[:, None] == link_index[None, :]) if contention else wants
+                granted_bits |= np.where(win, 1 << np.maximum(target_pick[:, :, m], 0), 0).astype(np.int16)
+            if trace and winner[0] != NONE:
+                l0 = int(winner[0])
+                if fix:
+                    st = int(target_pick[0, l0, m])
+                    memory_tags[m] = (st, int(frame_reg[0, l0]), int(value_now[0, l0, st]))
+                else:
+                    memory_tags[m] = (int(req_stream[0, l0]), int(req_frame[0, l0]), int(req_value[0, l0]))
 
         # Resampler input arbiter
-        wants = valid & (req_dest == RESAMPLER)
+        wants = link_request[:, :, RESAMPLER] if fix else valid & (req_dest == RESAMPLER)
         rs_request = (wants * link_bits).sum(axis=1)
         rs_winner = ROUND_ROBIN[resampler_last, rs_request]
         if contention:
@@ -364,9 +403,25 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
         else:
             granted |= wants
         resampler_last = np.where(rs_request != 0, rs_winner, resampler_last).astype(np.int16)
+        if fix:
+            win = (rs_winner[:, None] == link_index[None, :]) if contention else wants
+            granted_bits |= np.where(win, 1 << np.maximum(target_pick[:, :, RESAMPLER], 0), 0).astype(np.int16)
+            valid = frame_valid & (candidates != 0)
+            req_frame = frame_reg
+            granted = granted_bits != 0
+            waiting_fix = (link_request & ~((granted_bits[:, :, None] >> np.maximum(target_pick, 0)) & 1).astype(bool)
+                           ).any(axis=2)
+        rs_in_tag = None
+        if trace and rs_request[0]:
+            l0 = int(rs_winner[0])
+            if fix:
+                st = int(target_pick[0, l0, RESAMPLER])
+                rs_in_tag = (l0, st, int(frame_reg[0, l0]), int(value_now[0, l0, st]))
+            else:
+                rs_in_tag = (l0, int(req_stream[0, l0]), int(req_frame[0, l0]), int(req_value[0, l0]))
 
         # Stalls per frame pair
-        waiting = valid & ~granted
+        waiting = waiting_fix if fix else valid & ~granted
         pair = req_frame // 2
         slot = pair % ring
         seen = _take(pair_seen, slot)
@@ -381,7 +436,18 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
 
         # Lateness and write time of every granted request
         done = valid & granted
-        if counted and done.any():
+        if fix and counted and granted_bits.any():
+            base = _take(unstalled, frame_reg % ring)
+            write = batch.edge_time(edge + MACRO_LAG) - batch.release_time(frame_reg)
+            parity = frame_reg % 2
+            for st in range(STREAMS):
+                sel = np.nonzero((granted_bits >> st) & 1)
+                if sel[0].size:
+                    index = (sel[0], sel[1], st, parity[sel])
+                    late = edge - (base[sel] + 1 + rank[sel[0], sel[1], st])
+                    lateness[index] = np.maximum(lateness[index], late)
+                    write_from_release[index] = np.maximum(write_from_release[index], write[sel])
+        elif counted and done.any():
             base = _take(unstalled, req_frame % ring)
             position = BELOW[active_now, req_stream]
             late = edge - (base + 2 + position)
@@ -395,29 +461,37 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
                     write_from_release[index] = np.maximum(write_from_release[index], write[sel, l])
 
         if trace:
-            winner_tag = [(int(req_dest[0, l]), int(req_stream[0, l]), int(req_frame[0, l]), int(req_value[0, l]))
-                          for l in range(LINKS)]
             saved = dict(memory_enable=memory_enable[0].copy(), memory_winner=memory_winner[0].copy(),
-                         memory_resampler=memory_resampler[0].copy(), tags=winner_tag,
+                         memory_resampler=memory_resampler[0].copy(), memory_tags=memory_tags, rs_in_tag=rs_in_tag,
                          rs_tag=(int(rs_tag[0, 0]), int(rs_tag[0, 1]), int(rs_memory[0])),
                          rs_in=int(rs_winner[0]) if rs_request[0] else NONE,
                          smp_valid=out_valid[0].copy(), smp_frame=out_frame[0].copy(),
                          rs_out=(bool(offer[0]), int(channel[0]), int(round_count[0])))
 
+        # Frame registers of the fixed design
+        if fix:
+            remaining = candidates & ~granted_bits
+            frame_done = ~frame_valid | (remaining == 0)
+            pending = np.where(transfer, 63, np.where(frame_done, pending, remaining)).astype(np.int16)
+            ready_next = ~transfer & (~frame_valid | frame_done)
+            frame_valid = np.where(transfer, True, np.where(frame_done, False, frame_valid))
+            frame_reg = np.where(transfer, out_frame, frame_reg)
+
         # Serializer registers
-        advance = ~valid | granted
-        frame_done = ~frame_valid | (candidates == 0) | (advance & (remaining == 0))
-        pending = np.where(transfer, 63, np.where(frame_done, pending, np.where(advance, remaining, pending)))
-        pending = pending.astype(np.int16)
-        ready_next = ~transfer & (~frame_valid | frame_done)
-        frame_valid = np.where(transfer, True, np.where(frame_done, False, frame_valid))
-        valid = np.where(advance, next_valid, valid)
-        req_dest = np.where(advance, next_dest, req_dest).astype(np.int16)
-        req_stream = np.where(advance, pick_safe, req_stream).astype(np.int16)
-        if trace:
-            req_value = np.where(advance, value_now[rows[:, None], link_index[None, :], pick_safe], req_value)
-        req_frame = np.where(advance, frame_reg, req_frame)
-        frame_reg = np.where(transfer, out_frame, frame_reg)
+        if not fix:
+            advance = ~valid | granted
+            frame_done = ~frame_valid | (candidates == 0) | (advance & (remaining == 0))
+            pending = np.where(transfer, 63, np.where(frame_done, pending, np.where(advance, remaining, pending)))
+            pending = pending.astype(np.int16)
+            ready_next = ~transfer & (~frame_valid | frame_done)
+            frame_valid = np.where(transfer, True, np.where(frame_done, False, frame_valid))
+            valid = np.where(advance, next_valid, valid)
+            req_dest = np.where(advance, next_dest, req_dest).astype(np.int16)
+            req_stream = np.where(advance, pick_safe, req_stream).astype(np.int16)
+            if trace:
+                req_value = np.where(advance, value_now[rows[:, None], link_index[None, :], pick_safe], req_value)
+            req_frame = np.where(advance, frame_reg, req_frame)
+            frame_reg = np.where(transfer, out_frame, frame_reg)
 
         # FIFO output register, and the unstalled transfer edge of each frame it loads
         if load.any():
@@ -568,7 +642,7 @@ def figures(setup, result, row):
     return out
 
 
-def search(seed, family, phases, count, edges, settle):
+def search(seed, family, phases, count, edges, settle, version="1.0"):
     import json
     rng = np.random.default_rng(seed)
     setups = []
@@ -578,7 +652,7 @@ def search(seed, family, phases, count, edges, settle):
             if not check_routes(setup.routes, setup.rs_ctrl):
                 break
         setups.append(setup)
-    result = simulate(Batch(setups), edges, settle_edges=settle)
+    result = simulate(Batch(setups), edges, version=version, settle_edges=settle)
     rows = []
     for row, setup in enumerate(setups):
         item = figures(setup, result, row)
@@ -727,6 +801,7 @@ def main():
     run.add_argument("--edges", type=int, default=3000)
     run.add_argument("--settle", type=int, default=500)
     run.add_argument("--out", required=True)
+    run.add_argument("--version", choices=VERSIONS, default="1.0")
     kill = sub.add_parser("mutant", help="maps that tell a FIFO output-register mutant from the design")
     kill.add_argument("--seed", type=int, default=1)
     kill.add_argument("--family", choices=("direct", "mixed"), default="direct")
@@ -758,8 +833,8 @@ def main():
     if args.command == "random":
         start = time.time()
         print(f"xbar_cycle: {args.count} {args.family} maps, {args.phases} phases, seed {args.seed}, "
-              f"{args.edges} edges", flush=True)
-        rows = search(args.seed, args.family, args.phases, args.count, args.edges, args.settle)
+              f"{args.edges} edges, version {args.version}", flush=True)
+        rows = search(args.seed, args.family, args.phases, args.count, args.edges, args.settle, args.version)
         with open(args.out, "w") as handle:
             for item in rows:
                 handle.write(json.dumps(item) + "\n")

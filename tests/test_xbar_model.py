@@ -94,16 +94,15 @@ def expected_lines(setup, ports):
                 upper = count & 1
             elif port["memory_winner"][m] != xc.NONE:
                 link = int(port["memory_winner"][m])
-                _, stream, frame, value = port["tags"][link]
+                stream, frame, value = port["memory_tags"][m]
                 carrier = xc.decode_route(value)[4]
                 address = (xc.ring_of(carrier) << 5) | ((frame & 63) >> 1)
                 data = stream_word(link, stream, frame)
                 upper = frame & 1
             mask = 0xffffffff00000000 if upper else 0x00000000ffffffff
             fields += [f"{address:02x}", f"{(data << 32) | data:016x}", f"{mask:016x}"]
-        if port["rs_in"] != xc.NONE:
-            link = port["rs_in"]
-            _, stream, frame, value = port["tags"][link]
+        if port["rs_in_tag"] is not None:
+            link, stream, frame, value = port["rs_in_tag"]
             channel = xc.decode_route(value)[2]
             fields += ["1", f"{channel:x}", f"{frame & 63:02x}", f"{stream_word(link, stream, frame):08x}"]
         else:
