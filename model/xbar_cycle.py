@@ -121,7 +121,7 @@ class Setup:
     def __init__(self, routes, rs_ctrl=(0, 0, 0, 0), link_write_ps=(0, 0, 0, 0), link_late=(0, 0, 0, 0),
                  toggle_ps=0, toggle_late=0, memory_last=(3,) * 8, resampler_last=3, core_phase_ps=CORE_PHASE_PS,
                  link_start=(0, 0, 0, 0), count_start=0, link_frames=None, pointer_late=0,
-                 fifo_mutant=(0, 0, 0, 0), route_changes=()):
+                 fifo_mutant=(0, 0, 0, 0), route_changes=(), late_draws=0):
         self.routes = list(routes)
         self.rs_ctrl = list(rs_ctrl)
         self.link_write_ps = list(link_write_ps)
@@ -137,6 +137,7 @@ class Setup:
         self.pointer_late = pointer_late
         self.fifo_mutant = list(fifo_mutant)
         self.route_changes = list(route_changes)
+        self.late_draws = late_draws
 
     def destinations(self):
         dest = np.full((LINKS, STREAMS), NONE, dtype=np.int16)
@@ -170,6 +171,7 @@ class Batch:
         self.link_late = np.array([s.link_late for s in setups], dtype=np.int64)
         self.toggle_ps = np.array([s.toggle_ps for s in setups], dtype=np.int64)
         self.toggle_late = np.array([s.toggle_late for s in setups], dtype=np.int64)
+        self.late_draws = np.array([s.late_draws for s in setups], dtype=np.int64)
         self.core_phase = np.array([s.core_phase_ps for s in setups], dtype=np.int64)
         self.memory_last = np.array([s.memory_last for s in setups], dtype=np.int16)
         self.resampler_last = np.array([s.resampler_last for s in setups], dtype=np.int16)
@@ -198,9 +200,16 @@ class Batch:
     def edge_time(self, edge):
         return self.core_phase[:, None] + edge * CORE_PS
 
+    def late_of(self, frame):
+        """Resolution of each frame's write pointer: the link's own, or drawn per crossing when late_draws is set"""
+        drawn = ((frame * 2654435761 + self.late_draws[:, None] * 40503 + np.arange(LINKS) * 9973) >> 11) & 1
+        return np.where(self.late_draws[:, None] != 0, drawn, self.link_late)
+
     def toggle_edge(self, count):
         """Core edge 1 of count n (first edge that samples its toggle)"""
-        return ((self.toggle_ps + count * COUNT_PS - self.core_phase) // CORE_PS + 1 + self.toggle_late)
+        drawn = ((count * 2654435761 + self.late_draws * 40503 + 7) >> 11) & 1
+        late = np.where(self.late_draws != 0, drawn, self.toggle_late)
+        return ((self.toggle_ps + count * COUNT_PS - self.core_phase) // CORE_PS + 1 + late)
 
 
 class Result:
@@ -525,7 +534,7 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
             first_drop = np.where(dropped & (first_drop < 0), next_frame, first_drop)
             slot = written % 16
             _put(entry_frame, slot, np.where(accept, next_frame, _take(entry_frame, slot)))
-            _put(entry_edge, slot, np.where(accept, batch.first_edge(write, batch.link_late) + 2,
+            _put(entry_edge, slot, np.where(accept, batch.first_edge(write, batch.late_of(next_frame)) + 2,
                                             _take(entry_edge, slot)))
             written = written + accept
             level_max = np.where(accept & counted, np.maximum(level_max, written - seen), level_max)
@@ -603,15 +612,17 @@ def random_setup(rng, family, phases):
         toggle = write[0] - 2 * LINK_PS - 10
         memory_last, resampler_last = [3] * 8, 3
     else:
-        span = LINK_PS if phases == "window" else PAIR_PS
+        span = PAIR_PS if phases == "any" else LINK_PS
         write = [12 * LINK_PS + int(v) for v in rng.integers(0, span, LINKS)]
         toggle = write[0] - 2 * LINK_PS + int(rng.integers(0, COUNT_PS))
         memory_last = [int(v) for v in rng.integers(0, 4, 8)]
         resampler_last = int(rng.integers(0, 4))
     early = phases == "early"
+    draws = int(rng.integers(1, 1 << 20)) if phases == "jitter" else 0
     return Setup(routes, rs_ctrl, link_write_ps=write, link_late=late, toggle_ps=toggle,
                  toggle_late=0 if early else int(rng.integers(0, 2)), memory_last=memory_last,
-                 resampler_last=resampler_last, pointer_late=0 if early else int(rng.integers(0, 2)))
+                 resampler_last=resampler_last, pointer_late=0 if early else int(rng.integers(0, 2)),
+                 late_draws=draws)
 
 
 def figures(setup, result, row):
@@ -796,7 +807,7 @@ def main():
     run = sub.add_parser("random", help="random legal maps, phases and arbiter states")
     run.add_argument("--seed", type=int, default=1)
     run.add_argument("--family", choices=("direct", "mixed"), default="direct")
-    run.add_argument("--phases", choices=("bench", "early", "window", "any"), default="window")
+    run.add_argument("--phases", choices=("bench", "early", "window", "any", "jitter"), default="window")
     run.add_argument("--count", type=int, default=1000)
     run.add_argument("--edges", type=int, default=3000)
     run.add_argument("--settle", type=int, default=500)
