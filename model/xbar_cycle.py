@@ -320,6 +320,7 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
     worst_pair_at = np.zeros((n, LINKS), dtype=np.int64)
     lateness = np.full((n, LINKS, STREAMS, 2), -1, dtype=np.int64)
     write_from_release = np.full((n, LINKS, STREAMS, 2), -(1 << 40), dtype=np.int64)
+    earliest_write = np.full((n, LINKS, STREAMS, 2), 1 << 40, dtype=np.int64)
     level_max = np.zeros((n, LINKS), dtype=np.int64)
     served = np.zeros((n, LINKS), dtype=np.int64)
     ports = []
@@ -456,6 +457,7 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
                     late = edge - (base[sel] + 1 + rank[sel[0], sel[1], st])
                     lateness[index] = np.maximum(lateness[index], late)
                     write_from_release[index] = np.maximum(write_from_release[index], write[sel])
+                    earliest_write[index] = np.minimum(earliest_write[index], write[sel])
         elif counted and done.any():
             base = _take(unstalled, req_frame % ring)
             position = BELOW[active_now, req_stream]
@@ -468,6 +470,7 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
                     index = (sel, l, req_stream[sel, l], parity[sel, l])
                     lateness[index] = np.maximum(lateness[index], late[sel, l])
                     write_from_release[index] = np.maximum(write_from_release[index], write[sel, l])
+                    earliest_write[index] = np.minimum(earliest_write[index], write[sel, l])
 
         if trace:
             saved = dict(memory_enable=memory_enable[0].copy(), memory_winner=memory_winner[0].copy(),
@@ -559,6 +562,7 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
     result.worst_pair_at = worst_pair_at
     result.lateness = lateness
     result.write_from_release = write_from_release
+    result.earliest_write = earliest_write
     result.level_max = level_max
     result.frames = read_pointer
     result.drops = drops
@@ -649,6 +653,7 @@ def figures(setup, result, row):
     out["carrier_margin_ps"] = carrier_margin
     out["stream_lateness"] = result.lateness[row].max(axis=2).tolist()
     out["stream_write_ps"] = result.write_from_release[row].tolist()
+    out["stream_earliest_ps"] = result.earliest_write[row].tolist()
     out["dest"] = dest.tolist()
     return out
 
