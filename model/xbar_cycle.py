@@ -759,7 +759,7 @@ def from_reset(name, version):
 BENCH_LEAD_PS = CORE_PS + GUARD_PS
 
 
-def mutant_search(seed, family, phases, count, mutant_links=(3, 2)):
+def mutant_search(seed, family, phases, count, mutant_links=(3, 2), version="1.0"):
     """Maps where a link's FIFO output-register mutant gives a port-visible difference
 
     Each map runs unmutated and with the mutant on each listed link. A stream kills a mutant when, fed into
@@ -781,8 +781,17 @@ def mutant_search(seed, family, phases, count, mutant_links=(3, 2)):
                          resampler_last=setup.resampler_last, pointer_late=setup.pointer_late,
                          fifo_mutant=[int(l == link) for l in range(LINKS)])
             rows.append(copy)
-    result = simulate(Batch(rows), 5000, settle_edges=1500)
+    result = simulate(Batch(rows), 5000, version=version, settle_edges=1500)
     width = 1 + len(mutant_links)
+    dest = np.stack([setup.destinations() for setup in maps])
+    direct = (dest >= 0) & (dest < MEMORIES)
+    latest = result.write_from_release.max(axis=3)
+    for j, link in enumerate([None] + list(mutant_links)):
+        part = latest[j::width]
+        label = "design" if link is None else f"mutant on link {link}"
+        print(f"xbar_cycle: {version} {label}: latest direct write {int(part[direct].max())} ps from release, "
+              f"{int(result.drops[j::width].sum())} frames dropped, FIFO level up to "
+              f"{int(result.level_max[j::width].max())}", flush=True)
     lead = low_end_margin_ps(1) + LATEST_WRITE_PS - result.write_from_release.max(axis=3)
     kills = []
     for k, setup in enumerate(maps):
@@ -821,9 +830,10 @@ def main():
     kill = sub.add_parser("mutant", help="maps that tell a FIFO output-register mutant from the design")
     kill.add_argument("--seed", type=int, default=1)
     kill.add_argument("--family", choices=("direct", "mixed"), default="direct")
-    kill.add_argument("--phases", choices=("bench", "early", "window", "any"), default="early")
+    kill.add_argument("--phases", choices=("bench", "early", "window", "any", "jitter"), default="early")
     kill.add_argument("--count", type=int, default=500)
     kill.add_argument("--out", required=True)
+    kill.add_argument("--version", choices=VERSIONS, default="1.0")
     check = sub.add_parser("robust", help="a stored map from drawn starts, route writes and offsets")
     check.add_argument("--case", required=True)
     check.add_argument("--version", choices=VERSIONS, default="1.0")
@@ -837,7 +847,7 @@ def main():
     if args.command == "robust":
         robust(args.case, args.version, args.seed, args.mutant, not args.no_offsets)
     if args.command == "mutant":
-        kills = mutant_search(args.seed, args.family, args.phases, args.count)
+        kills = mutant_search(args.seed, args.family, args.phases, args.count, version=args.version)
         with open(args.out, "w") as handle:
             json.dump(kills, handle)
         for link in (3, 2):
