@@ -812,6 +812,37 @@ def mutant_search(seed, family, phases, count, mutant_links=(3, 2), version="1.0
     return kills
 
 
+def summary(pattern):
+    """Table rows of search output files, split into bounded maps and runaways (drops, or a FIFO at 4 or more)"""
+    import glob
+    import json
+    groups = {}
+    for path in sorted(glob.glob(pattern)):
+        key = ", ".join(path.rsplit("/", 1)[-1].split("_")[1:3])
+        with open(path) as handle:
+            groups.setdefault(key, []).extend(json.loads(line) for line in handle)
+    print("| Family, phases | Maps | Runaways | Dropping | Bounded: worst rate | worst pair | worst lateness | "
+          "max FIFO level | below 0.35 ns / wrong sample | Runaway: worst rate | worst lateness |")
+    print("| --- " * 11 + "|")
+    for key, rows in sorted(groups.items()):
+        runaway = [r for r in rows if max(r["drops"]) > 0 or max(r["level"]) >= 4]
+        bounded = [r for r in rows if r not in runaway]
+        guard = sum(1 for r in bounded if any(v is not None and v < GUARD_PS for v in r["carrier_margin_ps"]))
+        wrong = sum(1 for r in bounded if any(v is not None and v < 0 for v in r["carrier_margin_ps"]))
+        worst = lambda items, field: max((max(r[field]) for r in items), default=None)
+        print(f"| {key} | {len(rows)} | {len(runaway)} | {sum(1 for r in runaway if max(r['drops']) > 0)} | "
+              f"{worst(bounded, 'rate')} | {worst(bounded, 'worst_pair')} | {worst(bounded, 'carrier_lateness')} | "
+              f"{worst(bounded, 'level')} | {guard} / {wrong} | {worst(runaway, 'rate')} | "
+              f"{worst(runaway, 'carrier_lateness')} |")
+    rows = [r for items in groups.values() for r in items if max(r["drops"]) == 0 and max(r["level"]) < 4]
+    late = np.max([r["stream_lateness"] for r in rows], axis=0)
+    print("bounded lateness per link and stream:", late.tolist())
+    print("bounded lateness per carrier:", [max(r["carrier_lateness"][c] for r in rows) for c in range(6)])
+    print("bounded low-end margin per carrier (ps):",
+          [min((r["carrier_margin_ps"][c] for r in rows if r["carrier_margin_ps"][c] is not None), default=None)
+           for c in range(6)])
+
+
 def main():
     import argparse
     import json
@@ -834,6 +865,8 @@ def main():
     kill.add_argument("--count", type=int, default=500)
     kill.add_argument("--out", required=True)
     kill.add_argument("--version", choices=VERSIONS, default="1.0")
+    table = sub.add_parser("summary", help="tables from search output files")
+    table.add_argument("pattern")
     check = sub.add_parser("robust", help="a stored map from drawn starts, route writes and offsets")
     check.add_argument("--case", required=True)
     check.add_argument("--version", choices=VERSIONS, default="1.0")
@@ -854,6 +887,8 @@ def main():
             found = [k for k in kills if k["link"] == link]
             print(f"xbar_cycle: mutant on link {link}: {len(found)} of {args.count} maps tell it apart, "
                   f"{sum(1 for k in found if k['dropped'])} by dropped frames", flush=True)
+    if args.command == "summary":
+        summary(args.pattern)
     if args.command == "reset":
         from_reset(args.case, args.version)
     if args.command == "random":
