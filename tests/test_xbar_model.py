@@ -138,6 +138,8 @@ def run_harness(binary, work, schedule):
         raise SystemExit(f"test_xbar_model: harness stopped: {result.stdout[-400:]} {result.stderr[-400:]}")
     done = [line for line in result.stdout.split("\n") if "TRACE-DONE" in line]
     (work / "drops.txt").write_text(done[0].split("drops")[-1] if "drops" in done[0] else "")
+    (work / "high_water.txt").write_text(done[0].split("high water")[-1].split(",")[0] if "high water" in done[0]
+                                         else "")
     return response_path.read_text().split("\n")[:len(schedule) - 1]
 
 
@@ -223,6 +225,9 @@ def mutant_sources(work, link):
                               "      .write_drop (write_drop[l]), .read_clk (core_clk), .read_rst (core_rst),\n"
                               "      .read_valid (smp_valid[l]), .read_ready (smp_ready[l]),\n"
                               "      .read_data ({smp_index[l], smp_data[l]})\n    );\n    end\n  end", 1)
+    # The mutant's FIFO sits one generate level deeper, so the high-water probe is left out
+    harness = harness.replace("g_fifo[l].u_fifo.read_gray_sync", "4'd0").replace("g_fifo[l].u_fifo.write_pointer",
+                                                                                 "4'd0")
     (work / "xbar_fifo_trace_mutant.sv").write_text(harness)
     return [work / "xbar_fifo_trace_mutant.sv", work / "sbr_frame_fifo_mutant.sv"]
 
@@ -303,6 +308,7 @@ def run_case(args):
     modelled = fifo_setup(phases, frames, xc.Setup(case["routes"], case["rs_ctrl"]))
     if args.mutant is not None:
         modelled.fifo_mutant = [int(l == args.mutant) for l in range(4)]
+    modelled.pointer_late = int(args.pointer_late)
     model = xc.simulate(xc.Batch([modelled]), args.edges, version=args.version, settle_edges=500)
     summary = xc.figures(setup, model, 0)
     log(f"case {args.case}, link phases {phases} ps, {frames} frames per link"
@@ -318,6 +324,12 @@ def run_case(args):
             f"release, {xc.low_end_margin_ps(carrier) + xc.LATEST_WRITE_PS - write:.0f} ps before its read "
             f"at the low end")
     log(f"RTL drops per link:{fifo_agreement.drops}")
+    high_water = (work / "high_water.txt").read_text().split()
+    log(f"RTL FIFO high water per link (write side, entries in use at a write, of 8): {' '.join(high_water)}")
+    if args.mutant is None and [int(v) for v in high_water] != model.level_max[0].tolist():
+        log(f"FAIL FIFO high water: model {model.level_max[0].tolist()}, RTL {high_water}")
+        print("0 passed, 1 failed")
+        return 1
     if miss is None:
         log(f"PASS model and RTL agree for {args.edges} cycles")
         print("1 passed, 0 failed")
@@ -335,6 +347,8 @@ def main():
     parser.add_argument("--case", help="run a map of tests/cases/xbar_maps.json through the FIFO harness")
     parser.add_argument("--offsets", help="link clock offsets in ps, comma separated, for --case")
     parser.add_argument("--mutant", type=int, help="link whose FIFO loads its output register only when ready")
+    parser.add_argument("--pointer-late", action="store_true",
+                        help="model the read pointer one link cycle late (a wrong input, for the level check)")
     args = parser.parse_args()
     if args.case:
         return run_case(args)

@@ -91,6 +91,7 @@ module xbar_fifo_trace;
   int first_edge [4];
   int frames [4];
   int drops [4] = '{default: 0};
+  int high_water [4] = '{default: 0};
 
   // Rising core edges at CORE_PHASE_PS + j * CORE_PS
   initial begin : core_clock
@@ -128,6 +129,16 @@ module xbar_fifo_trace;
     end
 
     always @(posedge link_clk[l]) if (write_drop[l]) drops[l]++;
+
+    // Count the entries in use as the write side sees them at each write
+    always @(posedge link_clk[l]) begin
+      logic [3:0] seen;
+      int level;
+      seen = g_fifo[l].u_fifo.read_gray_sync;
+      for (int b = 2; b >= 0; b--) seen[b] = seen[b] ^ seen[b + 1];
+      level = int'(4'(g_fifo[l].u_fifo.write_pointer - seen)) + 1;
+      if (write_valid[l] && !write_drop[l] && level > high_water[l]) high_water[l] = level;
+    end
   end
 
   initial begin : run
@@ -174,7 +185,8 @@ module xbar_fifo_trace;
       $fwrite(response, " %h %h %h %h\n", rs_in_valid, rs_in_channel, rs_in_index, rs_in_data);
     end
     $fclose(response);
-    $display("TRACE-DONE %0d cycles, drops %0d %0d %0d %0d", cycles, drops[0], drops[1], drops[2], drops[3]);
+    $display("TRACE-DONE %0d cycles, high water %0d %0d %0d %0d, drops %0d %0d %0d %0d", cycles, high_water[0],
+             high_water[1], high_water[2], high_water[3], drops[0], drops[1], drops[2], drops[3]);
     $finish;
   end
 
