@@ -1,0 +1,30 @@
+# Functional ECO 1 on the released top: patched sources and their synthesis
+#
+# The released sources stay as they are. eco/eco1/*.patch are applied in name order to a
+# copy of rtl/, tb/, design.json and tests/*.sv in build/eco1/src, whose design.json names
+# the copy. The ECO'd top is built in build/sbr_top_eco1 from the released top's database.
+
+ECO1 := sbr_top_eco1
+ECO1_SRC := $(BUILD_ROOT)/eco1/src
+ECO1_DESIGN := $(ECO1_SRC)/design.json
+ECO1_BUILD := $(BUILD_ROOT)/$(ECO1)
+ECO1_START := $(BUILD_ROOT)/sbr_top/6_final.odb
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+ECO1_SOURCES = $(shell find rtl tb -type f) design.json designs/sbr_link.json $(wildcard tests/*.sv)
+
+.PHONY: eco1-src eco1-synth
+
+eco1-src: $(ECO1_DESIGN)
+
+# patched copy, made again when a source or a patch changes
+$(BUILD_ROOT)/eco1/stamps/src.sha: FORCE
+	@$(STAMP) $@ $(ECO1_SOURCES) $(ECO1_PATCHES) scripts/eco_sources.py
+
+$(ECO1_DESIGN): $(BUILD_ROOT)/eco1/stamps/src.sha
+	@echo "== eco1 sources"
+	$(PYTHON) scripts/eco_sources.py --out $(ECO1_SRC) $(ECO1_PATCHES)
+
+# Synthesis of the copy with the top's settings and the frozen synthesis script. The
+# copy's design.json gives SYNTH_FILES, and the netlist goes to the ECO's own folder.
+eco1-synth: eco1-src
+	@$(MAKE) --no-print-directory BLOCK=sbr_top BUILD_DIR=$(ECO1_BUILD) DESIGN_JSON=$(ECO1_DESIGN) synth
