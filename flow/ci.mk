@@ -5,9 +5,9 @@
 CI := $(BUILD_ROOT)/ci
 SIGNOFF ?= signoff
 
-.PHONY: ci-function ci-early ci-scripts
+.PHONY: ci-function ci-early ci-scripts ci-eco1
 
-ci: ci-function ci-early ci-scripts
+ci: ci-function ci-early ci-scripts ci-eco1
 
 # bench, coverage and mutants of both levels
 ci-function:
@@ -30,3 +30,14 @@ ci-scripts: ci-flow
 	$(PYTHON) scripts/check_flat_timing.py --selftest
 	$(PYTHON) tests/test_checks.py --only hold_buffers
 	$(PYTHON) scripts/check_floorplan.py --block sbr_link $(BUILD_ROOT)/sbr_link/3_1_gpl.odb
+
+# The ECO: its patches on a copy of the sources (a patch that does not apply fails), the
+# bench on the copy, the constraints on its synthesized netlist, and the four-state check
+# on a copy patched to fail
+ci-eco1:
+	@mkdir -p $(CI)
+	$(MAKE) --no-print-directory eco1-src
+	$(SIGNOFF) run signoff/sbr_top_eco1.toml --only lock,design,bench --out $(CI)/function_sbr_top_eco1
+	$(MAKE) --no-print-directory eco1-synth
+	$(SIGNOFF) run signoff/sbr_top_eco1.toml --early $(ECO1_BUILD)/1_synth.v --out $(CI)/early_sbr_top_eco1
+	$(PYTHON) tests/test_checks.py --only xprop_copy

@@ -15,12 +15,20 @@ HOLD_REPORTS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(H)
 HOLD_BUFFER_REPORTS := $(foreach mode,$(HANDOFF_MODES),$(H)/reports/hold_buffers_$(mode).txt)
 HANDOFF_FILES := $(HANDOFF_VIEWS) $(HOLD_REPORTS) $(HOLD_BUFFER_REPORTS)
 
-.PHONY: handoff handoff-files $(addprefix handoff-,$(HANDOFF_LEVELS))
+.PHONY: handoff handoff-files $(addprefix handoff-,$(HANDOFF_LEVELS)) handoff-sbr_top_eco1
 
 handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
 
 $(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%:
 	@$(MAKE) --no-print-directory BLOCK=$* handoff-files
+
+# The ECO'd top is still sbr_top to the hub, so its files keep that name in a folder of their
+# own. The shift repair's buffers are told apart on the released top's stages, which the ECO
+# starts from.
+handoff-sbr_top_eco1:
+	@$(MAKE) --no-print-directory BLOCK=sbr_top BUILD_DIR=$(BUILD_ROOT)/sbr_top_eco1 \
+	  H=$(BUILD_ROOT)/handoff/sbr_top_eco1 \
+	  HANDOFF_SHIFT_STAGES="$(BUILD_ROOT)/sbr_top/4_2_cts.odb $(BUILD_ROOT)/sbr_top/4_cts.odb" handoff-files
 
 handoff-files: $(H)/SHA256SUMS
 	@echo "== hand-off of $(BLOCK) in $(H)"
@@ -38,8 +46,8 @@ $(eval $(call handoff_stamp,views,$(FINAL_DATA) $(SDC_FUNC) $(BLOCK_VIEWS) $(LIB
   $(FLOW_DIR)/lib/views.tcl $(BLOCK_FILES)))
 $(eval $(call handoff_stamp,hold,$(FINAL_DATA) $(SDC_FUNC) $(SDC_SHIFT) $(BLOCK_VIEWS) $(LIBRARY) \
   $(FLOW_DIR)/lib/hold.tcl $(BLOCK_FILES)))
-$(eval $(call handoff_stamp,buffers,$(B)/6_final.odb $(B)/4_2_cts.odb $(B)/4_cts.odb $(SDC_FUNC) $(BLOCK_VIEWS) \
-  scripts/check_hold_buffers.py scripts/check_vt_share.py scripts/check_flat_timing.py))
+$(eval $(call handoff_stamp,buffers,$(B)/6_final.odb $(or $(HANDOFF_SHIFT_STAGES),$(B)/4_2_cts.odb $(B)/4_cts.odb) \
+  $(SDC_FUNC) $(BLOCK_VIEWS) scripts/check_hold_buffers.py scripts/check_vt_share.py scripts/check_flat_timing.py))
 
 # layout, netlist and constraints
 $(H)/$(BLOCK).gds: $(H)/stamps/copy.sha
@@ -76,7 +84,7 @@ $(HOLD_REPORTS): $(H)/reports/hold_%.txt: $(H)/stamps/hold.sha
 # make signoff to judge, so only a script that can't run (status 2) stops the hand-off.
 $(HOLD_BUFFER_REPORTS) &: $(H)/stamps/buffers.sha
 	@mkdir -p $(H)/logs
-	{ $(PYTHON) scripts/check_hold_buffers.py $(B)/6_final.odb --build-root $(BUILD_ROOT) \
+	{ $(PYTHON) scripts/check_hold_buffers.py $(B)/6_final.odb $(if $(HANDOFF_SHIFT_STAGES),--shift-stages $(HANDOFF_SHIFT_STAGES) )--build-root $(BUILD_ROOT) \
 	  --report '$(H)/reports/hold_buffers_{mode}.txt' --work $(H)/logs/hold_buffers || [ $$? -eq 1 ]; } 2>&1 \
 	  | tee $(call HANDOFF_LOG,hold_buffers)
 

@@ -441,7 +441,7 @@ def simulate(level, design, modules, netlists, chains, work, args):
     bench = write_bench(level, design, chains, cycles, work)
     sources = [bench, models, work / "physical_cells.v"] + [path.resolve() for path in netlists]
     if level == "sbr_top":
-        sources.append(ROOT / "rtl/macro/fakeregfile_128x64.sv")
+        sources.append(ROOT / args.macro_model)
     build = work / "obj"
     shutil.rmtree(build, ignore_errors=True)
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
@@ -560,6 +560,8 @@ def main():
     parser.add_argument("--level", choices=("sbr_link", "sbr_top", "both"), default="both")
     parser.add_argument("--link", default="build/sbr_link/6_final.odb", help="partition netlist (.v) or database")
     parser.add_argument("--top", default="build/sbr_top/6_final.odb", help="top netlist (.v) or database")
+    parser.add_argument("--macro-model", default="rtl/macro/fakeregfile_128x64.sv",
+                        help="the memory's simulation model, for the top")
     parser.add_argument("--work", default="build/checks/scan_shift")
     parser.add_argument("--seed", type=int, default=2026)
     parser.add_argument("--threads", type=int, default=2)

@@ -23,7 +23,7 @@ def log(message):
     print(message, flush=True)
 
 
-def source_files(design, replacements):
+def source_files(design, replacements, sources=None):
     """The design's RTL, with each replacement taking the place of the file of the same name"""
     with open(ROOT / design) as handle:
         files = json.load(handle)["files"]
@@ -31,7 +31,8 @@ def source_files(design, replacements):
     unknown = set(by_name) - {Path(path).name for path in files}
     if unknown:
         raise CheckError(f"no RTL file to replace by {', '.join(sorted(unknown))}")
-    files = [by_name.get(Path(path).name, path) for path in files] + SUPPORT
+    support = SUPPORT if sources is None else [f"{sources}/{path}" for path in SUPPORT]
+    files = [by_name.get(Path(path).name, path) for path in files] + support
     missing = [path for path in files if not (ROOT / path).is_file()]
     if missing:
         raise CheckError(f"missing file {missing[0]}")
@@ -52,7 +53,9 @@ def simulate(args):
     work = ROOT / args.work
     work.mkdir(parents=True, exist_ok=True)
     image = work / "xprop.vvp"
-    files = source_files(args.design, args.replace)
+    files = source_files(args.design, args.replace, args.sources)
+    if args.sources:
+        log(f"memory model and harness from {args.sources}")
     for path in args.replace:
         log(f"replaced: {path}")
 
@@ -109,6 +112,8 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--replace", action="append", default=[], metavar="FILE",
                         help="use FILE in place of the RTL file of the same name")
+    parser.add_argument("--sources", metavar="DIR",
+                        help="take the memory model and the harness from DIR, a patched copy of the sources")
     parser.add_argument("--work", default="build/checks/xprop")
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()

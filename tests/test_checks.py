@@ -10,6 +10,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 BAD = "tests/cases/checks_bad"
 WORK = "build/checks/test"
+COPY = f"{WORK}/patched_sources"
 
 
 def cases(top_odb, block_odb):
@@ -33,10 +34,23 @@ def cases(top_odb, block_odb):
          ["FAIL clock tree: no clock tree"]),
         ("xprop", "check_xprop.py", ["--replace", f"{BAD}/sbr_reset_sync.sv"],
          ["MISS pkt_in_ready", "FAIL xprop"]),
+        ("xprop_copy", "check_xprop.py", ["--design", f"{COPY}/design.json", "--sources", COPY],
+         ["memory model and harness from", "MISS pkt_in_ready", "FAIL xprop"],
+         ["scripts/eco_sources.py", "--out", COPY, f"{BAD}/xprop_ready_toggle.patch"]),
     ]
 
 
-def run_case(name, script, arguments, expected):
+def run_case(name, script, arguments, expected, setup=None):
+    if setup:
+        # Prepare the bad input, such as a patched copy of the sources
+        print(f"== {name}: {' '.join(setup)}", flush=True)
+        prepared = subprocess.run([sys.executable] + setup, cwd=ROOT, stdout=subprocess.PIPE,
+                                  stderr=subprocess.STDOUT, text=True)
+        for line in prepared.stdout.splitlines():
+            print(f"   | {line}", flush=True)
+        if prepared.returncode != 0:
+            print(f"== {name}: FAIL, the bad input could not be prepared", flush=True)
+            return False
     command = [sys.executable, f"scripts/{script}"] + arguments + ["--work", f"{WORK}/{name}"]
     print(f"== {name}: {' '.join(command[1:])}", flush=True)
     started = time.time()
