@@ -312,7 +312,9 @@ ECO1_CHECK_check_vt_share = $(ECO1_BUILD)/6_final.odb $(BUILD_ROOT)/sbr_link/6_f
 ECO1_CHECK_check_scan_shift = --level sbr_top --top $(ECO1_BUILD)/6_final.odb \
   --macro-model $(ECO1_SRC)/rtl/macro/fakeregfile_128x64.sv --work $(ECO1_CHECKS)/scan_shift
 ECO1_CHECK_check_xprop = --design $(ECO1_DESIGN) --sources $(ECO1_SRC) --work $(ECO1_CHECKS)/xprop
-ECO1_CHECK_check_floorplan = --block sbr_top $(ECO1_BUILD)/6_final.odb
+# The floorplan is the released top's, so its starting utilization is judged on the placement
+# the ECO'd top started from, and the rest (pins, keep-outs, channels, scan chains) on the ECO.
+ECO1_CHECK_check_floorplan = --block sbr_top $(ECO1_BUILD)/6_final.odb --utilization-from $(BUILD_ROOT)/sbr_top/3_place.odb
 
 define run_eco1_check
 echo "== signoff: $(notdir $(1)) $(ECO1)"; \

@@ -8,7 +8,6 @@ ECO1 := sbr_top_eco1
 ECO1_SRC := $(BUILD_ROOT)/eco1/src
 ECO1_DESIGN := $(ECO1_SRC)/design.json
 ECO1_BUILD := $(BUILD_ROOT)/$(ECO1)
-ECO1_START := $(BUILD_ROOT)/sbr_top/6_final.odb
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 ECO1_SOURCES = $(shell find rtl tb -type f) design.json designs/sbr_link.json $(wildcard tests/*.sv)
 

@@ -506,11 +506,11 @@ def check_scan(report, facts, lockups):
     report.result("scan_chains", misses, f"{len(lengths)} chains of {', '.join(map(str, lengths))} flops")
 
 
-def run_checks(block, facts, settings):
+def run_checks(block, facts, settings, placed=None):
     target = TARGETS[block]
     report = Report()
     log(f"check_floorplan: {block}, settings from {', '.join(settings['files']) or 'nothing'}")
-    check_utilization(report, facts, settings, target["utilization"])
+    check_utilization(report, placed or facts, settings, target["utilization"])
     check_keepouts(report, facts)
     check_pin_sides(report, facts, target["sides"])
     check_macro_orientation(report, facts)
@@ -520,11 +520,15 @@ def run_checks(block, facts, settings):
     return report.misses
 
 
-def check(block, database, flow_dir):
+def check(block, database, flow_dir, utilization_from=None):
     log(f"check_floorplan: reading {shown(database)}")
     facts = collect_facts(str(database))
+    placed = None
+    if utilization_from:
+        log(f"check_floorplan: reading {shown(utilization_from)}, the placement whose utilization is judged")
+        placed = collect_facts(str(utilization_from))
     settings = read_settings(Path(flow_dir))
-    return run_checks(block, facts, settings)
+    return run_checks(block, facts, settings, placed)
 
 
 def selftest():
@@ -549,6 +553,9 @@ def main():
     parser.add_argument("database", nargs="?", help="placed .odb, or a .def")
     parser.add_argument("--block", choices=sorted(TARGETS), default="sbr_link")
     parser.add_argument("--flow", help="the level's settings folder (default flow/BLOCK)")
+    parser.add_argument("--utilization-from", metavar="DATABASE",
+                        help="judge the utilization on this placed database, the one that the given database "
+                             "started from (an ECO'd database holds the clock tree, repair and fill)")
     parser.add_argument("--selftest", action="store_true", help="check the bad case in tests/cases/floorplan_bad")
     parser.add_argument("--dump", help=argparse.SUPPRESS)
     args = parser.parse_args()
@@ -563,7 +570,10 @@ def main():
     if not Path(args.database).exists():
         log(f"FAIL  {args.database} does not exist")
         return 1
-    misses = check(args.block, args.database, args.flow or ROOT / "flow" / args.block)
+    if args.utilization_from and not Path(args.utilization_from).exists():
+        log(f"FAIL  {args.utilization_from} does not exist")
+        return 1
+    misses = check(args.block, args.database, args.flow or ROOT / "flow" / args.block, args.utilization_from)
     if misses:
         log(f"check_floorplan: FAIL ({', '.join(misses)})")
         return 1

@@ -11,10 +11,11 @@ ROOT = Path(__file__).resolve().parent.parent
 BAD = "tests/cases/checks_bad"
 WORK = "build/checks/test"
 COPY = f"{WORK}/patched_sources"
+WITHOUT_WORK = {"check_floorplan.py"}
 
 
-def cases(top_odb, block_odb):
-    """(name, script, arguments, lines that the failure must print)"""
+def cases(top_odb, block_odb, block_gpl):
+    """(name, script, arguments, lines that the failure must print, a step that prepares the input)"""
     placed = ["--odb", top_odb, block_odb]
     return [
         ("flat_timing", "check_flat_timing.py",
@@ -37,6 +38,9 @@ def cases(top_odb, block_odb):
         ("xprop_copy", "check_xprop.py", ["--design", f"{COPY}/design.json", "--sources", COPY],
          ["memory model and harness from", "MISS pkt_in_ready", "FAIL xprop"],
          ["scripts/eco_sources.py", "--out", COPY, f"{BAD}/xprop_ready_toggle.patch"]),
+        ("floorplan_utilization", "check_floorplan.py",
+         ["--block", "sbr_link", block_gpl, "--utilization-from", "tests/cases/floorplan_bad/sbr_link.def"],
+         ["FAIL  utilization", "check_floorplan: FAIL (utilization)"]),
     ]
 
 
@@ -51,7 +55,9 @@ def run_case(name, script, arguments, expected, setup=None):
         if prepared.returncode != 0:
             print(f"== {name}: FAIL, the bad input could not be prepared", flush=True)
             return False
-    command = [sys.executable, f"scripts/{script}"] + arguments + ["--work", f"{WORK}/{name}"]
+    command = [sys.executable, f"scripts/{script}"] + arguments
+    if script not in WITHOUT_WORK:
+        command += ["--work", f"{WORK}/{name}"]
     print(f"== {name}: {' '.join(command[1:])}", flush=True)
     started = time.time()
     process = subprocess.Popen(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
@@ -77,9 +83,11 @@ def main():
     parser = argparse.ArgumentParser(description="Run each project check once on a bad input")
     parser.add_argument("--odb", nargs=2, default=["build/sbr_top/3_place.odb", "build/sbr_link/3_place.odb"],
                         metavar=("TOP_ODB", "BLOCK_ODB"), help="placed databases for the timing checks")
+    parser.add_argument("--gpl", default="build/sbr_link/3_1_gpl.odb", metavar="BLOCK_GPL",
+                        help="the partition's global placement, for the floorplan check")
     parser.add_argument("--only", nargs="*", help="names of the cases to run")
     args = parser.parse_args()
-    chosen = [case for case in cases(*args.odb) if not args.only or case[0] in args.only]
+    chosen = [case for case in cases(*args.odb, args.gpl) if not args.only or case[0] in args.only]
     failed = [case[0] for case in chosen if not run_case(*case)]
     if failed:
         print(f"FAIL: {', '.join(failed)}")
