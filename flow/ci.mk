@@ -32,12 +32,13 @@ ci-scripts: ci-flow
 	$(PYTHON) scripts/check_floorplan.py --block sbr_link $(BUILD_ROOT)/sbr_link/3_1_gpl.odb
 
 # The ECO: its patches on a copy of the sources (a patch that does not apply fails), the
-# bench on the copy, the constraints on its synthesized netlist, and the bad-input cases
-# of the options that point the checks at the ECO
+# bench, coverage, mutants and planted fault on the copy, the constraints on its
+# synthesized netlist, and the bad-input cases of the options that point the checks at it
 ci-eco1: ci-flow
 	@mkdir -p $(CI)
 	$(MAKE) --no-print-directory eco1-src
-	$(SIGNOFF) run signoff/sbr_top_eco1.toml --only lock,design,bench --out $(CI)/function_sbr_top_eco1
+	$(SIGNOFF) run signoff/sbr_top_eco1.toml --only lock,design,bench,coverage,mutants,faults \
+	  --out $(CI)/function_sbr_top_eco1
 	$(MAKE) --no-print-directory eco1-synth
 	$(SIGNOFF) run signoff/sbr_top_eco1.toml --early $(ECO1_BUILD)/1_synth.v --out $(CI)/early_sbr_top_eco1
 	$(PYTHON) tests/test_checks.py --only xprop_copy floorplan_utilization
