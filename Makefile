@@ -281,6 +281,15 @@ endef
 
 signoff-eco1-steps: signoff-scripts-eco1 signoff-handoff-eco1
 
+# The ECO's steps alone, beside a build and sign-off of both levels that are already there
+ECO1_FAILED = $(SIGNOFF_OUT)/failed_$(ECO1).txt
+.PHONY: signoff-eco1
+signoff-eco1:
+	@rm -rf $(SIGNOFF_OUT)/$(ECO1) && mkdir -p $(SIGNOFF_OUT) && : > $(ECO1_FAILED)
+	@$(MAKE) --no-print-directory -j 2 signoff-eco1-steps SIGNOFF_FAILED=$(ECO1_FAILED)
+	@if [ -s $(ECO1_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(ECO1_FAILED))"; exit 1; fi
+	@echo "signoff: every step of $(ECO1) passed"
+
 signoff-build-eco1:
 	@echo "== signoff: build $(ECO1)"
 	@$(MAKE) --no-print-directory -j 1 eco1-src eco1-synth eco1 || echo build:$(ECO1) >> $(SIGNOFF_FAILED)
