@@ -33,7 +33,8 @@ ci-scripts: ci-flow
 
 # The ECO: its patches on a copy of the sources (a patch that does not apply fails), the
 # bench, coverage, mutants and planted fault on the copy, the constraints on its
-# synthesized netlist, and the bad-input cases of the options that point the checks at it
+# synthesized netlist, and the bad-input cases of the patch step and of the options that
+# point the checks at the ECO
 ci-eco1: ci-flow
 	@mkdir -p $(CI)
 	$(MAKE) --no-print-directory eco1-src
@@ -41,4 +42,4 @@ ci-eco1: ci-flow
 	  --out $(CI)/function_sbr_top_eco1
 	$(MAKE) --no-print-directory eco1-synth
 	$(SIGNOFF) run signoff/sbr_top_eco1.toml --early $(ECO1_BUILD)/1_synth.v --out $(CI)/early_sbr_top_eco1
-	$(PYTHON) tests/test_checks.py --only xprop_copy floorplan_utilization
+	$(PYTHON) tests/test_checks.py --only eco_stale eco_partition eco_outside xprop_copy floorplan_utilization

@@ -11,7 +11,8 @@ ROOT = Path(__file__).resolve().parent.parent
 BAD = "tests/cases/checks_bad"
 WORK = "build/checks/test"
 COPY = f"{WORK}/patched_sources"
-WITHOUT_WORK = {"check_floorplan.py"}
+ECO_BAD = "tests/cases/eco_bad"
+WITHOUT_WORK = {"check_floorplan.py", "eco_sources.py"}
 
 
 def cases(top_odb, block_odb, block_gpl):
@@ -41,6 +42,12 @@ def cases(top_odb, block_odb, block_gpl):
         ("floorplan_utilization", "check_floorplan.py",
          ["--block", "sbr_link", block_gpl, "--utilization-from", "tests/cases/floorplan_bad/sbr_link.def"],
          ["FAIL  utilization", "check_floorplan: FAIL (utilization)"]),
+        ("eco_stale", "eco_sources.py", ["--out", f"{WORK}/eco_bad", f"{ECO_BAD}/stale_context.patch"],
+         ["Hunk #1 FAILED", "FAIL tests/cases/eco_bad/stale_context.patch does not apply"]),
+        ("eco_partition", "eco_sources.py", ["--out", f"{WORK}/eco_bad", f"{ECO_BAD}/partition.patch"],
+         ["FAIL the patches change the partition's RTL (rtl/sbr_frame_fifo.sv)"]),
+        ("eco_outside", "eco_sources.py", ["--out", f"{WORK}/eco_bad", f"{ECO_BAD}/outside.patch"],
+         ["FAIL tests/cases/eco_bad/outside.patch leaves doc/eco.rst, outside the copied sources"]),
     ]
 
 
