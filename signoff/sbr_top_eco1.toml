@@ -82,7 +82,7 @@ stage = "layout"
 reason = "scan flops replace the plain flops at the floorplan, and the chains and lockup latches are stitched after placement; the stitching drives the partitions' scan_in pins, which with scan_en at 0 feed only the partitions' scan muxes (the partition's own equiv, with scan_en = 0, proves them unobserved), so they are held at 0 in the comparison"
 
 [[retimed]]
-registers = ["cpri3_data", "cpri_realign_gray", "u_framer*.chain", "u_framer*.load_seen", "u_framer*.load_sync", "u_framer*.u_load_sync.stage", "u_ram*.write_data_fall", "u_ram*.write_mask_fall", "u_xbar.g_link*.address_q", "u_xbar.g_link*.index_q", "u_xbar.g_link*.upper_q"]
+registers = ["cpri3_data", "cpri_realign_gray", "u_framer*.chain", "u_framer*.load_seen", "u_framer*.load_sync", "u_framer*.u_load_sync.stage", "u_ram*.write_data_fall", "u_ram*.write_mask_fall"]
 reason = "registers of the RTL with no partner in the netlist: synthesis merges registers with equal inputs (the memories' write data and mask halves, the framers' load synchronizers, which sample one source) or drops bits that hold a constant or that nothing reads, and the RTL reader names some by a net that aliases their output (a framer's scrambler state as chain, framer 3's output register as the cpri3_data port); what they feed rests on sign-off's random runs"
 
 [[crossing]]
@@ -150,8 +150,19 @@ figure = "cells_removed"
 [[goal]]
 figure = "nets_rerouted"
 
-# Survivor 27 of the top's draw, one memory's write arbiter with a fixed order, planted in the
-# patched copy that the configuration's design.json names
+# Survivor 27 of the top's draw (one memory's write arbiter with a fixed order) is equivalent on the
+# ECO's crossbar, where a write waits only at its own memory. It is planted with release 1.0's
+# crossbar, on which test=delays passes without it, so that the write-to-read margin at the memory
+# pins is seen to catch it.
 [[fault]]
 patch = "tests/faults/xbar_fixed_order.patch"
-fails = "bench"
+fails = "bench:run/test=delays"
+
+# Release 1.0's crossbar and resampler each fail a run of the ECO's bench
+[[fault]]
+patch = "tests/faults/xbar_serializer.patch"
+fails = "bench:run/test=stall"
+
+[[fault]]
+patch = "tests/faults/resampler_destination.patch"
+fails = "bench:run/test=resampler_grid"
