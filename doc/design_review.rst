@@ -4,7 +4,9 @@ Grille-SBR design review
 
 The plan of Grille-SBR was reviewed before design work against the requirements alone. Every finding was shown
 with a concrete failing case, worked step by step through the plan, and the plan was then fixed. A later reading
-of the plan added R16 to R19, a review of the RTL against the requirements after the freeze added R20, and the delay-range runs added R21. The Grille-SBR specification includes every fix below.
+of the plan added R16 to R19, a review of the RTL against the requirements after the freeze added R20, and the delay-range runs added R21. The first functional ECO (``eco/eco1``) added R22 to R28, from a cycle model of
+the crossbar, its bench runs and a review of the changed crossbar. The Grille-SBR specification includes every
+fix below.
 
 A finding is serious when it breaks a requirement or corrupts data without an error in normal operation or at a
 rated limit. The last two columns name the testbench run (``+test=NAME``) or the flow stage that covers each
@@ -236,5 +238,88 @@ on the current RTL, in which all ten runs pass.
        and carrier kept, and to change them only 32 core cycles later. Carrying the port and carrier with each
        sample from its lookup was tried and made test=packets fail with a memory slot collision, which was not
        analysed further, so the RTL is unchanged.
-     - test=delays
-     - test=delays follows the rule; test=packets still writes RS_CTRL as 0 at its end, unchecked
+     - test=delays; in ECO 1, test=resampler_grid and test=packets
+     - release 1.0 keeps the rule. ECO 1 carries the port and carrier with each output (R24), and
+       test=resampler_grid, which now stops a channel with RS_CTRL = 0 beside a direct port 0 carrier 0, fails on
+       release 1.0's resampler (sign-off [[fault]] ``tests/faults/resampler_destination.patch``)
+
+   * - R22
+     - The stall allowance of the delay range is not a bound, and frames can be dropped
+     - The allowance of 3 stall cycles per frame pair assumed that the serializers keep up. In map
+       ``stimulus_runaway`` of ``tests/cases/xbar_maps.json`` (24 direct streams, the bench's own link clocks,
+       arbiters from reset) the four serializers lock into about 4 stall cycles a pair each, 0.7 above the
+       spare, the backlog grows every pair, the frame FIFOs fill after about 1.4 us and every link drops frames.
+       Without a runaway, direct low ends of carriers 1 and 4 read their slot up to 2.9 ns before the write.
+       Stalls make writes later, so they move the low ends of the range, not the high ends.
+     - serious
+     - Each link requests every memory and the resampler input that one of its pending streams targets, in one
+       cycle, from its frame register, so a write waits only for the other carriers of its own memory (at most
+       two) and a frame is done within 4 cycles, 6 with resampled streams
+     - test=stall; ``model/xbar_cycle.py``, runs/30-stall-bound.rst
+     - test=stall fails on release 1.0 (41 or 42 dropped frames a link) and passes on the ECO's RTL; routed
+       ECO open (R27)
+   * - R23
+     - The bench could not reach a stall state
+     - The bench resolves every synchronizer early, keeps the link clocks a fixed 10 ps apart and cannot preset
+       the arbiters, so a run of a bad map could pass on a design that fails in the hub.
+     - minor
+     - Link clock offsets per link (``+link_offset_ps0`` to ``3``) express a late resolution, and the cycle model
+       gives maps that reach the bad state from reset at the bench's phases, checked cycle for cycle against the
+       RTL
+     - test=stall, ``tests/test_xbar_model.py``
+     - the model matches the RTL through FIFO overflows; test=stall fails on release 1.0
+   * - R24
+     - Carrying the port and carrier made test=packets fail, and moves the hazard to the slot that a channel leaves
+     - The failure was in the stimulus: test=packets enabled a channel into port 2 carrier 1 while that carrier's
+       DELAY was still 0, outside its range of 24 to 60, and the count-35 output met the framer's read of word
+       49. Release 1.0 hid it because that output went to port 0 carrier 0 (R21). With the fix, a channel's
+       last output reaches its old slot up to 16 core cycles after RS_CTRL changes, 28 after its count, while a
+       direct route into that slot is accepted at once.
+     - minor
+     - test=packets loads a legal delay before it enables the channel. The interface tells you to wait 32 core
+       cycles after the response to an RS_CTRL write before you route anything into the old port and carrier.
+     - test=packets, test=resampler_grid
+     - both pass on the ECO's RTL; the channel's last samples are checked at their old slot
+   * - R25
+     - A write-before-read check passes survivor 27
+     - Survivor 27 (one arbiter with a fixed order) writes port 2 carrier 1 at 27.8 ns in test=delays, 0.95 ns
+       before its read, so the right sample leaves the port in simulation. A late synchronizer adds 0.941 ns on
+       silicon and leaves 0.01 ns against the 0.35 ns guard.
+     - minor
+     - The memory model requires each half word that a read uses to be written at least 1.291 ns before it (a
+       late synchronizer and the guard) and not overwritten within 0.35 ns after it, at the macro pins, so
+       netlist simulation sees it too
+     - test=delays; sign-off [[fault]] ``tests/faults/xbar_fixed_order.patch``
+     - test=delays fails with survivor 27 on release 1.0's crossbar (written 0.927 ns before its read). On the
+       ECO's crossbar the mutant moves no write past the bound and is equivalent under the specification.
+   * - R26
+     - Survivors 9 and 96 were judged equivalent with a case left open
+     - The case is reachable on release 1.0: with the frame FIFO's output loading only while the crossbar is
+       ready, map ``mutant_link2`` makes every link run away (15 to 16 drops a link in 7,000 cycles, the design
+       none) and map ``mutant_link3`` writes a low-end sample 0.36 ns after its read (the design 5.95 ns
+       before).
+     - minor
+     - None in release 1.0's partition, which does not change. The ECO's crossbar finishes a frame within 4
+       cycles of the 5-cycle spacing of a pair, so the mutants change no write time there.
+     - ``tests/test_xbar_model.py --case mutant_link2`` and ``mutant_link3``
+     - both maps tell the mutants apart on the RTL of release 1.0; none of 2,000 maps does with the ECO's
+       crossbar
+   * - R27
+     - The ECO's crossbar adds logic to one cycle
+     - In the synthesized top the path from a link's frame register through the pick, the round robin and the
+       24:1 select to ``write_data_q`` arrives at 774 ps, against 469 ps for release 1.0's stage. Release 1.0
+       lost 256 ps on that stage from synthesis to global routing, so the new stage would miss setup at SS by
+       about 140 ps once placed. The grant's feedback into ``pending`` arrives at 753 ps.
+     - serious
+     - Register the pick of each link and target, and where the select still misses, register the grant and do
+       the select one cycle later, which restores release 1.0's earliest write
+     - placement of the ECO's RTL, the ECO stage's timing
+     - open
+   * - R28
+     - The bound's proof took counts to be at least 8 core cycles apart
+     - With the toggle's synchronizer late on one count and early on the next, two rounds can start 7 edges
+       apart.
+     - minor
+     - The proof needs at most one resampled write per carrier in any 4 cycles, which still holds
+     - reading of the proof
+     - open: the specification does not yet describe the ECO's crossbar

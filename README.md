@@ -21,6 +21,12 @@ Grille-SBR is signed off at both levels. The run of record is one `make signoff`
 `sbr_link` (28 checks) and for `sbr_top` (30 checks), and every project script passing. Figures below come
 from that run unless a row names another. Release 1.0 is taken from its databases (Release 1.0, below).
 
+Since then a cycle model of the crossbar showed that release 1.0 can drop frames under some route maps
+(runs/30-stall-bound.rst). The first functional ECO, ECO 1, changes the crossbar and the resampler's output
+destination as patches in `eco/eco1/`, applied to a copy of the released sources, and is to be carried into the
+released top's database by `make eco1`. Its RTL and testbench are in; its layout and sign-off are open (Open,
+below). The figures of this README come from commit `93723e1` unless they name another run.
+
 RTL freeze is declared at commit `b2268ba`. Later RTL changes need a reason from a report, a review or a
 failing test. Changes since: `u_cfg.group_q` carries `(* fsm_encoding = "none" *)`, because synthesis
 recoded it one-hot and sign-off's proof against the RTL then failed on the routed top (runs/10-rtl-proof.rst);
@@ -78,19 +84,26 @@ Closed:
 - CI (`make ci`) as listed under Building.
 
 Open (signoff/pending lists no sign-off item; these are weaknesses found by probes, reviews or reasoning):
-- A resampler channel's outputs still in its pipeline take a new RS_CTRL's port and carrier (design review
-  R21). The interface tells you to stop a channel with its port and carrier kept. Carrying them with each
-  sample was tried and made test=packets fail with a memory slot collision that was not analysed, so the RTL
-  is unchanged; test=packets still writes RS_CTRL as 0 at its end without checking the stale samples.
-- Mutant survivors. Survivor 27 of the top's draw (one memory's write arbiter with a fixed order) is not
-  equivalent: in the new phase of test=delays it moves a write past the delay range's allowance, which the
-  sample RAM's collision assertion stops in RTL simulation, but sign-off's mutant netlists carry no assertion
-  and the right sample still reaches the port, so it survives (runs/15-mutants.rst). Survivors 9 and 96 (frame
-  FIFO load) are judged equivalent with one case left open.
-- The delay range's high ends assume at most 3 crossbar stall cycles per frame pair, which no run exceeded
-  but which is not proven for every route map (runs/16-delay-range.rst). A cycle model of the arbiters, not in
-  the repository, found a map of 24 direct streams that meets 4 to 6 stall cycles per frame pair from some
-  arbiter states; it has not been run on the RTL (runs/15-mutants.rst).
+- Release 1.0 can drop frames. Its delay range rests on at most 3 crossbar stall cycles per frame pair, and
+  that is not a bound: a cycle model of the crossbar and the frame FIFOs, checked cycle for cycle against the
+  RTL, finds maps of 24 direct streams whose serializers lock into 4 to 6 stall cycles a pair from reset at the
+  testbench's own clocks, so the backlog grows until every frame FIFO overflows, and without a runaway direct low
+  ends of carriers 1, 2, 4 and 5 read their slots up to 2.9 ns before the write (runs/30-stall-bound.rst, design
+  review R22). Stalls make writes later, so they move the low ends of the range, not the high ends. test=stall
+  shows it on the RTL (41 or 42 dropped frames a link). ECO 1 (below) fixes it in the RTL; its layout is open.
+- A resampler channel's outputs still in its pipeline take a new RS_CTRL's port and carrier in release 1.0
+  (design review R21). ECO 1 carries them from the lookup; the collision that stopped an earlier attempt came
+  from test=packets enabling a channel into a carrier whose delay was still 0 (R24).
+- Mutant survivors of release 1.0. Survivor 27 (one memory's write arbiter with a fixed order) is caught by the
+  write-to-read margin at the memory pins that ECO 1's bench adds (R25), and on ECO 1's crossbar it is
+  equivalent. Survivors 9 and 96 (frame FIFO load) are not equivalent on release 1.0: two maps tell them apart on
+  the RTL (R26); on ECO 1's crossbar they change no write.
+- ECO 1 is not yet in the layout. Its RTL and testbench changes are the patches in `eco/eco1/`, and with them
+  every bench run passes, test=stall included. The single-cycle stage of its crossbar is projected at about
+  -140 ps of setup at SS once placed (R27), so a pipelined crossbar is being prepared, and the ECO's database,
+  its sign-off run and release 1.1 are still to come. The specification and the interface still describe
+  release 1.0, and the wait rule for a slot that a channel leaves (32 core cycles after the response to the
+  RS_CTRL write) is in design review R24 only.
 - Sign-off's bench runs the resampler with a zero fraction, where a tap written late or overwritten early
   cannot reach the output; `tests/rs_delay_ends.py` checks the taps outside sign-off (runs/22-rs-delay-ends.rst).
 - The packet output offers each word for one cycle and re-offers it two cycles later, at most one word every
@@ -161,6 +174,10 @@ and the `signoff` command, which is the project's sign-off. `build/` holds every
 | `make eco BLOCK=...` | the ECO stage alone: both modes timed at SS, TT and FF on the extracted routed database, repair of the failing endpoints only, and routing of only the nets it touched; `make final` runs it before the final stage, and its report is `build/BLOCK/reports/5_3_eco.txt` |
 | `make handoff THREADS=2` | the hand-off views and reports of both levels from their final databases (below); `make handoff-sbr_link` or `make handoff-sbr_top` writes one level |
 | `make signoff THREADS=14 sbr_link_THREADS=14` | both levels from a clean checkout to GDS (both at 14 threads, the count of the run of record), then `signoff run` on each, the project's scripts and the hand-off; the partition's sign-off run goes alongside the top's build on 3 more cores, and the target fails if any step failed (steps in `build/signoff/failed.txt`). `SIGNOFF_CLEAN=0` keeps the stages whose inputs have not changed. |
+| `make eco1-src` | copies `rtl/`, `tb/`, `design.json` and `tests/*.sv` to `build/eco1/src` and applies `eco/eco1/*.patch` in name order; fails on a patch that does not apply or that changes the partition's RTL |
+| `make eco1-synth` | synthesis of the patched copy with the top's settings into `build/sbr_top_eco1/1_synth.v` |
+| `make eco1` | ECO 1 on the released top's database, into `build/sbr_top_eco1/6_final.*` |
+| `make signoff-eco1` | the ECO's build, sign-off run (`signoff/sbr_top_eco1.toml`), project scripts and hand-off alone, beside levels already built and signed off; `make signoff` runs the same steps after release 1.0's |
 
 The project's own checks are `scripts/check_*.py` (floorplan and scan targets, scan shift simulation, flat
 timing across the hierarchy, TT hold, hold-buffer share, SLVT share, clock skew and insertion delay, and a
@@ -170,11 +187,12 @@ four-state Icarus run); `tests/test_checks.py` and `tests/test_model.py` show ea
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/macro/` has the memory's behavioural model |
 | `tb/` | the self-checking top-level testbench (eleven runs at the top, ten in the partition) |
-| `model/` | the bit-exact Python reference model and the generator of `tests/cases/` |
+| `model/` | the bit-exact Python reference model, the generator of `tests/cases/`, and the crossbar's cycle model with its search (`xbar_cycle.py`, `search.sh`) |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
 | `flow/` | the Tcl flow library (`flow/lib/`) and each block's setup, floorplan, pins, clock and routing files |
 | `scripts/` | the project's own checks and the flow's Python scripts |
-| `signoff/` | sign-off configurations, the locked limits and the list of open items |
+| `signoff/` | sign-off configurations (`sbr_top_eco1.toml` for ECO 1), the locked limits and the list of open items |
+| `eco/` | the patches of each functional ECO to a copy of the released sources |
 | `runs/` | the run table and a record of each run that decided something |
 
 ## Hand-off
