@@ -374,3 +374,13 @@ on the routed top of the run of record (``29-run-of-record.rst``, commit ``359be
      - 0
      - 0 (router)
      - 9,159.2
+   * - ``30-stall-bound.rst``, cycle model and RTL bench
+     - ``e2d54e1``, ``f59fabb``
+     - ``sbr_top``
+     - RTL simulation: release 1.0 drops frames in test=stall, ECO 1's RTL passes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
