@@ -314,7 +314,8 @@ on the current RTL, in which all ten runs pass.
      - Register the pick of each link and target, and where the select still misses, register the grant and do
        the select one cycle later, which restores release 1.0's earliest write
      - placement of the ECO's RTL, the ECO stage's timing
-     - open
+     - the split form in ``eco/eco1`` places with +165.5 ps on the worst crossbar path at SS (single cycle +8.8
+       ps after repair; runs/31-xbar-pipeline.rst); routed timing open
    * - R28
      - The bound's proof took counts to be at least 8 core cycles apart
      - With the toggle's synchronizer late on one count and early on the next, two rounds can start 7 edges

@@ -143,7 +143,7 @@ The map search is a sample. For release 1.0 that settles the question, since the
 reset. For the ECO's crossbar the bound rests on its proof (specification, Crossbar and route table), which the
 search confirms without a counterexample. The frame write times and the resampler's offer at edge 18 + 2c are
 inputs of the model, read from the RTL, not simulated with it. A late synchronizer is a 941 ps link clock offset
-on the RTL and a drawn resolution in the model, not a model of metastability. The design review of the new
-crossbar projects the single-cycle path from the frame register through the arbiter to the write register at
-about -140 ps of setup at SS once placed, so the crossbar of these runs is not yet the one that goes into the
-ECO.
+on the RTL and a drawn resolution in the model, not a model of metastability.
+
+The ECO's crossbar splits that form's single cycle in two to meet timing (``31-xbar-pipeline.rst``). The model
+here is of the single-cycle form, whose arbitration the split form keeps cycle for cycle.

@@ -384,3 +384,13 @@ on the routed top of the run of record (``29-run-of-record.rst``, commit ``359be
      - -
      - -
      - -
+   * - ``31-xbar-pipeline.rst``, ECO 1 crossbar split in two cycles
+     - ``765a87d`` of the ECO's crossbar, in ``eco/eco1``
+     - ``sbr_top``
+     - placement of three crossbars, and the ECO's bench
+     - +165.5 on the worst crossbar path (split form)
+     - -
+     - -
+     - -
+     - -
+     - 9,104.1 placed

@@ -99,9 +99,10 @@ Open (signoff/pending lists no sign-off item; these are weaknesses found by prob
   equivalent. Survivors 9 and 96 (frame FIFO load) are not equivalent on release 1.0: two maps tell them apart on
   the RTL (R26); on ECO 1's crossbar they change no write.
 - ECO 1 is not yet in the layout. Its RTL and testbench changes are the patches in `eco/eco1/`, and with them
-  every bench run passes, test=stall included. The single-cycle stage of its crossbar is projected at about
-  -140 ps of setup at SS once placed (R27), so a pipelined crossbar is being prepared, and the ECO's database,
-  its sign-off run and release 1.1 are still to come. The specification and the interface still describe
+  every bench run passes, test=stall included. Its crossbar splits the new arbitration and data select over two
+  cycles, since in one cycle it was projected at about -140 ps of setup at SS (R27); placed, the split form keeps
+  +165.5 ps on its worst crossbar path (runs/31-xbar-pipeline.rst). The ECO's database, its sign-off run and
+  release 1.1 are still to come. The specification and the interface still describe
   release 1.0, and the wait rule for a slot that a channel leaves (32 core cycles after the response to the
   RS_CTRL write) is in design review R24 only.
 - Sign-off's bench runs the resampler with a zero fraction, where a tap written late or overwritten early
