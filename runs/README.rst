@@ -385,7 +385,7 @@ on the routed top of the run of record (``29-run-of-record.rst``, commit ``359be
      - -
      - -
    * - ``31-xbar-pipeline.rst``, ECO 1 crossbar split in two cycles
-     - ``765a87d`` of the ECO's crossbar, in ``eco/eco1``
+     - split form in ``eco/eco1`` (patches of ``1ee4545``)
      - ``sbr_top``
      - placement of three crossbars, and the ECO's bench
      - +165.5 on the worst crossbar path (split form)
