@@ -24,7 +24,7 @@ RS_OFFER = 17
 RS_SPACING = 2
 MACRO_LAG = 1
 
-VERSIONS = ("1.0", "fix")
+VERSIONS = ("1.0", "fix", "pipe")
 
 
 def memory_of(port, carrier):
@@ -284,6 +284,8 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
 
     # The fixed design issues every target of a frame at once, one stream per target and cycle
     fix = version == "fix"
+    pipe = version == "pipe"
+    parallel = fix or pipe
     targets = MEMORIES + 1
 
     def target_tables(dest, active):
@@ -305,8 +307,14 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
     active_now = batch.active.copy()
     value_now = np.array([s.routes for s in batch.setups], dtype=np.int64).reshape(n, LINKS, STREAMS)
     req_value = np.zeros((n, LINKS), dtype=np.int64)
-    if fix:
+    if parallel:
         target_mask, rank, step = target_tables(dest_now, active_now)
+
+    # Pipelined crossbar: picks and requests per link and target, grants per memory and resampler input
+    pick_q = np.zeros((n, LINKS, targets), dtype=np.int16)
+    request_q = np.zeros((n, LINKS, targets), dtype=bool)
+    grant_q = np.full((n, targets), NONE, dtype=np.int16)
+    grant_stream = np.zeros((n, targets), dtype=np.int16)
     changes = {}
     for row, setup in enumerate(batch.setups):
         for change_edge, entry, value in setup.route_changes:
@@ -337,7 +345,7 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
             value_now[row, link, stream] = value
             active_now[row, link] = (active_now[row, link] & ~(1 << stream)) | (enable << stream)
             step[row, link] = max(count[active_now[row, link]], 1) + 1
-            if fix:
+            if parallel:
                 masks, ranks, steps = target_tables(dest_now[row:row + 1], active_now[row:row + 1])
                 target_mask[row], rank[row], step[row] = masks[0], ranks[0], steps[0]
 
@@ -359,79 +367,144 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
         load = available & ((~out_valid & ~batch.fifo_mutant) | ready)
         transfer = out_valid & ready
 
-        # Serializer (1.0), or one request per target straight from the frame register (fixed design)
-        if fix:
+        # Registered picks and requests per target, with their successors worked out beside them
+        if pipe:
             candidates = np.where(frame_valid, pending & active_now, 0).astype(np.int16)
-            target_pick = LOWEST[candidates[:, :, None] & target_mask]
-            link_request = target_pick >= 0
-        candidates = pending & active_now if not fix else candidates
-        pick = LOWEST[candidates]
-        pick_safe = np.maximum(pick, 0)
-        pick_bit = np.where(pick >= 0, 1 << pick_safe, 0).astype(np.int16)
-        remaining = candidates & ~pick_bit
-        next_valid = frame_valid & (candidates != 0)
-        next_dest = np.where(pick >= 0, dest_now[rows[:, None], link_index[None, :], pick_safe], 0)
+            streams = np.where(frame_valid, candidates, active_now).astype(np.int16)
+            wanted = candidates[:, :, None] & target_mask
+            held = streams[:, :, None] & target_mask
+            after = wanted & ~pick_q
+            pick_after = (after & -after).astype(np.int16)
+            pick_held = (held & -held).astype(np.int16)
+            last_pick = after == 0
+            request_held = (frame_valid | transfer)[:, :, None] & (held != 0)
 
-        # Write arbiters, the resampler output first
-        granted = np.zeros((n, LINKS), dtype=bool)
-        memory_enable = np.zeros((n, MEMORIES), dtype=bool)
-        memory_winner = np.full((n, MEMORIES), NONE, dtype=np.int16)
-        memory_resampler = np.zeros((n, MEMORIES), dtype=bool)
-        memory_tags = [None] * MEMORIES
-        granted_bits = np.zeros((n, LINKS), dtype=np.int16)
-        for m in range(MEMORIES):
-            wants = link_request[:, :, m] if fix else valid & (req_dest == m)
-            request = (wants * link_bits).sum(axis=1)
-            resampler_here = rs_valid & (rs_memory == m)
-            if contention:
-                winner = np.where(resampler_here, NONE, tables[m][memory_last[:, m], request])
-                granted |= winner[:, None] == link_index[None, :]
-            else:
-                winner = tables[m][memory_last[:, m], request]
-                granted |= wants
-            memory_enable[:, m] = resampler_here | (request != 0)
-            memory_winner[:, m] = winner
-            memory_resampler[:, m] = resampler_here
-            memory_last[:, m] = np.where(winner != NONE, winner, memory_last[:, m])
-            if fix:
-                win = (winner[:, None] == link_index[None, :]) if contention else wants
-                granted_bits |= np.where(win, 1 << np.maximum(target_pick[:, :, m], 0), 0).astype(np.int16)
-            if trace and winner[0] != NONE:
-                l0 = int(winner[0])
-                if fix:
-                    st = int(target_pick[0, l0, m])
+            # Write arbiters: the resampler slot is reserved one cycle ahead, from its output queue, and a
+            # granted link is selected into the write register one cycle after its grant
+            granted_target = np.zeros((n, LINKS, targets), dtype=bool)
+            new_grant = np.full((n, targets), NONE, dtype=np.int16)
+            new_stream = np.zeros((n, targets), dtype=np.int16)
+            memory_enable = np.zeros((n, MEMORIES), dtype=bool)
+            memory_winner = np.full((n, MEMORIES), NONE, dtype=np.int16)
+            memory_resampler = np.zeros((n, MEMORIES), dtype=bool)
+            memory_tags = [None] * MEMORIES
+            for m in range(MEMORIES):
+                request = (request_q[:, :, m] * link_bits).sum(axis=1)
+                reserved = offer & (offer_memory == m)
+                winner = np.where(reserved, NONE, tables[m][memory_last[:, m], request])
+                memory_last[:, m] = np.where(winner != NONE, winner, memory_last[:, m])
+                granted_target[:, :, m] = winner[:, None] == link_index[None, :]
+                new_grant[:, m] = winner
+                new_stream[:, m] = np.where(winner != NONE, pick_q[rows, np.maximum(winner, 0), m], 0)
+                resampler_here = rs_valid & (rs_memory == m)
+                memory_resampler[:, m] = resampler_here
+                memory_winner[:, m] = np.where(resampler_here, NONE, grant_q[:, m])
+                memory_enable[:, m] = resampler_here | (grant_q[:, m] != NONE)
+                if trace and memory_winner[0, m] != NONE:
+                    l0 = int(grant_q[0, m])
+                    st = int(LOWEST[grant_stream[0, m]])
                     memory_tags[m] = (st, int(frame_reg[0, l0]), int(value_now[0, l0, st]))
-                else:
-                    memory_tags[m] = (int(req_stream[0, l0]), int(req_frame[0, l0]), int(req_value[0, l0]))
 
-        # Resampler input arbiter
-        wants = link_request[:, :, RESAMPLER] if fix else valid & (req_dest == RESAMPLER)
-        rs_request = (wants * link_bits).sum(axis=1)
-        rs_winner = ROUND_ROBIN[resampler_last, rs_request]
-        if contention:
-            granted |= rs_winner[:, None] == link_index[None, :]
-        else:
-            granted |= wants
-        resampler_last = np.where(rs_request != 0, rs_winner, resampler_last).astype(np.int16)
-        if fix:
-            win = (rs_winner[:, None] == link_index[None, :]) if contention else wants
-            granted_bits |= np.where(win, 1 << np.maximum(target_pick[:, :, RESAMPLER], 0), 0).astype(np.int16)
-            valid = frame_valid & (candidates != 0)
+            # Resampler input arbiter, its select one cycle after the grant
+            rs_request = (request_q[:, :, RESAMPLER] * link_bits).sum(axis=1)
+            winner = ROUND_ROBIN[resampler_last, rs_request]
+            resampler_last = np.where(rs_request != 0, winner, resampler_last).astype(np.int16)
+            granted_target[:, :, RESAMPLER] = winner[:, None] == link_index[None, :]
+            new_grant[:, RESAMPLER] = winner
+            new_stream[:, RESAMPLER] = np.where(winner != NONE, pick_q[rows, np.maximum(winner, 0), RESAMPLER], 0)
+            rs_in_tag = None
+            if trace and grant_q[0, RESAMPLER] != NONE:
+                l0 = int(grant_q[0, RESAMPLER])
+                st = int(LOWEST[grant_stream[0, RESAMPLER]])
+                rs_in_tag = (l0, st, int(frame_reg[0, l0]), int(value_now[0, l0, st]))
+            rs_winner = grant_q[:, RESAMPLER]
+            rs_request = (rs_winner != NONE).astype(np.int16)
+            grant_q, grant_stream = new_grant, new_stream
+
+            # Retire the granted streams; the frame is done when every requesting target takes its last now
+            live = granted_target & frame_valid[:, :, None]
+            retired = np.bitwise_or.reduce(np.where(granted_target, pick_q, 0), axis=2).astype(np.int16)
+            finished = (~request_q | (granted_target & last_pick)).all(axis=2)
+            frame_done = ~frame_valid | finished
+            granted_bits = np.bitwise_or.reduce(np.where(live, pick_q, 0), axis=2).astype(np.int16)
+            valid = frame_valid & request_q.any(axis=2)
             req_frame = frame_reg
             granted = granted_bits != 0
-            waiting_fix = (link_request & ~((granted_bits[:, :, None] >> np.maximum(target_pick, 0)) & 1).astype(bool)
-                           ).any(axis=2)
-        rs_in_tag = None
-        if trace and rs_request[0]:
-            l0 = int(rs_winner[0])
+            waiting_fix = (request_q & ~granted_target).any(axis=2)
+        else:
+            # Serializer (1.0), or one request per target straight from the frame register (fixed design)
             if fix:
-                st = int(target_pick[0, l0, RESAMPLER])
-                rs_in_tag = (l0, st, int(frame_reg[0, l0]), int(value_now[0, l0, st]))
+                candidates = np.where(frame_valid, pending & active_now, 0).astype(np.int16)
+                target_pick = LOWEST[candidates[:, :, None] & target_mask]
+                link_request = target_pick >= 0
+            candidates = pending & active_now if not fix else candidates
+            pick = LOWEST[candidates]
+            pick_safe = np.maximum(pick, 0)
+            pick_bit = np.where(pick >= 0, 1 << pick_safe, 0).astype(np.int16)
+            remaining = candidates & ~pick_bit
+            next_valid = frame_valid & (candidates != 0)
+            next_dest = np.where(pick >= 0, dest_now[rows[:, None], link_index[None, :], pick_safe], 0)
+
+            # Write arbiters, the resampler output first
+            granted = np.zeros((n, LINKS), dtype=bool)
+            memory_enable = np.zeros((n, MEMORIES), dtype=bool)
+            memory_winner = np.full((n, MEMORIES), NONE, dtype=np.int16)
+            memory_resampler = np.zeros((n, MEMORIES), dtype=bool)
+            memory_tags = [None] * MEMORIES
+            granted_bits = np.zeros((n, LINKS), dtype=np.int16)
+            for m in range(MEMORIES):
+                wants = link_request[:, :, m] if fix else valid & (req_dest == m)
+                request = (wants * link_bits).sum(axis=1)
+                resampler_here = rs_valid & (rs_memory == m)
+                if contention:
+                    winner = np.where(resampler_here, NONE, tables[m][memory_last[:, m], request])
+                    granted |= winner[:, None] == link_index[None, :]
+                else:
+                    winner = tables[m][memory_last[:, m], request]
+                    granted |= wants
+                memory_enable[:, m] = resampler_here | (request != 0)
+                memory_winner[:, m] = winner
+                memory_resampler[:, m] = resampler_here
+                memory_last[:, m] = np.where(winner != NONE, winner, memory_last[:, m])
+                if fix:
+                    win = (winner[:, None] == link_index[None, :]) if contention else wants
+                    granted_bits |= np.where(win, 1 << np.maximum(target_pick[:, :, m], 0), 0).astype(np.int16)
+                if trace and winner[0] != NONE:
+                    l0 = int(winner[0])
+                    if fix:
+                        st = int(target_pick[0, l0, m])
+                        memory_tags[m] = (st, int(frame_reg[0, l0]), int(value_now[0, l0, st]))
+                    else:
+                        memory_tags[m] = (int(req_stream[0, l0]), int(req_frame[0, l0]), int(req_value[0, l0]))
+
+            # Resampler input arbiter
+            wants = link_request[:, :, RESAMPLER] if fix else valid & (req_dest == RESAMPLER)
+            rs_request = (wants * link_bits).sum(axis=1)
+            rs_winner = ROUND_ROBIN[resampler_last, rs_request]
+            if contention:
+                granted |= rs_winner[:, None] == link_index[None, :]
             else:
-                rs_in_tag = (l0, int(req_stream[0, l0]), int(req_frame[0, l0]), int(req_value[0, l0]))
+                granted |= wants
+            resampler_last = np.where(rs_request != 0, rs_winner, resampler_last).astype(np.int16)
+            if fix:
+                win = (rs_winner[:, None] == link_index[None, :]) if contention else wants
+                granted_bits |= np.where(win, 1 << np.maximum(target_pick[:, :, RESAMPLER], 0), 0).astype(np.int16)
+                valid = frame_valid & (candidates != 0)
+                req_frame = frame_reg
+                granted = granted_bits != 0
+                waiting_fix = (link_request & ~((granted_bits[:, :, None] >> np.maximum(target_pick, 0)) & 1).astype(bool)
+                               ).any(axis=2)
+            rs_in_tag = None
+            if trace and rs_request[0]:
+                l0 = int(rs_winner[0])
+                if fix:
+                    st = int(target_pick[0, l0, RESAMPLER])
+                    rs_in_tag = (l0, st, int(frame_reg[0, l0]), int(value_now[0, l0, st]))
+                else:
+                    rs_in_tag = (l0, int(req_stream[0, l0]), int(req_frame[0, l0]), int(req_value[0, l0]))
 
         # Stalls per frame pair
-        waiting = waiting_fix if fix else valid & ~granted
+        waiting = waiting_fix if parallel else valid & ~granted
         pair = req_frame // 2
         slot = pair % ring
         seen = _take(pair_seen, slot)
@@ -446,9 +519,9 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
 
         # Lateness and write time of every granted request
         done = valid & granted
-        if fix and counted and granted_bits.any():
+        if parallel and counted and granted_bits.any():
             base = _take(unstalled, frame_reg % ring)
-            write = batch.edge_time(edge + MACRO_LAG) - batch.release_time(frame_reg)
+            write = batch.edge_time(edge + MACRO_LAG + pipe) - batch.release_time(frame_reg)
             parity = frame_reg % 2
             for st in range(STREAMS):
                 sel = np.nonzero((granted_bits >> st) & 1)
@@ -489,8 +562,17 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
             frame_valid = np.where(transfer, True, np.where(frame_done, False, frame_valid))
             frame_reg = np.where(transfer, out_frame, frame_reg)
 
+        # Registers of the pipelined design
+        if pipe:
+            pick_q = np.where(live, pick_after, pick_held).astype(np.int16)
+            request_q = np.where(live, ~last_pick, request_held)
+            ready_next = ~transfer & frame_done
+            pending = np.where(transfer, 63, candidates & ~retired).astype(np.int16)
+            frame_valid = transfer | ~frame_done
+            frame_reg = np.where(transfer, out_frame, frame_reg)
+
         # Serializer registers
-        if not fix:
+        if not parallel:
             advance = ~valid | granted
             frame_done = ~frame_valid | (candidates == 0) | (advance & (remaining == 0))
             pending = np.where(transfer, 63, np.where(frame_done, pending, np.where(advance, remaining, pending)))
