@@ -920,6 +920,23 @@ def summary(pattern):
     late = np.max([r["stream_lateness"] for r in rows], axis=0)
     print("bounded lateness per link and stream:", late.tolist())
     print("bounded lateness per carrier:", [max(r["carrier_lateness"][c] for r in rows) for c in range(6)])
+    # Write times from release and resampler input lateness, over every map of the pattern
+    every = [r for items in groups.values() for r in items]
+    latest = [-(1 << 40), -(1 << 40)]
+    earliest = 1 << 40
+    resampled = -1
+    for r in every:
+        for l in range(LINKS):
+            for s in range(STREAMS):
+                target = r["dest"][l][s]
+                if 0 <= target < MEMORIES:
+                    for parity in range(2):
+                        latest[parity] = max(latest[parity], r["stream_write_ps"][l][s][parity])
+                        earliest = min(earliest, r["stream_earliest_ps"][l][s][parity])
+                elif target == RESAMPLER:
+                    resampled = max(resampled, r["stream_lateness"][l][s])
+    print(f"latest direct write from release: {latest[0]} ps (even frame), {latest[1]} ps (odd frame); earliest "
+          f"{earliest} ps; worst resampler input lateness {resampled} core cycles")
     print("bounded low-end margin per carrier (ps):",
           [min((r["carrier_margin_ps"][c] for r in rows if r["carrier_margin_ps"][c] is not None), default=None)
            for c in range(6)])
