@@ -145,5 +145,5 @@ search confirms without a counterexample. The frame write times and the resample
 inputs of the model, read from the RTL, not simulated with it. A late synchronizer is a 941 ps link clock offset
 on the RTL and a drawn resolution in the model, not a model of metastability.
 
-The ECO's crossbar splits that form's single cycle in two to meet timing (``31-xbar-pipeline.rst``). The model
-here is of the single-cycle form, whose arbitration the split form keeps cycle for cycle.
+The ECO's crossbar splits that form's single cycle in two to meet timing. The model takes the split form too,
+and its figures are in ``31-xbar-pipeline.rst``.

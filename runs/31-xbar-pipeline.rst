@@ -91,5 +91,42 @@ Not run
 
 Clock tree, routing, hold and gate-level simulation of the split form. Release 1.0's write stage lost 57 ps more
 from placement to global routing, so about +100 ps is expected on the split form's worst crossbar path, not
-measured. The cycle model of ``30-stall-bound.rst`` models the single-cycle form; its agreement test against the
-split form fails at edge 6, where the split form's first write lands one edge later, as designed.
+measured.
+
+Cycle model
+-----------
+
+The cycle model of ``30-stall-bound.rst`` takes the split form as ``--version pipe`` and agrees with the ECO's
+crossbar cycle for cycle on every port (``python3 tests/test_xbar_model.py --rtl build/eco1/src --version pipe``,
+5 passed at ``63e432d``, which CI runs; the reversed arbiter fails at edge 7), and through the FIFO harness on the
+stimulus and survivor maps with the RTL's FIFO high-water mark 2 on every link. The search sets p and j_pipe
+(``model/search.sh OUT 2 "p j_pipe"``, 57,000 configurations, summaries at ``01f941a``) give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Proven
+     - Reached
+   * - Runaways or dropped frames
+     - none
+     - none
+   * - Wait of a direct write for other carriers
+     - 2 core cycles
+     - 2 (3 in mixed maps with the resolution drawn per crossing)
+   * - Latest direct write after release
+     - 21.31 ns
+     - 20.26 ns
+   * - Earliest direct write after release
+     - 13.78 ns
+     - 13.78 ns
+   * - Frame FIFO level
+     - 4 of 8
+     - 3
+   * - Smallest direct low-end margin at release 1.0's ends
+     - 5.8 ns
+     - 6.86 ns (carriers 1 and 4)
+
+With the frame FIFO mutant of survivors 9 and 96 on link 2 or 3, the survivor maps give the same write times as
+without it in 85 drawn starts each, so on the ECO's crossbar those mutants are expected to be equivalent at the
+ports.
