@@ -5,9 +5,10 @@
 # folder. The top's ECO stage (check, repair what fails, check again) and final stage
 # then run there unchanged, with the settings in flow/sbr_top_eco1.
 
-E1 := $(BUILD_ROOT)/sbr_top_eco1
+ECO1_BUILD ?= $(BUILD_ROOT)/sbr_top_eco1
+E1 := $(ECO1_BUILD)
 ECO1_RELEASE := $(BUILD_ROOT)/sbr_top
-ECO1_START := $(ECO1_RELEASE)/6_final.odb
+ECO1_START ?= $(ECO1_RELEASE)/6_final.odb
 ECO1_OLD_NETLIST := $(ECO1_RELEASE)/1_synth.v
 ECO1_NEW_NETLIST := $(E1)/1_synth.v
 ECO1_THREADS ?= $(THREADS)
@@ -36,8 +37,9 @@ eco1-repair: $(E1)/5_3_eco.odb
 eco1-final: $(E1)/6_final.odb
 
 # patch: the changed cones, placed and routed
-$(E1)/stamps/patch.sha: $(ECO1_START) $(ECO1_OLD_NETLIST) $(ECO1_NEW_NETLIST) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(LIBRARY) $(FLOW_DIR)/lib/functional_eco.tcl scripts/eco_cones.py \
+# The new netlist comes from eco1-synth, which is run first.
+$(E1)/stamps/patch.sha: FORCE | eco1-synth
+	@$(STAMP) $@ $(ECO1_START) $(ECO1_OLD_NETLIST) $(ECO1_NEW_NETLIST) $(LIBRARY) $(FLOW_DIR)/lib/functional_eco.tcl scripts/eco_cones.py \
 	  $(ECO1_FILES) -- $(call settings,$(ECO1_SETTINGS))
 
 $(E1)/5_route.odb: $(E1)/stamps/patch.sha

@@ -243,6 +243,8 @@ def read_verilog(path):
                 if token == ",":
                     continue
                 pin = take()
+                if pin.startswith("\\"):
+                    pin = pin[1:]
                 take()
                 if peek() == ")":
                     take()
@@ -613,9 +615,9 @@ class Patch:
                 found = self.old_in_database(self.reuse[net])
                 self.realized[net] = found
                 return found
-            matches = self.old_by_value.get(self.new.value(net), [])
+            matches = self.candidates(net)
             if matches:
-                pending.append((matches[0], net))
+                pending.extend((match, net) for match in matches)
                 self.realized[net] = ("pending", net)
                 return ("pending", net)
         name, pin = self.new.driver[net]
@@ -628,6 +630,25 @@ class Patch:
         for input_pin, input_net in self.new.inputs[name]:
             cell["pins"][input_pin] = self.resolve(input_net, pending)
         return output
+
+    def candidates(self, net):
+        """Released nets with the same simulated values, the likeliest first: the same
+        kind of cell, then the most inputs with the same values. Values that many nets
+        share (a net that is almost always 0, say) are told apart only by structure."""
+        matches = self.old_by_value.get(self.new.value(net), [])
+        if len(matches) <= 1:
+            return matches
+        name, _ = self.new.driver[net]
+        kind = base_type(self.new.netlist.cells[name][0])
+        inputs = collections.Counter(self.new.value(input_net) for _, input_net in self.new.inputs[name])
+
+        def rank(old_net):
+            old_name, _ = self.old.driver[old_net]
+            old_inputs = collections.Counter(self.old.value(input_net) for _, input_net in self.old.inputs[old_name])
+            same = sum((inputs & old_inputs).values())
+            return (base_type(self.old.netlist.cells[old_name][0]) != kind, -same)
+
+        return sorted(matches, key=rank)[:4]
 
     def add_named(self, name):
         """A register, latch or clock gate of the new netlist that the database lacks."""
@@ -658,8 +679,9 @@ def main():
     parser.add_argument("--new", required=True, help="the new synthesized netlist")
     parser.add_argument("--dump", required=True, help="the routed database's connectivity, from the ECO session")
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--plan", required=True)
+    parser.add_argument("--plan")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--verify", help="a patched netlist to prove against the new one, in place of planning")
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
@@ -672,6 +694,10 @@ def main():
     log(f"reading {args.old} and {args.new}")
     old = Graph(read_verilog(args.old), functions, database.directions, "released")
     new = Graph(read_verilog(args.new), functions, database.directions, "new")
+
+    if args.verify:
+        verify(new, Graph(read_verilog(args.verify), functions, database.directions, "patched"), args)
+        return
 
     # Simulate every endpoint, then prove the ones that agree.
     old_points = endpoints(old)
@@ -729,14 +755,46 @@ def main():
             break
         proved = prove(pending, old, new, args.work)
         for index, (old_net, new_net) in enumerate(pending):
-            if index in proved:
+            if index in proved and new_net not in reuse:
                 reuse[new_net] = old_net
-            else:
-                refused.add(new_net)
-        log(f"round {round_index + 1}: {len(proved)} of {len(pending)} database nets proved for new ones")
+        settled = {new_net for _, new_net in pending}
+        refused.update(settled - set(reuse))
+        log(f"round {round_index + 1}: {len(settled & set(reuse))} of {len(settled)} new nets proved equal "
+            f"to database nets ({len(pending)} candidates)")
     else:
         raise SystemExit("eco_cones: database net candidates did not settle")
     write_plan(patch, targets, removed, changed, args)
+
+
+SCAN_PIN = re.compile(r"^(SI|SE|scan_in.*|scan_out.*)$")
+
+
+def verify(reference, patched, args):
+    """Prove every endpoint of the new netlist equal in the patched one. Scan connections,
+    which the new netlist lacks, are listed apart."""
+    reference_points = endpoints(reference)
+    patched_points = endpoints(patched)
+    missing = sorted(point for point in reference_points if point not in patched_points)
+    common = sorted(point for point in reference_points if point in patched_points)
+    pairs = [(reference_points[point], patched_points[point]) for point in common]
+    differ = [index for index, (a, b) in enumerate(pairs) if reference.value(a) != patched.value(b)]
+    proved = prove(pairs, reference, patched, args.work)
+    failed = [common[index] for index in range(len(common)) if index not in proved]
+    scan = [point for point in failed if SCAN_PIN.match(point[1])]
+    logic = [point for point in failed if not SCAN_PIN.match(point[1])]
+    with open(args.report, "w") as handle:
+        handle.write(f"endpoints of the new netlist: {len(reference_points)}\n")
+        handle.write(f"missing in the patched netlist: {len(missing)}\n")
+        handle.write(f"proved equal: {len(proved)} of {len(common)}\n")
+        handle.write(f"differing in simulation: {len(differ)}\n")
+        handle.write(f"not proved, scan connections: {len(scan)}\n")
+        handle.write(f"not proved, logic: {len(logic)}\n")
+        for point in missing + logic:
+            handle.write(f"  {point[0]}/{point[1]}\n")
+    log(f"verify: {len(proved)} of {len(common)} endpoints proved equal, {len(missing)} missing, "
+        f"{len(scan)} scan connections and {len(logic)} logic endpoints not proved")
+    if missing or logic:
+        raise SystemExit(f"eco_cones: the patched netlist differs from the new one, see {args.report}")
 
 
 def write_plan(patch, targets, removed, changed, args):

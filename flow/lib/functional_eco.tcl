@@ -153,6 +153,7 @@ proc hold_segment {swire layer begin end} {
 }
 
 # released database, without its fill
+::flow::read_libraries SS
 read_db $start
 ::flow::set_parasitics
 source $::flow::block_dir/setup.tcl
@@ -234,6 +235,13 @@ foreach name [lsort -unique $::touched_nets] {
   }
 }
 global_connect
+
+# Prove the patched netlist against the new one before any placement or routing.
+set patched $::flow::build/tmp/eco1_patched.v
+write_verilog -remove_cells [concat $::flow::fill_cells $::flow::tap_cell] $patched
+exec $::env(PYTHON) scripts/eco_cones.py --old $::env(ECO_OLD_NETLIST) --new $::env(ECO_NEW_NETLIST) \
+  --dump $dump --liberty {*}[::flow::std_libs SS] --verify $patched --report $::flow::reports/eco1_verify.txt \
+  --work $::flow::build/tmp >@ stdout 2>@ stderr
 
 # Legalize the new cells with every other cell locked.
 set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
