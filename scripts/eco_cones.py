@@ -522,7 +522,8 @@ class Database:
                     name, net, direction = fields[1:4]
                     self.ports[name] = {"net": net, "direction": direction,
                                         "center": (int(fields[4]), int(fields[5]))}
-                    self.net_pins[net].append(("PORT", name, direction))
+                    # A port's direction is taken from the net's side: an input port drives it.
+                    self.net_pins[net].append(("PORT", name, "OUTPUT" if direction == "INPUT" else "INPUT"))
                     if direction == "INPUT":
                         self.net_driver[net] = ("PORT", name)
                 elif kind == "M":
@@ -536,8 +537,7 @@ class Database:
         return self.insts[inst]["center"]
 
     def loads(self, net):
-        return [(inst, pin) for inst, pin, direction in self.net_pins.get(net, []) if direction != "OUTPUT"
-                and not (inst == "PORT" and direction == "INPUT")]
+        return [(inst, pin) for inst, pin, direction in self.net_pins.get(net, []) if direction != "OUTPUT"]
 
 
 # Patch planning
@@ -807,7 +807,7 @@ def write_plan(patch, targets, removed, changed, args):
             port_net = database.ports[point[1]]["net"]
             driver = database.net_driver.get(port_net)
             if driver is None or driver[0] == "PORT" or base_type(database.insts[driver[0]]["master"]) != "BUF" \
-                    or len(database.loads(port_net)) != 1:
+                    or database.loads(port_net) != [("PORT", point[1])]:
                 raise SystemExit(f"eco_cones: output port {point[1]} has no buffer of its own")
             patch.rewire[(driver[0], "A")] = net
         else:
@@ -846,7 +846,7 @@ def write_plan(patch, targets, removed, changed, args):
     pins_on = collections.defaultdict(set)
     for net, pins in database.net_pins.items():
         for inst, pin, direction in pins:
-            if direction != "OUTPUT" and not (inst == "PORT" and direction == "INPUT"):
+            if direction != "OUTPUT":
                 pins_on[net].add((inst, pin))
     for (inst, pin), net in patch.rewire.items():
         old_net = database.pins[inst].get(pin)
