@@ -181,8 +181,7 @@ foreach net [$block getNets] {
   }
 }
 
-# Apply the plan inside an incremental global route.
-global_route -start_incremental
+# Apply the plan.
 set ::touched_nets {}
 set channel [open $plan]
 set lines [split [read -nonewline $channel] "\n"]
@@ -298,7 +297,6 @@ foreach net [$block getNets] {
 }
 ::flow::log "eco: [llength $added] cells added, [llength $removed] removed, [llength $moved] moved,\
   [llength $touched] nets to route"
-global_route -end_incremental
 
 # Clear the stored pin access of every cell, so that the router finds it again for all of
 # them, since its write-back of access points fails on a mix of new and stored ones.
@@ -322,8 +320,11 @@ foreach point [$block getAccessPoints] {
   odb::dbAccessPoint_destroy $point
 }
 
-# Hold every routed net while the touched ones are routed, with its own wire and guides
-# set aside, since the router would rip up and check the whole die otherwise.
+# Hold every routed net as special wiring, with its own wire and guides set aside, and
+# route the touched nets around them. Both routers then take the held nets as fixed
+# metal, so only the touched nets are routed: global_route -end_incremental ran for over
+# two hours on one core for the 8,229 nets of the first full patch, and a plain detailed
+# route checks and repairs the whole die.
 set held {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
@@ -341,6 +342,7 @@ foreach net [$block getNets] {
   lappend held $net $wire $swire $guides
 }
 ::flow::log "eco: [expr {[llength $held] / 4}] routed nets held as special wiring"
+global_route -verbose
 
 set violations $::flow::reports/eco1_drc.rpt
 detailed_route -output_drc $violations -verbose 1
