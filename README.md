@@ -107,8 +107,12 @@ Open (signoff/pending lists no sign-off item; these are weaknesses found by prob
 - ECO 1 is not yet in the layout. Its RTL and testbench changes are the patches in `eco/eco1/`, and with them
   every bench run passes, test=stall included. Its crossbar splits the new arbitration and data select over two
   cycles, since in one cycle it was projected at about -140 ps of setup at SS (R27); placed, the split form keeps
-  +165.5 ps on its worst crossbar path (runs/31-xbar-pipeline.rst). The ECO's database, its sign-off run and
-  release 1.1 are still to come. The specification and the interface still describe
+  +165.5 ps on its worst crossbar path (runs/31-xbar-pipeline.rst). `make eco1` has run from end to end on the
+  partition with a test change, and the real patch has reached legal placement on the released top (6,393 cells
+  added, 3,370 removed, no old cell moved; runs/32-release-rebuild.rst), but not routing. The ECO's database, its
+  sign-off run, its [frozen] exceptions and goal bounds, its record rows and release 1.1 are still to come. Make
+  warns that `flow/eco1.mk` overrides the ECO build folder's 5_route and 5_3_eco recipes when the synthesis
+  sub-make runs with that folder; no target is affected. The specification and the interface still describe
   release 1.0, and the wait rule for a slot that a channel leaves (32 core cycles after the response to the
   RS_CTRL write) is in design review R24 only.
 - Sign-off's bench runs the resampler with a zero fraction, where a tap written late or overwritten early
