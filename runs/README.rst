@@ -394,3 +394,13 @@ on the routed top of the run of record (``29-run-of-record.rst``, commit ``359be
      - -
      - -
      - 9,104.1 placed
+   * - ``32-release-rebuild.rst``, release 1.0 rebuilt
+     - ``3eb5bbb``
+     - both
+     - routed and final, as the run of record; ECO 1 placed on the top's global route
+     - -
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - -
