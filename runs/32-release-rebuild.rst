@@ -24,6 +24,13 @@ beside the ECO's development on the same machine. The build repeats the run of r
      - 8 scan input cells, 16 nets routed again
      - 8 scan input cells, 16 nets routed again
 
+Sign-off on the rebuilt databases gave the run of record's verdicts again::
+
+    SIGNOFF PASS sbr_link: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sbr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The project's scripts and the hand-off that follow in ``make signoff`` had not finished when this was written.
+
 The machine was shared with simulations and searches, so the times were longer than the run of record's:
 partition detailed routing about 1 h 35 min and the top's about 3 h 10 min at 14 threads, against 29 min and
 1 h 1 min. The top's final database was written at the seventh hour of the working session, too late for the ECO
