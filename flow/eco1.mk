@@ -83,8 +83,10 @@ $(E1)/6_final.odb $(E1)/6_final.def $(E1)/6_final.v $(E1)/6_final.spef &: $(E1)/
 	@cat $(E1)/reports/6_final_slack.txt $(E1)/reports/6_final_hold.txt
 
 ECO1_BLOCK_GDS := $(foreach name,$(ECO1_FLOW_BLOCKS),$(BUILD_ROOT)/$(name)/6_final.gds)
-$(E1)/stamps/gds.sha: $(E1)/6_final.def $(ECO1_BLOCK_GDS) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(ECO1_BLOCK_VIEWS) $(FLOW_DIR)/lib/gds.py $(FLOW_DIR)/lib/platform.tcl \
+# The partition's layout is named in the stamp only, since make's own rule for it would
+# build the partition again.
+$(E1)/stamps/gds.sha: $(E1)/6_final.def FORCE
+	@$(STAMP) $@ $< $(ECO1_BLOCK_GDS) $(ECO1_BLOCK_VIEWS) $(FLOW_DIR)/lib/gds.py $(FLOW_DIR)/lib/platform.tcl \
 	  -- $(call settings,ECO1_FLOW_MACROS)
 
 $(E1)/6_final.gds: $(E1)/stamps/gds.sha

@@ -255,6 +255,9 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# Check without the padding, which the released ECO stage's delay cells never had.
+set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 
 # List new, moved and removed cells.
