@@ -1,22 +1,9 @@
 #!/usr/bin/env python3
-"""Functional ECO patch from two synthesized netlists and a routed database.
-
-The released and the new netlist are compared register by register. Synthesis maps
-unchanged logic differently from run to run, so the comparison is functional: every net
-of both netlists is simulated from the same random values at the registers, ports and
-macro outputs, and each endpoint (register, clock gate or macro input, output port)
-whose values agree is proved equal by ABC. The changed cones are built from the new
-netlist into the routed database's own netlist, read from a dump that the ECO session
-writes, and every new net whose logic equals a database net is taken from the database.
-Cells left driving nothing are swept. The result is a plan of edits that the ECO session
-applies, with a place for each new cell and the scan chain and clock leaf of each new
-flop.
-"""
+"""Functional ECO patch of a routed database from two synthesized netlists"""
 
 import argparse
 import collections
 import gzip
-import math
 import os
 import random
 import re

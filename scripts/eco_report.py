@@ -56,18 +56,6 @@ def read_def(path):
     return components, nets
 
 
-def slack_rows(path):
-    rows = []
-    if not os.path.exists(path):
-        return rows
-    with open(path) as handle:
-        for line in handle:
-            fields = line.split()
-            if len(fields) == 5 and fields[0] in ("SS", "TT", "FF"):
-                rows.append(fields)
-    return rows
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--released", required=True)
@@ -135,9 +123,8 @@ def main():
         path = os.path.join(args.reports, f"5_3_eco_after_{mode}.txt")
         if not os.path.exists(path):
             path = os.path.join(args.reports, f"5_3_eco_before_{mode}.txt")
-        rows = slack_rows(path)
-        if not rows:
-            sys.exit(f"eco_report: no slack rows in {path}")
+        if not os.path.exists(path):
+            sys.exit(f"eco_report: missing {path}")
         found = True
         setup = {}
         hold = {}
