@@ -27,3 +27,9 @@ $(ECO1_DESIGN): $(BUILD_ROOT)/eco1/stamps/src.sha
 # copy's design.json gives SYNTH_FILES, and the netlist goes to the ECO's own folder.
 eco1-synth: eco1-src
 	@$(MAKE) --no-print-directory BLOCK=sbr_top BUILD_DIR=$(ECO1_BUILD) DESIGN_JSON=$(ECO1_DESIGN) synth
+
+# The frozen table's exceptions, from the ECO's change report against the released top. The
+# list is committed, so that a later build that removes or moves other cells fails.
+.PHONY: eco1-frozen
+eco1-frozen:
+	$(PYTHON) scripts/eco_frozen.py --report $(ECO1_BUILD)/reports/eco1.txt --out signoff/$(ECO1).frozen.toml

@@ -1,4 +1,4 @@
-include = "signoff/sbr_top.limits.toml"
+include = ["signoff/sbr_top.limits.toml", "signoff/sbr_top_eco1.frozen.toml"]
 design = "build/eco1/src/design.json"
 patience = 2
 
@@ -136,6 +136,7 @@ reason = "DLLx1 lockup latches join scan chain segments of different clock domai
 
 # Only the changed cones may differ from the released top, which stays the partition's neighbour
 # in the hub: ports, pin shapes and order, die and core, and every unchanged cell where it stood.
+# The cells that the ECO removes or moves, with their reason, are in sbr_top_eco1.frozen.toml.
 [frozen]
 start = "build/sbr_top/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
