@@ -143,8 +143,9 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # Size of the change. The patch's plan on the released top's global route (crossbar and resampler
 # changes) added 6,393 cells, removed 3,370 and left 8,229 nets to route, since resynthesis folds the new
-# grant logic into the memories' write-data multiplexers. The bounds leave 10% above that for the ECO
-# stage's repair, so that a patch that spreads further shows here.
+# grant logic into the memories' write-data multiplexers. nets_rerouted also counts the removed nets,
+# about one for each removed cell. The bounds leave 10% above that for the ECO stage's repair, so that a
+# patch that spreads further shows here.
 [[goal]]
 figure = "cells_added"
 max = 7000
@@ -155,7 +156,7 @@ max = 3700
 
 [[goal]]
 figure = "nets_rerouted"
-max = 9100
+max = 12800
 
 # Survivor 27 of the top's draw (one memory's write arbiter with a fixed order) is equivalent on the
 # ECO's crossbar, where a write waits only at its own memory. It is planted with release 1.0's
