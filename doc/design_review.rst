@@ -323,4 +323,5 @@ on the current RTL, in which all ten runs pass.
      - minor
      - The proof needs at most one resampled write per carrier in any 4 cycles, which still holds
      - reading of the proof
-     - open: the specification does not yet describe the ECO's crossbar
+     - closed: the Grille-SBR specification (Crossbar and route table, Stall bound) gives the proof with this
+       condition

@@ -13,6 +13,11 @@ memories (``fakeregfile_128x64``). Ports, packets and registers are specified in
 document. Figures that still wait for a run are marked *planned* and are collected in
 `Planned and measured sizes`_.
 
+Release 1.1 is release 1.0's top with one functional ECO (ECO 1). It changes the crossbar's arbitration, so that
+a write waits only for the other carriers of its own memory, and makes each resampler output keep the port and
+carrier of its lookup. Where the two releases differ, this specification gives release 1.1 first and keeps
+release 1.0's text, since ``make signoff`` still rebuilds release 1.0.
+
 
 Data flow
 =========
@@ -60,7 +65,7 @@ per cycle.
    * - ``sbr_xbar``
      - top
      - core
-     - Frame registers and serializers, route table, memory write arbiters
+     - Frame registers, route table, memory write arbiters (with a serializer per link in release 1.0)
    * - ``sbr_resampler``
      - top
      - core
@@ -270,9 +275,8 @@ its register, whichever side was reset and however quickly writes follow one ano
 Crossbar and route table
 ========================
 
-The crossbar has a frame register and a 6:1 serializer for each link. It takes a frame (``smp_ready``) when the
-serializer is idle or issuing its last sample. The serializer issues streams 0 to 5 in order, one per cycle
-when granted, and a stream whose route is disabled takes no cycle.
+The crossbar has a frame register for each link. It takes a frame (``smp_ready``) when the link's previous frame
+is done, and a stream whose route is disabled takes no cycle.
 
 The route table has one entry for each link and stream. An enabled direct route writes the stream into the ring
 of its carrier (0 to 5) in its port's memory. An enabled resampled route sends the stream to one of the four
@@ -281,13 +285,71 @@ four active streams. The route rules that the register file enforces are listed 
 document (Route rules).
 
 Each of the eight memories has a write arbiter in which the resampler output has priority and links 0 to 3
-share the rest in round-robin order. A link that loses keeps its sample and its serializer stalls. The
-resampler never waits, because it writes at most four samples per count period over eight memories. The resampler input has its own round-robin
+share the rest in round-robin order, starting after the last link granted. The resampler never waits, because it
+writes at most four samples per count period over eight memories. The resampler input has its own round-robin
 arbiter among the four links, which accepts one sample per core cycle.
 
+Arbitration
+-----------
+
+In release 1.1 a link requests, in the same cycle, every memory and the resampler input that one of its pending
+streams targets. For each of these nine targets it keeps a registered pick, the lowest pending stream of its
+frame that goes there, and a registered request. While the link is idle the picks of its next frame are kept
+ready, so the requests of a frame are registered at the edge that takes it. A memory arbiter registers its grant
+together with the granted link's pick, and the stream's sample, ring and frame index are selected into the write
+register one cycle after the grant. The resampler input arbiter works in the same way. Because of that cycle,
+each memory arbiter reserves the resampler's slot one cycle ahead from the resampler's output queue, and
+resampled writes keep the timing of release 1.0.
+
+A granted target moves to the link's next stream for it in the following cycle, and the frame is done when every
+target that requests has taken its last stream. The link takes its next frame at the edge at which the write
+register takes the last select, so the select still reads the old frame. A stream's memory is fixed when it is
+picked and its ring when its data are selected, two cycles later, which is why the interface asks you to move an
+enabled direct route in two writes (Grille-SBR interface, Registers).
+
+Release 1.0 has a 6:1 serializer for each link in place of the picks. It takes a frame when the serializer is
+idle or issuing its last sample and issues streams 0 to 5 in order, one request per cycle when granted. A link
+that loses keeps its sample and its serializer stalls, and every other stream of the link waits behind it.
+
 The path to a memory is the arbiter, a rising-edge register, a falling-edge launch register and the macro pins,
-with no logic between the two registers. The write clock comes from ``sbr_clock_gate`` on ``core_clk``,
-enabled by the falling-edge write-enable register.
+with no logic between the two registers. In release 1.1 the grant register stands between the arbiter and the
+select. The write clock comes from ``sbr_clock_gate`` on ``core_clk``, enabled by the falling-edge write-enable
+register.
+
+Stall bound
+-----------
+
+In release 1.1 a direct write waits at most two cycles for other writes of its memory, and no backlog of frames
+can form. The proof has three steps.
+
+1. A request goes to its own memory alone, so only the resampler's reserved slot or a grant to another
+   request at that memory can delay it. Each of these is a write of another carrier of the same memory, and a
+   memory has three carriers.
+2. Each of those carriers is written at most once while the request waits. A carrier has one source, under the
+   route rules and the slot reuse rule for RS_CTRL (Grille-SBR interface, Registers). A link that is granted goes
+   behind the waiting link in the round robin. A resampler channel writes once per count, and two counts can
+   start their rounds 7 core edges apart, when the toggle's synchronizer resolves late on one and early on the
+   next. The proof needs at most one resampled write per carrier in any 4 cycles (the three cycles of a write
+   that waits twice and the cycle in which the slot is reserved), and rounds 7 edges apart still give that.
+3. A link therefore turns a frame over within 5 core cycles, or 7 when the frame has resampled streams
+   (runs/31-xbar-pipeline.rst). Frame 2g + 1 arrives one link cycle (5.8 core cycles) after frame 2g and can wait
+   for it, but frame 2g + 2 arrives two link cycles (11.5 core cycles) after frame 2g + 1, so no lateness carries
+   from one frame pair to the next, no backlog forms and no frame is dropped.
+
+From the proof, a direct write reaches the macro at most 8 core edges after ``smp_valid``, or 10 when it follows
+a frame with resampled streams, and a frame FIFO holds at most 4 frames (runs/31-xbar-pipeline.rst). The write
+times are given in `Write latency`_. The crossbar's cycle model (``model/xbar_cycle.py``, version ``pipe``), which
+agrees with the RTL of release 1.1 cycle for cycle, found no dropped frame and no direct write later than
+20.26 ns after release in 57,000 configurations of drawn route maps, link and count phases, synchronizer
+resolution and arbiter states (sets p and j_pipe of ``model/search.sh``, runs/31-xbar-pipeline.rst). The search
+is a sample and the bound rests on the proof. test=stall runs a map that makes every frame FIFO of release 1.0
+overflow from reset (runs/30-stall-bound.rst), and on the RTL of release 1.1 it passes with no frame dropped
+(runs/31-xbar-pipeline.rst).
+
+Release 1.0 has no such bound. Its delay range allows 3 stall cycles per frame pair, but a link's serializer
+needs 14 of the 17.3 core cycles of a pair for its six streams, and some maps lock the four serializers into 4 to
+6 stall cycles a pair, so the backlog grows until every frame FIFO overflows (runs/30-stall-bound.rst). Stalls
+make writes later, so they move the low ends of the delay range.
 
 
 Resampler
@@ -363,6 +425,11 @@ for every enabled channel, in channel order, and writes it as the fifth requeste
 position n mod 64, in the same layout as a direct write with index n mod 64. No count starts a round while the
 synchronized ``cnt_reset`` is high.
 
+In release 1.1 an output carries the port and carrier that the channel's RS_CTRL held at its lookup, so an
+RS_CTRL write reaches only the outputs of later lookups, and the outputs already in the pipeline still go to the
+old port and carrier. In release 1.0 the port and carrier are read when the output leaves the resampler. The
+rules that follow for you are in the Grille-SBR interface (Registers).
+
 A round looks up one channel every two core cycles. Counting the first core edge that samples the toggle as edge 1,
 channel 0's output is offered to the write arbiters (``out_valid``) at edge 18, and channels 1 to 3 follow 2 cycles
 apart. Edge 3 captures the count and edge 4 starts the round. Channel 0's taps are read at edge 6, and its
@@ -384,13 +451,17 @@ fill, 3 and 15, so a channel inside the range counts no fault.
 
 A resampled stream reaches its ring one core cycle after a direct stream in the same position would reach the
 macro, because the crossbar registers it for the resampler and the resampler registers it again before the ring
-entry's clock gate (RTL of ``sbr_xbar`` and ``sbr_resampler``). From `Write latency`_, with the same allowance of
-3 stall cycles per frame pair, a ring entry is therefore written 14.7 ns (1.5 link and 7 core cycles) to 26.8 ns
-(2 link and 17 core cycles) after its frame's release. In the reference phase, frame k + 2 is released
-``rs_delay`` - 2 sample periods before count n starts and frame k + 15 is released 15 - ``rs_delay`` periods
-after it. The write side keeps (``rs_delay`` - 2) x 8.138 ns + 5 core cycles - 26.8 ns, and the overwrite side
+entry's clock gate (RTL of ``sbr_xbar`` and ``sbr_resampler``). From release 1.0's `Write latency`_, with its
+allowance of 3 stall cycles per frame pair, a ring entry is therefore written 14.7 ns (1.5 link and 7 core cycles)
+to 26.8 ns (2 link and 17 core cycles) after its frame's release. In the reference phase, frame k + 2 is
+released ``rs_delay`` - 2 sample periods before count n starts and frame k + 15 is released 15 - ``rs_delay``
+periods after it. The write side keeps (``rs_delay`` - 2) x 8.138 ns + 5 core cycles - 26.8 ns, and the overwrite side
 (15 - ``rs_delay``) x 8.138 ns + 14.7 ns - 13 core cycles. The derivation gives 5 to 15, and you can use any
 value in it.
+
+In release 1.1 the resampler input's data are selected one cycle after its grant, as a memory's are, so the
+earliest ring write is unchanged. Its latest ring write has not been derived from the bound of release 1.1, so
+the range of ``rs_delay`` rests on release 1.0's figures and runs.
 
 The range is run at both ends and at 10, 11 and 12 (record ``22-rs-delay-ends.rst``). Each run of the bench with
 fixed-delay resampled carriers is repeated at the delay with a fraction of one half, so that every output depends
@@ -604,8 +675,11 @@ The memories give a deterministic latency because the frame index is fixed at re
 the CPRI sample count is fixed by the hyperframe pulse. The hub keeps SYSREF and the hyperframe pulse in a fixed
 phase, and the integration must meet one more requirement. It sets that phase and the release offsets so that
 CPRI sample n = 0 (modulo 64) starts at the release edge of frame index 0 of every link. This is the reference
-phase, and the range below assumes it. If a link releases a time t later than the reference phase, both ends of
-its carriers' ranges move up by t / 8.138 ns, rounded outward, and an earlier release moves them down.
+phase, and the range below assumes it. If a link releases a time t later than the reference phase, its direct
+writes come t later, and both ends of its direct carriers' ranges move by t / 8.138 ns. The low end moves by that
+amount rounded up and the high end by that amount rounded down, so the range narrows by the rounding and never
+widens. An earlier release is a negative t, with the same rounding. For exact ends, add t to Wmax and Wmin in the
+formulas of `Range`_.
 
 A sample is safe to read when its write has reached the macro and its slot has not yet been overwritten 64
 sample periods later. The figures below count in CPRI cycles (2.712 ns, three per sample period) from the start
@@ -621,25 +695,50 @@ The write latency runs from the release time of a direct sample's frame, or from
 resampled sample's count begins, to the core edge at which the gated write clock writes the macro. The pipeline
 of the RTL sets it as follows.
 
-* Direct. The deframer completes frame 2g in the second link cycle after its release and frame 2g + 1 in the
-  link cycle after that, 1.5 link cycles after its own release, and writes it into the frame FIFO. The write
+* Frame arrival. The deframer completes frame 2g in the second link cycle after its release and frame 2g + 1 in
+  the link cycle after that, 1.5 link cycles after its own release, and writes it into the frame FIFO. The write
   pointer crosses a two-flop synchronizer, and the FIFO's output register loads at the third core edge after
-  the write, or at the fourth when the synchronizer resolves late. The crossbar takes the frame at the next
-  edge and issues the link's active streams one per cycle in stream order, so the request of the k-th active
-  stream (k = 0 to 5) is registered k + 1 edges after the frame. The write register follows at the next edge,
-  and the falling-edge launch register writes the macro at the edge after that. Frame 2g + 1 arrives while the
-  crossbar is still issuing frame 2g and is taken one cycle after the last request of frame 2g.
-* Arbitration. A direct request waits one cycle for each write of another carrier of its memory that is granted
-  before it, resampled writes first. Each carrier writes once per frame, so one request waits at most two
-  cycles. The bound below allows 3 stall cycles in a frame pair. A link's serializer needs 14 of the 17.3 core
-  cycles of a pair for its six streams, so with more stalls it is still busy when the next even frame arrives,
-  and a bound then depends on the whole route map. Such a map is not bounded here.
+  the write, or at the fourth when the synchronizer resolves late.
+* Crossbar, release 1.1. The crossbar takes the frame at the next edge, or once the link's previous frame is
+  done, and registers the frame's requests at that edge. A write that waits for no other is granted at the next
+  edge, the write register takes its select at the edge after the grant, and the falling-edge launch register
+  writes the macro at the edge after that. Each wait adds one edge, and a write waits at most twice
+  (`Stall bound`_).
+* Crossbar, release 1.0. The crossbar takes the frame at the next edge and issues the link's active streams one
+  per cycle in stream order, so the request of the k-th active stream (k = 0 to 5) is registered k + 1 edges
+  after the frame. The write register follows at the next edge, and the falling-edge launch register writes the
+  macro at the edge after that. Frame 2g + 1 arrives while the crossbar is still issuing frame 2g and is taken
+  one cycle after the last request of frame 2g. A request waits one cycle for each write of another carrier of
+  its memory that is granted before it, and the table allows 3 stall cycles in a frame pair, which is not a
+  bound (`Stall bound`_).
 * Resampled. Counting the first core edge after the count's toggle changes as edge 1, the resampler offers the
   output of channel c at edge 18 + 2c, and the crossbar writes it to the macro at edge 21 + 2c, or one edge
   later when the toggle's synchronizer resolves late. Resampled writes have priority at the memory and never
-  wait.
+  wait. This holds in both releases, because release 1.1 reserves the resampler's slot one cycle ahead.
 
-.. list-table:: Write latency as built
+.. list-table:: Write latency of release 1.1
+   :header-rows: 1
+   :widths: 14 34 34 18
+
+   * - Path
+     - Latest write
+     - Earliest write
+     - Record
+   * - Direct
+     - 1.5 link and 14 core cycles, 21.31 ns or 7.86 cycles (frame 2g + 1 after a frame with resampled streams,
+       late synchronizer)
+     - 1.5 link and 6 core cycles, 13.78 ns or 5.08 cycles (frame 2g + 1, no wait)
+     - runs/31-xbar-pipeline.rst, proven
+   * - Direct, reached
+     - 20.26 ns or 7.47 cycles
+     - 13.78 ns or 5.08 cycles
+     - runs/31-xbar-pipeline.rst, model search (sets p and j_pipe)
+   * - Resampled
+     - 28 core cycles, 26.3 ns or 9.71 cycles (channel 3, late synchronizer)
+     - 20 core cycles, 18.8 ns or 6.94 cycles (channel 0)
+     - record ``20-write-latency.rst``, unchanged by the reserved slot (runs/31-xbar-pipeline.rst)
+
+.. list-table:: Write latency of release 1.0
    :header-rows: 1
    :widths: 14 43 43
 
@@ -654,12 +753,18 @@ of the RTL sets it as follows.
      - 28 core cycles, 26.3 ns or 9.71 cycles (channel 3, late synchronizer)
      - 20 core cycles, 18.8 ns or 6.94 cycles (channel 0)
 
-The testbench measures the same pipeline with the slot probe of ``tests/slot_margins.py``. In test=delays the six
-streams of one link are written 14.9 to 22.1 ns after release and resampler channels 0 to 3 at 18.8 to 25.4 ns.
-At its end, three links write one memory in step, and the stream that waits two cycles is written at up to
-24.0 ns. The workload, in which every memory is written from three links and some carriers through the
+The latest direct write of release 1.1 is 4.6 ns earlier than release 1.0's allowance, and the earliest is the
+same. On the RTL of release 1.1, the stall phase of test=delays writes direct samples 13.79 to 19.34 ns after
+release (runs/31-xbar-pipeline.rst).
+
+The testbench measures release 1.0's pipeline with the slot probe of ``tests/slot_margins.py``. In test=delays the
+six streams of one link are written 14.9 to 22.1 ns after release and resampler channels 0 to 3 at 18.8 to
+25.4 ns. At its end, three links write one memory in step, and the stream that waits two cycles is written at up
+to 24.0 ns. The workload, in which every memory is written from three links and some carriers through the
 resampler, writes every direct sample within 14.9 to 22.6 ns (commands in record ``16-delay-range.rst``).
-Simulation always resolves a synchronizer early, one core cycle below the latest figures above.
+Simulation always resolves a synchronizer early, one core cycle below the latest figures above. Release 1.0's
+cycle model reaches 31.7 ns in maps that stay bounded and about 83 ns in maps that run away
+(runs/30-stall-bound.rst).
 
 Range
 -----
@@ -672,17 +777,17 @@ later (i = 0) and 77 - s cycles earlier (i = 31, even delay).
 A delay D is safe when the latest write of every sample comes before its earliest read and the latest read
 comes before the earliest overwrite, each with the 0.35 ns (0.13 cycles) above. Dmin is taken at the smallest
 start s of the carrier with the latest write Wmax, and Dmax at the largest start with the earliest write Wmin,
-both in cycles from the table above.
+both in cycles from the tables above.
 
 ::
 
    Dmin = floor((Wmax + 0.13 + 77 - s) / 3) + 1
    Dmax = min(63, ceil((191 - s + Wmin - 0.13) / 3) - 1)
 
-The latest direct and resampled writes differ by 0.16 cycles, which gives the same Dmin for both. The resampler's
-earliest write comes 1.86 cycles after the direct one, so three resampled high ends are one sample higher. The
-margin is the time that the worst sample keeps between its write and its read, or between its read and the
-overwrite.
+The table below gives the range of both releases, with the margins of release 1.0. In release 1.0 the latest
+direct and resampled writes differ by 0.16 cycles, which gives the same Dmin for both. The resampler's earliest
+write comes 1.86 cycles after the direct one, so three resampled high ends are one sample higher. The margin is
+the time that the worst sample keeps between its write and its read, or between its read and the overwrite.
 
 .. list-table:: Delay range in samples
    :header-rows: 1
@@ -759,7 +864,63 @@ sample outside its ends (``+delay_outside=1``), test=delays reads wrong samples 
 carriers 1, 2 and 4 and the high end of resampled carrier 3, and fails with slot collisions at the low end of
 resampled carrier 5 and the high end of direct carrier 2. Its direct low ends keep more margin than the table
 gives, because its single link meets no stalls there and feeds carriers 0 to 4 from earlier streams than the
-sixth. The low ends of carriers 0 and 3 rest on the stall allowance. Without it they would be one sample lower.
+sixth. In release 1.0 the low ends of carriers 0 and 3 rest on the stall allowance. Without it they would be one
+sample lower.
+
+Release 1.1 keeps this range. Its earliest writes are release 1.0's, so every high end and its margin stay as
+they are. Its latest direct write is 21.31 ns (7.86 cycles) against release 1.0's 25.9 ns, so every direct low end
+gains 4.6 ns of margin, as the table below gives (derived with the formulas above from the bound of
+runs/31-xbar-pipeline.rst). In the model's search the smallest direct low-end margin reached is 6.86 ns, at
+carriers 1 and 4 (runs/31-xbar-pipeline.rst). With the new bound the formula would put the direct low ends of
+carriers 0, 2, 3 and 5 one sample lower, but those ends have not been run and two of them would keep only
+0.38 ns, so they are not part of the range. The resampled low ends and their margins do not change.
+
+.. list-table:: Direct low ends of release 1.1
+   :header-rows: 1
+   :widths: 14 14 14 18 20 20
+
+   * - Carrier
+     - s
+     - Dmin
+     - Margin
+     - Formula's Dmin
+     - Its margin
+   * - 0
+     - -1
+     - 30
+     - 11.2 ns
+     - 29
+     - 3.1 ns
+   * - 1
+     - 15
+     - 24
+     - 5.8 ns
+     - 24
+     - 5.8 ns
+   * - 2
+     - 31
+     - 19
+     - 8.5 ns
+     - 18
+     - 0.38 ns
+   * - 3
+     - 44
+     - 15
+     - 11.2 ns
+     - 14
+     - 3.1 ns
+   * - 4
+     - 60
+     - 9
+     - 5.8 ns
+     - 9
+     - 5.8 ns
+   * - 5
+     - 76
+     - 4
+     - 8.5 ns
+     - 3
+     - 0.38 ns
 
 The ranges of resampled carriers do not depend on the release phase, because their writes are paced by the CPRI
 count. They hold for the resampler's pipeline as built, and a change of its depth moves them. The delays 30 to 39
@@ -970,8 +1131,8 @@ clock and chain 1 on the core clock, each with its own ``scan_in`` and ``scan_ou
 partitions' chains and its own into four chains, with a ``DLLx1`` lockup latch wherever a chain passes from one
 domain to another. No chain at either level ends on a synchronizer's first stage. Clock gates take their test
 enable from ``scan_en``. They gate the elastic buffer entries, the frame FIFO entries, the release offset and delay
-shadows, the configuration registers, the crossbar's frame and request registers, the resampler's input ring, the
-framers' sample FIFOs and the memory clocks.
+shadows, the configuration registers, the crossbar's frame registers (and request registers in release 1.0), the
+resampler's input ring, the framers' sample FIFOs and the memory clocks.
 
 
 Floorplan
@@ -1099,9 +1260,17 @@ Frame FIFO depth
 ----------------
 
 A FIFO entry is busy from its write until the write side sees the read pointer pass it. That takes at most 3 core
-cycles for the write pointer to cross, the wait for an idle serializer and 3 link cycles for the read pointer to
-cross back, 19 ns or about 2.3 frame periods with an idle serializer. The other entries of the eight hold 5 frames
-(43 core cycles) of arbitration stalls and the gearbox's pairs of frames in consecutive link cycles.
+cycles for the write pointer to cross, the wait for the crossbar and 3 link cycles for the read pointer to cross
+back, 19 ns or about 2.3 frame periods when the crossbar is free.
+
+In release 1.1 a frame waits for the crossbar only until its link's previous frame is done, and no lateness
+carries from one frame pair to the next (`Stall bound`_). A FIFO then holds at most 4 frames, so 4 of its 8
+entries are spare. The model's search reaches a level of 3, and test=stall on the RTL of release 1.1 a
+high-water mark of 1 on every link (runs/31-xbar-pipeline.rst).
+
+Release 1.0 sized the other entries for 5 frames (43 core cycles) of arbitration stalls and the gearbox's pairs of
+frames in consecutive link cycles. Its stalls have no bound, and in some route maps every FIFO fills and drops
+frames (runs/30-stall-bound.rst).
 
 Elastic buffer depth
 --------------------
@@ -1171,7 +1340,7 @@ Loads
    * - Resource
      - Load
      - Reason
-   * - Serializer of one link
+   * - Serializer of one link (release 1.0)
      - 6 cycles (69%)
      - one sample per stream per frame
    * - Memory write port
@@ -1187,11 +1356,12 @@ Loads
      - 51 of 96 CPRI cycles (53%)
      - three containers of 17 reads per basic frame
 
-A memory arbiter grants a waiting link within seven cycles: three other links and at most four resampler
-writes can come first. A count period is 8.65
-core cycles, so successive counts reach the core 8 or 9 core cycles apart through the toggle synchronizer. A
-round looks up its four channels in its first 7 cycles, so it has issued every lookup before the next count
-starts a new round.
+In release 1.1 a direct write waits at most two cycles at its memory (`Stall bound`_). In release 1.0 a memory
+arbiter grants a waiting link within seven cycles, since three other links and at most four resampler writes can
+come first. A count period is 8.65 core cycles, so successive counts reach the core 8 or 9 core cycles apart
+through the toggle synchronizer, or 7 or 10 when it resolves late on one count and early on the other. A round
+looks up its four channels in its first 7 cycles, so it has issued every lookup before the next count starts a
+new round.
 
 Crossing margins
 ----------------
@@ -1243,7 +1413,12 @@ that run.
      - 2 um
      - 1 um
      - floorplan of ``sbr_top``
-   * - Crossbar, arbitration and launch, direct writes
+   * - Crossbar, arbitration and launch, direct writes, release 1.1
+     - none
+     - at most 8 core edges from ``smp_valid`` to the macro write, 10 after a frame with resampled streams (proven
+       bound; not measured with the slot probe)
+     - runs/31-xbar-pipeline.rst
+   * - Crossbar, arbitration and launch, direct writes, release 1.0
      - 12 core cycles
      - 4 to 12 core cycles from ``smp_valid`` to the macro write in test=workload, 4 to 13 with three links on one
        memory in test=delays; the RTL allows 15 with a late synchronizer and 3 stall cycles
