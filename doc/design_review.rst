@@ -279,7 +279,8 @@ on the current RTL, in which all ten runs pass.
      - test=packets loads a legal delay before it enables the channel. The interface tells you to wait 32 core
        cycles after the response to an RS_CTRL write before you route anything into the old port and carrier.
      - test=packets, test=resampler_grid
-     - both pass on the ECO's RTL; the channel's last samples are checked at their old slot
+     - both pass on the ECO's RTL; the channel's last samples are checked at their old slot. The Grille-SBR
+       interface (Registers) states the wait for release 1.1.
    * - R25
      - A write-before-read check passes survivor 27
      - Survivor 27 (one arbiter with a fixed order) writes port 2 carrier 1 at 27.8 ns in test=delays, 0.95 ns

@@ -539,6 +539,40 @@ Liberty views, the power and the IR drop. The memories' power is what their Libe
 so the GDS of ``sbr_top`` holds empty memory cells, and DRC and LVS take the memories as their LEF pins.
 
 
+Release 1.1
+===========
+
+Release 1.1 adds ECO 1 to release 1.0's top. It changes the crossbar's arbitration, so that a write waits only
+for the other carriers of its own memory, and makes each resampler output keep the port and carrier of its
+lookup (specification, Crossbar and route table). The figures below come from the RTL of the ECO and the
+crossbar's cycle model, not from a layout.
+
+.. list-table:: Figures that release 1.1 moves
+   :header-rows: 1
+   :widths: 28 30 30 12
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+     - Record
+   * - Latest direct write after release
+     - 25.9 ns with an allowance of 3 stall cycles a frame pair, which is not a bound, and 31.7 ns reached in
+       bounded maps
+     - 21.31 ns proven, 20.26 ns reached
+     - ``runs/30-stall-bound.rst``, ``runs/31-xbar-pipeline.rst``
+   * - Earliest direct write after release
+     - 13.78 ns
+     - 13.78 ns
+     - ``runs/31-xbar-pipeline.rst``
+   * - Frame FIFO level, of 8 entries
+     - up to 8 and frames dropped, in the 0.4% of drawn maps of 24 direct streams that run away
+     - at most 4 proven, 3 reached, and no frame dropped in 57,000 configurations
+     - ``runs/30-stall-bound.rst``, ``runs/31-xbar-pipeline.rst``
+
+The delay ranges of release 1.0 stay legal in release 1.1 (specification, Delay range), so you can keep your
+delays. Moves of a direct route or a resampler channel follow the rules of the interface (Registers).
+
+
 What is not signed off
 ======================
 

@@ -543,11 +543,24 @@ crossbar takes from that link, and an RS_CTRL or RS_STEP change from the next co
 port and carrier fields give the destination. For a resampled route the channel field does, and the channel's
 RS_CTRL gives the port and carrier.
 
-The port and carrier of a resampled output are read from RS_CTRL when the output leaves the resampler, so
-outputs that the channel has already looked up when RS_CTRL is written go to the new port and carrier. To stop
-a channel, clear its enable bit and keep its port and carrier. Change the port or carrier only while the channel
-is disabled, and at least 32 core cycles after its enable bit was cleared, because the stale samples would
-otherwise overwrite the new carrier's ring.
+From release 1.1, move an enabled direct route to another port or carrier in two writes. First clear its enable
+bit with its port and carrier kept, and then write the new port and carrier in a later packet. The crossbar of
+release 1.1 fixes a stream's memory when it picks the stream and its place in that memory when it selects the
+data two cycles later, so a move in one write can store the sample in flight in the old memory at the new
+carrier's place, which may be another carrier's slot. In release 1.0 a move in one write is safe.
+
+From release 1.1, each resampled output carries the port and carrier that RS_CTRL held when the output was
+looked up. An RS_CTRL write therefore reaches the outputs of later lookups only, and you can stop a channel with
+any value (RS_CTRL = 0 included) or move it to another port and carrier in one write. Wait 32 core cycles after
+the response to an RS_CTRL write before you route anything into the channel's old port and carrier, because the
+outputs already in the resampler's pipeline reach the old slot up to 16 core cycles after RS_CTRL changes
+(Grille-SBR design review, R24). The route rules do not enforce this wait.
+
+In release 1.0 the port and carrier of a resampled output are read from RS_CTRL when the output leaves the
+resampler, so outputs that the channel has already looked up when RS_CTRL is written go to the new port and
+carrier. To stop a channel in release 1.0, clear its enable bit and keep its port and carrier. Change the port or
+carrier only while the channel is disabled, and at least 32 core cycles after its enable bit was cleared, because
+the stale samples would otherwise overwrite the new carrier's ring.
 
 A link with off_grid set feeds its channels in trimmed mode, and an on-grid link in fixed-delay mode. You set
 trim_enable to match. You choose rs_delay and the delay of each carrier within the ranges of the Grille-SBR
@@ -632,8 +645,9 @@ Where requests meet
      - Outcome
    * - Two links and the resampler write one memory in the same cycle
      - The arbiter grants one per cycle: the resampler first, then the links in round-robin order, starting
-       after the last link it granted. The others keep their samples and their serializers stall, and a waiting
-       link is granted within seven cycles.
+       after the last link it granted. In release 1.1 every other request of a link goes on to its own memory,
+       and a waiting write is granted after at most two others. In release 1.0 the others keep their samples and
+       their serializers stall, and a waiting link is granted within seven cycles.
        Their carriers differ and each write masks its own half word, so the stored result does not depend on the
        order, which is free.
    * - Two resampled streams from different links in one cycle
@@ -654,8 +668,13 @@ Where requests meet
        exception, because it clears the counter in one step, and a read in the three core cycles after the
        reset takes effect may return any value.
    * - A route change while its link delivers frames
-     - The frame that the crossbar is serializing may go to either destination. Every later frame follows the
-       new route.
+     - The frame that the crossbar holds may go to either destination, and every later frame follows the new
+       route. From release 1.1 this needs a move in two writes (Registers). A disabled route's sample of that
+       frame goes to its old slot or nowhere.
+   * - An RS_CTRL write while the channel's outputs are in the resampler
+     - From release 1.1 every output looked up before the write goes to the old port and carrier, and every
+       later one to the new. In release 1.0 every output that leaves the resampler after the write goes to the
+       new port and carrier.
    * - A delay change while its carrier's container is read
      - The container keeps its old delay, and the next one uses the new delay.
    * - A hardware status update and a packet on one register
