@@ -543,12 +543,6 @@ crossbar takes from that link, and an RS_CTRL or RS_STEP change from the next co
 port and carrier fields give the destination. For a resampled route the channel field does, and the channel's
 RS_CTRL gives the port and carrier.
 
-From release 1.1, move an enabled direct route to another port or carrier in two writes. First clear its enable
-bit with its port and carrier kept, and then write the new port and carrier in a later packet. The crossbar of
-release 1.1 fixes a stream's memory when it picks the stream and its place in that memory when it selects the
-data two cycles later, so a move in one write can store the sample in flight in the old memory at the new
-carrier's place, which may be another carrier's slot. In release 1.0 a move in one write is safe.
-
 From release 1.1, each resampled output carries the port and carrier that RS_CTRL held when the output was
 looked up. An RS_CTRL write therefore reaches the outputs of later lookups only, and you can stop a channel with
 any value (RS_CTRL = 0 included) or move it to another port and carrier in one write. Wait 32 core cycles after
@@ -669,8 +663,9 @@ Where requests meet
        reset takes effect may return any value.
    * - A route change while its link delivers frames
      - The frame that the crossbar holds may go to either destination, and every later frame follows the new
-       route. From release 1.1 this needs a move in two writes (Registers). A disabled route's sample of that
-       frame goes to its old slot or nowhere.
+       route. Each sample goes whole to the old or the new slot, because the crossbar of release 1.1 selects a
+       stream's data with the ring and channel that its pick read. A disabled route's sample of that frame goes
+       to its old slot or nowhere.
    * - An RS_CTRL write while the channel's outputs are in the resampler
      - From release 1.1 every output looked up before the write goes to the old port and carrier, and every
        later one to the new. In release 1.0 every output that leaves the resampler after the write goes to the

@@ -303,9 +303,9 @@ resampled writes keep the timing of release 1.0.
 
 A granted target moves to the link's next stream for it in the following cycle, and the frame is done when every
 target that requests has taken its last stream. The link takes its next frame at the edge at which the write
-register takes the last select, so the select still reads the old frame. A stream's memory is fixed when it is
-picked and its ring when its data are selected, two cycles later, which is why the interface asks you to move an
-enabled direct route in two writes (Grille-SBR interface, Registers).
+register takes the last select, so the select still reads the old frame. The select takes each stream's ring
+and resampler channel from a copy of the route table delayed by two cycles, as its pick read them. A route moved
+in one write while its link runs therefore sends each sample whole to its old or its new slot.
 
 Release 1.0 has a 6:1 serializer for each link in place of the picks. It takes a frame when the serializer is
 idle or issuing its last sample and issues streams 0 to 5 in order, one request per cycle when granted. A link

@@ -114,8 +114,7 @@ Open (signoff/pending lists no sign-off item; these are weaknesses found by prob
   warns that `flow/eco1.mk` overrides the ECO build folder's 5_route and 5_3_eco recipes when the synthesis
   sub-make runs with that folder; no target is affected. The specification and the interface describe both
   releases: ECO 1's arbitration, stall bound, write latency and delay range, the wait before a slot that a
-  resampler channel leaves is reused (32 core cycles after the response to the RS_CTRL write), and the move of an
-  enabled direct route in two writes, which ECO 1's crossbar needs.
+  resampler channel leaves is reused (32 core cycles after the response to the RS_CTRL write).
 - Sign-off's bench runs the resampler with a zero fraction, where a tap written late or overwritten early
   cannot reach the output; `tests/rs_delay_ends.py` checks the taps outside sign-off (runs/22-rs-delay-ends.rst).
 - The packet output offers each word for one cycle and re-offers it two cycles later, at most one word every
