@@ -404,3 +404,13 @@ on the routed top of the run of record (``29-run-of-record.rst``, commit ``359be
      - 0
      - 0 (router)
      - -
+   * - ``33-eco-resampler-inputs.rst``, ECO 1 mutants
+     - ``1567c5c``
+     - ``sbr_top``
+     - RTL simulation: every stream resampled in test=resampler_grid, ECO 1's draw 27 of 30
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

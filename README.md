@@ -98,12 +98,13 @@ Open (signoff/pending lists no sign-off item; these are weaknesses found by prob
   write-to-read margin at the memory pins that ECO 1's bench adds (R25), and on ECO 1's crossbar it is
   equivalent. Survivors 9 and 96 (frame FIFO load) are not equivalent on release 1.0: two maps tell them apart on
   the RTL (R26); on ECO 1's crossbar they change no write.
-- ECO 1's own mutant draw (CI, `signoff run signoff/sbr_top_eco1.toml --only mutants` at `9cf41ff`) catches 26 of
-  30 (at least 85% wanted, so exactly at the limit) and 19 of 20 control mutants. Survivors: 28, bit 31 of the
-  resampler input's select stuck at 1, which no run catches because no run sends the stream that its select
-  serves through the resampler, and which needs a run that does; 27, a link's held request raised while it has no
-  frame, which re-writes an old sample into its own slot and is judged equivalent by reading only; 29, the
-  fixed-order arbiter of release 1.0's survivor 27, equivalent on ECO 1's crossbar (R25); 9 and 96 as above.
+- ECO 1's own mutant draw (CI, `signoff run signoff/sbr_top_eco1.toml --only mutants`) catches 27 of 30 (at least
+  85% wanted) and 19 of 20 control mutants at `1567c5c`. Survivor 28 of `9cf41ff`, bit 31 of link 1 stream 4 at the
+  resampler input stuck at 1, is caught by test=resampler_grid, which now sends each of the eight streams that no
+  run resampled through the resampler (runs/33-eco-resampler-inputs.rst). Survivors: 27, a link's held request
+  raised while it has no frame, which re-writes an old sample into its own slot and is judged equivalent by
+  reading only; 29, the fixed-order arbiter of release 1.0's survivor 27, equivalent on ECO 1's crossbar (R25);
+  9 and 96 as above.
 - ECO 1 is not yet in the layout. Its RTL and testbench changes are the patches in `eco/eco1/`, and with them
   every bench run passes, test=stall included. Its crossbar splits the new arbitration and data select over two
   cycles, since in one cycle it was projected at about -140 ps of setup at SS (R27); placed, the split form keeps
