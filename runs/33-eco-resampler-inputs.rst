@@ -47,7 +47,7 @@ A fault in any data bit of the other seven missing terms would have gone uncaugh
 The new phase
 -------------
 
-``eco/eco1/05-resample-every-stream.patch`` adds a phase after the channel moves of test=resampler_grid. Links 2
+``eco/eco1/06-resample-every-stream.patch`` adds a phase after the channel moves of test=resampler_grid. Links 2
 and 3 start, and port 2 carriers 0 to 3 get the middle of their resampled delay range. In each of two rounds every
 channel is stopped at its own slot and the resampled routes are cleared. Then four of the eight streams are routed
 through channels 0 to 3, channel ch to port 2 carrier ch, at the run's fixed delay and a fraction of 0.25, so that
