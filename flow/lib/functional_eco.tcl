@@ -323,12 +323,16 @@ foreach point [$block getAccessPoints] {
   odb::dbAccessPoint_destroy $point
 }
 
-# Hold every routed net as special wiring, with its own wire and guides set aside, and
-# route the touched nets around them. Both routers then take the held nets as fixed
-# metal, so only the touched nets are routed: global_route -end_incremental ran for over
-# two hours on one core for the 8,229 nets of the first full patch, and a plain detailed
-# route checks and repairs the whole die.
-set held {}
+# Global routing of every net on the patched placement, with the top's own layer
+# adjustments, gives the touched nets guides that allow for the congestion of the whole
+# die. The untouched nets keep their detailed wires, and after this step their own guides
+# again. Two other ways failed on the 8,229 nets of the first full patch: an incremental
+# global route (global_route -end_incremental) ran for over two hours on one core, and a
+# global route of the touched nets alone, with the routed nets held as special wiring,
+# overflowed: the global router reads every held shape as an obstruction, on top of the
+# layer adjustments, and one that lies inside a single gcell (a via's enclosure, a short
+# stub) as a track blocked across that gcell's edge.
+set saved_guides [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
@@ -338,14 +342,34 @@ foreach net [$block getNets] {
     lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
       [$guide isJumper] [$guide isConnectedToTerm]]
   }
+  dict set saved_guides [$net getName] $guides
+}
+source $::env(FLOW_DIR)/sbr_top/route.tcl
+set congestion $::flow::reports/eco1_grt_congestion.rpt
+pin_access
+if {[catch {global_route -congestion_report_file $congestion -congestion_iterations 50 -verbose} message]} {
+  ::flow::log "eco: global routing failed: $message"
+  ::flow::save_stage 5_1_grt_failed.odb
+  ::flow::save_picture $::flow::build/5_1_grt_failed.odb $::flow::reports/eco1_grt_failed.png "Routing Congestion"
+  exit 1
+}
+::flow::log "eco: global routing of every net done"
+
+# Hold every routed net as special wiring, with its own wire and guides set aside, while
+# the detailed router routes the touched nets around it: a plain detailed route checks and
+# repairs the whole die, and so reroutes nets that the patch never touched.
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
   $net clearGuides
   set wire [$net getWire]
   set swire [hold_net $net]
   $wire detach
-  lappend held $net $wire $swire $guides
+  lappend held $net $wire $swire [dict get $saved_guides [$net getName]]
 }
 ::flow::log "eco: [expr {[llength $held] / 4}] routed nets held as special wiring"
-global_route -verbose
 
 set violations $::flow::reports/eco1_drc.rpt
 detailed_route -output_drc $violations -verbose 1
