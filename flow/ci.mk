@@ -33,13 +33,14 @@ ci-scripts: ci-flow
 	$(PYTHON) scripts/check_floorplan.py --block sbr_link $(BUILD_ROOT)/sbr_link/3_1_gpl.odb
 
 # The ECO: its patches on a copy of the sources (a patch that does not apply fails), the
-# crossbar cycle model against the copy's crossbar, the bench, coverage, mutants and planted fault on the copy, the constraints on its
+# crossbar cycle model against the copy's crossbar (routes moved in traffic too, and stray writes with the
+# picked-route fault), the bench, coverage, mutants and planted faults on the copy, the constraints on its
 # synthesized netlist, and the bad-input cases of the patch step and of the options that
 # point the checks at the ECO
 ci-eco1: ci-flow
 	@mkdir -p $(CI)
 	$(MAKE) --no-print-directory eco1-src
-	$(PYTHON) tests/test_xbar_model.py --rtl $(ECO1_SRC) --version pipe
+	$(PYTHON) tests/test_xbar_model.py --rtl $(ECO1_SRC) --version pipe --fault tests/faults/xbar_select_route.patch
 	$(SIGNOFF) run signoff/sbr_top_eco1.toml --only lock,design,bench,coverage,mutants,faults \
 	  --out $(CI)/function_sbr_top_eco1
 	$(MAKE) --no-print-directory eco1-synth

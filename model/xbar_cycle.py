@@ -271,7 +271,8 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
     rs_memory = np.zeros(n, dtype=np.int16)
     rs_tag = np.zeros((n, 2), dtype=np.int64)
 
-    # Resampler rounds, one at a time since a round spans 7 edges and counts begin 8 or 9 edges apart
+    # Resampler rounds, one at a time. A round spans 7 edges, and counts begin 8 or 9 edges apart, or 7 when the
+    # toggle's synchronizer is late on one count and early on the next, so two rounds never overlap.
     count_next = batch.count_start.copy()
     round_edge = np.full(n, -(1 << 40), dtype=np.int64)
     round_count = np.zeros(n, dtype=np.int64)
@@ -307,6 +308,10 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
     active_now = batch.active.copy()
     value_now = np.array([s.routes for s in batch.setups], dtype=np.int64).reshape(n, LINKS, STREAMS)
     req_value = np.zeros((n, LINKS), dtype=np.int64)
+
+    # Route values as the pipelined picks read them, two cycles before their select
+    value_picked = value_now.copy()
+    value_select = value_now.copy()
     if parallel:
         target_mask, rank, step = target_tables(dest_now, active_now)
 
@@ -403,7 +408,7 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
                 if trace and memory_winner[0, m] != NONE:
                     l0 = int(grant_q[0, m])
                     st = int(LOWEST[grant_stream[0, m]])
-                    memory_tags[m] = (st, int(frame_reg[0, l0]), int(value_now[0, l0, st]))
+                    memory_tags[m] = (st, int(frame_reg[0, l0]), int(value_select[0, l0, st]))
 
             # Resampler input arbiter, its select one cycle after the grant
             rs_request = (request_q[:, :, RESAMPLER] * link_bits).sum(axis=1)
@@ -416,7 +421,7 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
             if trace and grant_q[0, RESAMPLER] != NONE:
                 l0 = int(grant_q[0, RESAMPLER])
                 st = int(LOWEST[grant_stream[0, RESAMPLER]])
-                rs_in_tag = (l0, st, int(frame_reg[0, l0]), int(value_now[0, l0, st]))
+                rs_in_tag = (l0, st, int(frame_reg[0, l0]), int(value_select[0, l0, st]))
             rs_winner = grant_q[:, RESAMPLER]
             rs_request = (rs_winner != NONE).astype(np.int16)
             grant_q, grant_stream = new_grant, new_stream
@@ -570,6 +575,8 @@ def simulate(batch, edges, version="1.0", contention=True, trace=False, settle_e
             pending = np.where(transfer, 63, candidates & ~retired).astype(np.int16)
             frame_valid = transfer | ~frame_done
             frame_reg = np.where(transfer, out_frame, frame_reg)
+            value_select = value_picked
+            value_picked = value_now.copy()
 
         # Serializer registers
         if not parallel:

@@ -48,6 +48,157 @@ def changing_setup():
     return setup
 
 
+# Routes moved in one write each, between two routes of their own: direct routes of links 0 to 2 to another
+# memory and ring, link 3 stream 1 between a direct route and resampler channel 3, and link 3 stream 3 between
+# channels 2 and 1. No other route or channel uses their slots or channels, so every state is legal.
+MOVERS = [(5, ("direct", 0, 5), ("direct", 3, 3)),
+          (6, ("direct", 1, 0), ("direct", 2, 4)),
+          (14, ("direct", 2, 2), ("direct", 3, 1)),
+          (19, ("direct", 3, 4), ("resampled", 3)),
+          (21, ("resampled", 2), ("resampled", 1))]
+MOVE_FIRST_EDGE = 300
+MOVE_ROUNDS = 12
+MOVE_EDGES = 1700
+
+# A write follows the route table as it stood one to three edges before it, so it may land at any slot that
+# the table named within this many edges before it
+MOVE_WINDOW = 4
+
+
+def move_route(kind):
+    if kind[0] == "direct":
+        return xc.route_value("direct", port=kind[1], carrier=kind[2])
+    return xc.route_value("resampled", channel=kind[1])
+
+
+def moving_setup():
+    """Every link running, and each mover's route written to its other route every 97 edges
+
+    The movers' writes are 19 edges apart, and 97 edges is 5.6 frame pairs, so each mover's write falls at
+    a new place in the frame pair in every round.
+    """
+    steady = [[(0, 0), (0, 1), (0, 2), (0, 3), (0, 4), None],
+              [None, (1, 1), (1, 2), (1, 3), "r0", None],
+              [(2, 0), (2, 1), None, (2, 3), None, None],
+              [(3, 0), None, (3, 2), None, None, None]]
+    routes = []
+    for link in steady:
+        for target in link:
+            if target is None:
+                routes.append(0)
+            elif isinstance(target, str):
+                routes.append(xc.route_value("resampled", channel=int(target[1])))
+            else:
+                routes.append(xc.route_value("direct", port=target[0], carrier=target[1]))
+    for entry, first, _ in MOVERS:
+        routes[entry] = move_route(first)
+    rs_ctrl = [xc.rs_ctrl_value(1, 5), xc.rs_ctrl_value(2, 5), xc.rs_ctrl_value(3, 5), xc.rs_ctrl_value(1, 4)]
+    setup = xc.Setup(routes, rs_ctrl, link_write_ps=[1200, 1500, 2300, 9000], link_late=[0, 1, 0, 0],
+                     toggle_ps=700)
+    for k in range(MOVE_ROUNDS):
+        for i, (entry, first, second) in enumerate(MOVERS):
+            setup.route_changes.append((MOVE_FIRST_EDGE + 97 * k + 19 * i, entry,
+                                        move_route(second if k % 2 == 0 else first)))
+
+    # Check every state of the map against the route rules
+    state = list(routes)
+    problems = xc.check_routes(state, rs_ctrl)
+    for _, entry, value in sorted(setup.route_changes):
+        state[entry] = value
+        problems += xc.check_routes(state, rs_ctrl)
+    if problems:
+        raise SystemExit(f"test_xbar_model: the move map breaks a route rule: {problems[0]}")
+    return setup
+
+
+def routes_by_edge(setup, edges):
+    """Route values that the crossbar registers at each edge, from edge 1"""
+    routes = list(setup.routes)
+    changes = sorted(setup.route_changes)
+    table = []
+    for edge in range(1, edges + 1):
+        while changes and changes[0][0] <= edge:
+            _, entry, value = changes.pop(0)
+            routes[entry] = value
+        table.append(list(routes))
+    return table
+
+
+def stray_writes(setup, lines):
+    """Writes of a stream to a slot or resampler channel that its route named neither before nor after its
+    move, and the number of writes of the movers' streams"""
+    table = routes_by_edge(setup, len(lines))
+    moved = {entry for entry, _, _ in MOVERS}
+    strays = []
+    checked = 0
+    for j, line in enumerate(lines):
+        fields = line.split()
+        enable = int(fields[1], 16)
+        named = [table[k] for k in range(max(0, j - MOVE_WINDOW), j + 1)]
+        for m in range(xc.MEMORIES):
+            if not (enable >> m) & 1:
+                continue
+            address = int(fields[2 + 3 * m], 16)
+            data = int(fields[3 + 3 * m], 16) & 0xffffffff
+            entry = data >> 24
+            if entry >= xc.LINKS * xc.STREAMS:
+                continue
+            checked += entry in moved
+            slots = set()
+            for routes in named:
+                on, resampled, _, port, carrier = xc.decode_route(routes[entry])
+                if on and not resampled:
+                    slots.add((xc.memory_of(port, carrier), xc.ring_of(carrier)))
+            if (m, address >> 5) not in slots:
+                named_slots = ", ".join(f"memory {slot[0]} ring {slot[1]}" for slot in sorted(slots))
+                strays.append(f"edge {j + 1}: link {entry // 6} stream {entry % 6} frame {data & 0xffffff} "
+                              f"written to memory {m} ring {address >> 5}, its routes name "
+                              f"{named_slots or 'no memory'}")
+        if int(fields[-4], 16):
+            entry = int(fields[-1], 16) >> 24
+            channel = int(fields[-3], 16)
+            checked += entry in moved
+            channels = set()
+            for routes in named:
+                on, resampled, named_channel, _, _ = xc.decode_route(routes[entry])
+                if on and resampled:
+                    channels.add(named_channel)
+            if channel not in channels:
+                strays.append(f"edge {j + 1}: link {entry // 6} stream {entry % 6} sent to resampler channel "
+                              f"{channel}, its routes name {', '.join(map(str, sorted(channels))) or 'no channel'}")
+    return strays, checked
+
+
+def moves(rtl_root, version, work):
+    """The move map, model against RTL, and the RTL's writes against the routes"""
+    setup = moving_setup()
+    result = xc.simulate(xc.Batch([setup]), MOVE_EDGES, version=version, trace=True)
+    log(f"model: {MOVE_EDGES} edges, {len(setup.route_changes)} route writes that move a stream, "
+        f"{int(result.stall_total.sum())} stall cycles")
+    actual = rtl_response(setup, result, rtl_root, work)
+    strays, checked = stray_writes(setup, actual)
+    log(f"RTL: {checked} writes of moved streams, {len(strays)} to a slot or channel that no route of theirs names")
+    return compare(expected_lines(setup, result.ports), actual), strays
+
+
+def fault_root(patch, rtl_root, work):
+    """A copy of the crossbar with a fault patch applied, as a root for the harness"""
+    text = (ROOT / patch).read_text()
+    targets = [line[6:].strip() for line in text.split("\n") if line.startswith("+++ b/")]
+    if len(targets) != 1 or not targets[0].endswith("rtl/sbr_xbar.sv"):
+        raise SystemExit(f"test_xbar_model: {patch} must change the crossbar alone, it names {targets}")
+    root = work / "fault"
+    shutil.rmtree(root, ignore_errors=True)
+    (root / targets[0]).parent.mkdir(parents=True)
+    shutil.copy(Path(rtl_root) / "rtl/sbr_xbar.sv", root / targets[0])
+    applied = subprocess.run(["patch", "-p1", "-F0", "--no-backup-if-mismatch", "-d", str(root), "-i",
+                              str(ROOT / patch)], capture_output=True, text=True)
+    if applied.returncode != 0:
+        raise SystemExit(f"test_xbar_model: {patch} does not apply: {applied.stdout} {applied.stderr}")
+    log(f"fault {patch} applied to a copy of {Path(rtl_root) / 'rtl/sbr_xbar.sv'}")
+    return root / targets[0][:-len("rtl/sbr_xbar.sv")]
+
+
 def route_word(routes):
     word = 0
     for e, value in enumerate(routes):
@@ -117,7 +268,7 @@ def build_harness(rtl_root, work):
     sources = [str(ROOT / s) for s in HARNESS_SOURCES]
     sources[1] = str(Path(rtl_root) / "rtl/sbr_xbar.sv")
     command = ["nice", "-n", "10", "verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--top-module", "xbar_trace", "--Mdir", str(work / "obj"), "-j", "3", "--build-jobs", "3",
+               "--top-module", "xbar_trace", "--Mdir", str(work / "obj"), "-j", "2", "--build-jobs", "2",
                "-CFLAGS", "-O1", "-o", "xbar_trace"] + sources
     log(f"compile the harness with Verilator from {sources[1]}")
     result = subprocess.run(command, capture_output=True, text=True, timeout=600)
@@ -143,6 +294,14 @@ def run_harness(binary, work, schedule):
     return response_path.read_text().split("\n")[:len(schedule) - 1]
 
 
+def rtl_response(setup, result, rtl_root, work):
+    """The harness's response to a setup's inputs as the model traced them"""
+    binary = work / "obj" / "xbar_trace"
+    if not binary.exists():
+        binary = build_harness(rtl_root, work)
+    return run_harness(binary, work, schedule_lines(setup, result.ports))
+
+
 def compare(expected, actual):
     """Index and text of the first cycle that differs, or None"""
     if len(actual) != len(expected):
@@ -164,10 +323,7 @@ def agreement(rtl_root, version, work, edges, reversed_arbiter=None):
     grants = sum(int(p["memory_resampler"].sum()) for p in result.ports)
     log(f"model: {edges} edges, {stalls} stall cycles, {grants} resampler writes, "
         f"worst pair {result.worst_pair[0].tolist()}")
-    binary = work / "obj" / "xbar_trace"
-    if not binary.exists():
-        binary = build_harness(rtl_root, work)
-    actual = run_harness(binary, work, schedule_lines(setup, result.ports))
+    actual = rtl_response(setup, result, rtl_root, work)
     return compare(expected_lines(setup, result.ports), actual), stalls
 
 
@@ -249,8 +405,8 @@ def fifo_agreement(rtl_root, version, work, edges, phases_ps, frames, setup=None
             sources[0] = str(harness)
             sources.append(str(fifo))
         command = ["nice", "-n", "10", "verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint",
-                   "-Wno-style", "--top-module", "xbar_fifo_trace", "--Mdir", str(work / "obj"), "-j", "3",
-                   "--build-jobs", "3", "-CFLAGS", "-O1", "-o", "xbar_fifo_trace"] + sources
+                   "-Wno-style", "--top-module", "xbar_fifo_trace", "--Mdir", str(work / "obj"), "-j", "2",
+                   "--build-jobs", "2", "-CFLAGS", "-O1", "-o", "xbar_fifo_trace"] + sources
         log(f"compile the FIFO harness with Verilator from {sources[1]}")
         built = subprocess.run(command, capture_output=True, text=True, timeout=600)
         (work / "compile_fifo.log").write_text(built.stdout + built.stderr)
@@ -349,6 +505,8 @@ def main():
     parser.add_argument("--mutant", type=int, help="link whose FIFO loads its output register only when ready")
     parser.add_argument("--pointer-late", action="store_true",
                         help="model the read pointer one link cycle late (a wrong input, for the level check)")
+    parser.add_argument("--fault", help="patch of the crossbar on which the move map must show stray writes")
+    parser.add_argument("--moves", action="store_true", help="run the move map alone")
     args = parser.parse_args()
     if args.case:
         return run_case(args)
@@ -356,6 +514,36 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     shutil.rmtree(work / "obj", ignore_errors=True)
     failed = 0
+    total = 0
+
+    # Routes moved in traffic, and the same map on the fault's crossbar
+    miss, strays = moves(args.rtl, args.version, work)
+    total += 1
+    if miss is None and not strays:
+        log("PASS moves: model and RTL agree, and every write follows its route before or after its move")
+    else:
+        failed += 1
+        for line in strays[:4]:
+            log(f"stray write, {line}")
+        log(f"FAIL moves: {len(strays)} stray writes" + ("" if miss is None else f", edge {miss[0] + 1}: {miss[1]}"))
+    if args.fault:
+        fault_work = ROOT / "build" / f"xbar_trace_{args.version}_fault"
+        fault_work.mkdir(parents=True, exist_ok=True)
+        shutil.rmtree(fault_work / "obj", ignore_errors=True)
+        miss, strays = moves(fault_root(args.fault, args.rtl, fault_work), args.version, fault_work)
+        total += 1
+        for line in strays[:4]:
+            log(f"stray write, {line}")
+        if strays:
+            log(f"PASS fault seen: {len(strays)} stray writes with {args.fault}"
+                + ("" if miss is None else f", model and RTL first differ at edge {miss[0] + 1}: {miss[1]}"))
+        else:
+            failed += 1
+            log(f"FAIL fault not seen: no stray write with {args.fault}")
+    if args.moves:
+        print(f"{total - failed} passed, {failed} failed")
+        return 1 if failed else 0
+
     miss, stalls = agreement(args.rtl, args.version, work, args.edges)
     if miss is None and stalls > 100:
         log(f"PASS agreement: {args.edges} cycles, every port equal")
@@ -378,7 +566,7 @@ def main():
         else:
             failed += 1
             log(f"FAIL FIFO agreement at link phases {phases} ps, edge {miss[0] + 1}: {miss[1]}")
-    total = 2 + len(FIFO_PHASES)
+    total += 2 + len(FIFO_PHASES)
     print(f"{total - failed} passed, {failed} failed")
     return 1 if failed else 0
 
