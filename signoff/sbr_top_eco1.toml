@@ -174,3 +174,9 @@ fails = "bench:run/test=stall"
 [[fault]]
 patch = "tests/faults/resampler_destination.patch"
 fails = "bench:run/test=resampler_grid"
+
+# A select that reads the route table two cycles after the pick, as before the picked-route fix, writes one
+# sample of the direct route that test=resampler_grid moves into its old memory at the new carrier's ring
+[[fault]]
+patch = "tests/faults/xbar_select_route.patch"
+fails = "bench:run/test=resampler_grid"
