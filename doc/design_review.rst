@@ -4,7 +4,7 @@ Grille-SBR design review
 
 The plan of Grille-SBR was reviewed before design work against the requirements alone. Every finding was shown
 with a concrete failing case, worked step by step through the plan, and the plan was then fixed. A later reading
-of the plan added R16 to R19, a review of the RTL against the requirements after the freeze added R20, and the delay-range runs added R21. The first functional ECO (``eco/eco1``) added R22 to R28, from a cycle model of
+of the plan added R16 to R19, a review of the RTL against the requirements after the freeze added R20, and the delay-range runs added R21. The first functional ECO (``eco/eco1``) added R22 to R29, from a cycle model of
 the crossbar, its bench runs and a review of the changed crossbar. The Grille-SBR specification includes every
 fix below.
 
@@ -326,3 +326,17 @@ on the current RTL, in which all ten runs pass.
      - reading of the proof
      - closed: the Grille-SBR specification (Crossbar and route table, Stall bound) gives the proof with this
        condition
+   * - R29
+     - A direct route moved in one write can write another slot in the ECO's crossbar
+     - The split crossbar fixes a stream's memory when it picks the stream and read its ring from the route table
+       when it selected the data two cycles later. Moving an enabled direct route from port 0 carrier 0 to port 1
+       carrier 4 in one write while link 0 runs stored one sample in port 0's memory A at carrier 4's ring, which
+       is port 0 carrier 1's slot. Release 1.0 picks and selects in one cycle and has no such write.
+     - serious
+     - The select takes each stream's ring and resampler channel from a copy of the route table delayed by two
+       cycles, as its pick read them (``eco/eco1/05-xbar-picked-route.patch``)
+     - ``tests/test_xbar_model.py`` (60 one-write moves in traffic, every write at the old or new slot);
+       test=resampler_grid and test=retarget (a direct route moved in one write, every carrier checked);
+       sign-off [[fault]] ``tests/faults/xbar_select_route.patch``
+     - the move case and both runs pass on the ECO's RTL; without the fix the move case finds 13 stray writes and
+       test=resampler_grid sends stream 5's sample of frame 2308 on port 0 carrier 3

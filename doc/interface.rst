@@ -662,8 +662,8 @@ Where requests meet
        exception, because it clears the counter in one step, and a read in the three core cycles after the
        reset takes effect may return any value.
    * - A route change while its link delivers frames
-     - The frame that the crossbar holds may go to either destination, and every later frame follows the new
-       route. Each sample goes whole to the old or the new slot, because the crossbar of release 1.1 selects a
+     - The frame that the crossbar holds may go to the old destination, the new one or both, and every later
+       frame follows the new route. Each sample goes whole to the old or the new slot, because the crossbar of release 1.1 selects a
        stream's data with the ring and channel that its pick read. A disabled route's sample of that frame goes
        to its old slot or nowhere.
    * - An RS_CTRL write while the channel's outputs are in the resampler
