@@ -251,7 +251,9 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+# The patch adds some 8,500 cells around the crossbar, where the released rows are full, and the
+# legalizer's default reach of 500 sites and 100 rows left 513 of them unplaced.
+detailed_placement -max_displacement {120 120}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
