@@ -1,10 +1,9 @@
 Testbench: test=resampler_grid passes the eight streams that no other run resamples through the four channels
 
 diff --git a/tb/sbr_tb_tests.svh b/tb/sbr_tb_tests.svh
-index 4b1f88a..7f300a2 100644
 --- a/tb/sbr_tb_tests.svh
 +++ b/tb/sbr_tb_tests.svh
-@@ -1246,8 +1246,57 @@
+@@ -1246,8 +1246,66 @@
        fail($sformatf("rs_delay %0d: %0d faults counted in %0d output periods", delay, counted, periods));
    endtask
  
@@ -20,6 +19,15 @@ index 4b1f88a..7f300a2 100644
 +      jlink_rst_n[l] = 1'b1;
 +      set_link(l, RELEASE_OFFSET, 1'b0);
 +    end
++
++    // Clear the direct routes into the channels' slots
++    disarm_all();
++    /*verilator unroll_disable*/
++    for (int l = 0; l < LINKS; l++)
++      for (int s = 0; s < STREAMS; s++)
++        if (cfg_route[l][s].enable && !cfg_route[l][s].resampled && cfg_route[l][s].port == RS_REST_PORT
++            && cfg_route[l][s].carrier < CHANNELS)
++          set_route(l, s, '0);
 +
 +    // Give the channels' slots their delays
 +    for (int ch = 0; ch < CHANNELS; ch++) set_delay(RS_REST_PORT, ch, delay_middle(ch, 1'b1));
@@ -63,7 +71,7 @@ index 4b1f88a..7f300a2 100644
    task automatic test_resampler_grid();
      stream_smooth[0][0] = 1'b1;
      start_design(4'b0001);
-@@ -1278,4 +1327,7 @@
+@@ -1278,4 +1336,7 @@
  
      // Stop and move a channel in traffic
      retarget_phase();
@@ -72,7 +80,6 @@ index 4b1f88a..7f300a2 100644
 +    resample_rest_phase();
    endtask
 diff --git a/tb/sbr_tb_timing.svh b/tb/sbr_tb_timing.svh
-index ae55c38..45a7879 100644
 --- a/tb/sbr_tb_timing.svh
 +++ b/tb/sbr_tb_timing.svh
 @@ -98,6 +98,15 @@
