@@ -349,7 +349,8 @@ foreach net [$block getNets] {
 source $::env(FLOW_DIR)/sbr_top/route.tcl
 set congestion $::flow::reports/eco1_grt_congestion.rpt
 pin_access
-if {[catch {global_route -congestion_report_file $congestion -congestion_iterations 50 -verbose} message]} {
+if {[catch {global_route -congestion_report_file $congestion -congestion_iterations $::env(ECO_GRT_ITERATIONS) \
+    -verbose} message]} {
   ::flow::log "eco: global routing failed: $message"
   ::flow::save_stage 5_1_grt_failed.odb
   ::flow::save_picture $::flow::build/5_1_grt_failed.odb $::flow::reports/eco1_grt_failed.png "Routing Congestion"
