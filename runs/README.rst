@@ -414,3 +414,13 @@ on the routed top of the run of record (``29-run-of-record.rst``, commit ``359be
      - -
      - -
      - -
+   * - ``34-eco1-route.rst``, ECO 1 on the rebuilt release
+     - ``e7ac28b`` (release), patches of ``c991734``
+     - ``sbr_top``
+     - release 1.0 routed again; ECO 1 legal placement, global routing overflowed
+     - -
+     - -
+     - -
+     - 232,718 (ECO global route)
+     - 0 (release router)
+     - 9,872.2 (ECO, placed)

@@ -141,22 +141,22 @@ reason = "DLLx1 lockup latches join scan chain segments of different clock domai
 start = "build/sbr_top/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
-# Size of the change. The patch's plan on the released top's global route (crossbar and resampler
-# changes) added 6,393 cells, removed 3,370 and left 8,229 nets to route, since resynthesis folds the new
-# grant logic into the memories' write-data multiplexers. nets_rerouted also counts the removed nets,
-# about one for each removed cell. The bounds leave 10% above that for the ECO stage's repair, so that a
-# patch that spreads further shows here.
+# Size of the change. The patch's plan on the released top (split crossbar with the picked-route select,
+# and the resampler's destination) adds 8,540 cells, removes 3,433 and leaves 10,577 nets to route, since
+# resynthesis folds the new grant logic into the memories' write-data multiplexers. nets_rerouted also
+# counts the removed nets, taken as about one for each removed cell. The bounds leave 10% above that for
+# the ECO stage's repair, so that a patch that spreads further shows here.
 [[goal]]
 figure = "cells_added"
-max = 7000
+max = 9400
 
 [[goal]]
 figure = "cells_removed"
-max = 3700
+max = 3800
 
 [[goal]]
 figure = "nets_rerouted"
-max = 12800
+max = 15500
 
 # Survivor 27 of the top's draw (one memory's write arbiter with a fixed order) is equivalent on the
 # ECO's crossbar, where a write waits only at its own memory. It is planted with release 1.0's

@@ -23,9 +23,12 @@ from that run unless a row names another. Release 1.0 is taken from its database
 
 Since then a cycle model of the crossbar showed that release 1.0 can drop frames under some route maps
 (runs/30-stall-bound.rst). The first functional ECO, ECO 1, changes the crossbar and the resampler's output
-destination as patches in `eco/eco1/`, applied to a copy of the released sources, and is to be carried into the
-released top's database by `make eco1`. Its RTL and testbench are in; its layout and sign-off are open (Open,
-below). The figures of this README come from commit `93723e1` unless they name another run.
+destination as patches in `eco/eco1/`, applied to a copy of the released sources. Its RTL and testbench are in,
+and its functional sign-off checks pass on them. It cannot be carried into the released top's database as an
+ECO: on the release rebuilt at `e7ac28b`, the patch's 8,540 new cells found sites only tens of microns from their
+connections, and their nets overflowed global routing over the whole logic band (runs/34-eco1-route.rst). Release
+1.1 is not built, and `make signoff` fails at the ECO's patch step (Open, below). The figures of this README come
+from commit `93723e1` unless they name another run.
 
 RTL freeze is declared at commit `b2268ba`. Later RTL changes need a reason from a report, a review or a
 failing test. Changes since: `u_cfg.group_q` carries `(* fsm_encoding = "none" *)`, because synthesis
@@ -90,7 +93,7 @@ Open (signoff/pending lists no sign-off item; these are weaknesses found by prob
   testbench's own clocks, so the backlog grows until every frame FIFO overflows, and without a runaway direct low
   ends of carriers 1, 2, 4 and 5 read their slots up to 2.9 ns before the write (runs/30-stall-bound.rst, design
   review R22). Stalls make writes later, so they move the low ends of the range, not the high ends. test=stall
-  shows it on the RTL (41 or 42 dropped frames a link). ECO 1 (below) fixes it in the RTL; its layout is open.
+  shows it on the RTL (41 or 42 dropped frames a link). ECO 1 (below) fixes it in the RTL, but not in a layout.
 - A resampler channel's outputs still in its pipeline take a new RS_CTRL's port and carrier in release 1.0
   (design review R21). ECO 1 carries them from the lookup; the collision that stopped an earlier attempt came
   from test=packets enabling a channel into a carrier whose delay was still 0 (R24).
@@ -98,24 +101,33 @@ Open (signoff/pending lists no sign-off item; these are weaknesses found by prob
   write-to-read margin at the memory pins that ECO 1's bench adds (R25), and on ECO 1's crossbar it is
   equivalent. Survivors 9 and 96 (frame FIFO load) are not equivalent on release 1.0: two maps tell them apart on
   the RTL (R26); on ECO 1's crossbar they change no write.
-- ECO 1's own mutant draw (CI, `signoff run signoff/sbr_top_eco1.toml --only mutants`) catches 27 of 30 (at least
-  85% wanted) and 19 of 20 control mutants at `1567c5c`. Survivor 28 of `9cf41ff`, bit 31 of link 1 stream 4 at the
-  resampler input stuck at 1, is caught by test=resampler_grid, which now sends each of the eight streams that no
-  run resampled through the resampler (runs/33-eco-resampler-inputs.rst). Survivors: 27, a link's held request
-  raised while it has no frame, which re-writes an old sample into its own slot and is judged equivalent by
-  reading only; 29, the fixed-order arbiter of release 1.0's survivor 27, equivalent on ECO 1's crossbar (R25);
-  9 and 96 as above.
-- ECO 1 is not yet in the layout. Its RTL and testbench changes are the patches in `eco/eco1/`, and with them
-  every bench run passes, test=stall included. Its crossbar splits the new arbitration and data select over two
-  cycles, since in one cycle it was projected at about -140 ps of setup at SS (R27); placed, the split form keeps
-  +165.5 ps on its worst crossbar path (runs/31-xbar-pipeline.rst). `make eco1` has run from end to end on the
-  partition with a test change, and the real patch has reached legal placement on the released top (6,393 cells
-  added, 3,370 removed, no old cell moved; runs/32-release-rebuild.rst), but not routing. The ECO's database, its
-  sign-off run, its [frozen] exceptions and goal bounds, its record rows and release 1.1 are still to come. Make
-  warns that `flow/eco1.mk` overrides the ECO build folder's 5_route and 5_3_eco recipes when the synthesis
-  sub-make runs with that folder; no target is affected. The specification and the interface describe both
-  releases: ECO 1's arbitration, stall bound, write latency and delay range, the wait before a slot that a
-  resampler channel leaves is reused (32 core cycles after the response to the RS_CTRL write).
+- ECO 1's own mutant draw (`signoff run signoff/sbr_top_eco1.toml --only mutants`) catches 27 of 30 (at least 85%
+  wanted) and 19 of 20 control mutants on the patched sources of `c991734` (runs/34-eco1-route.rst). Survivor 28 of
+  `9cf41ff`, bit 31 of link 1 stream 4 at the resampler input stuck at 1, is caught by test=resampler_grid, which
+  now sends each of the eight streams that no run resampled through the resampler
+  (runs/33-eco-resampler-inputs.rst). Survivors: 27, a link's held request raised while it has no frame, which
+  re-writes an old sample into its own slot and is judged equivalent by reading only; 29, the fixed-order arbiter
+  of release 1.0's survivor 27, equivalent on ECO 1's crossbar (R25); 9 and 96 as above.
+- ECO 1's split crossbar first read a stream's ring at the select, two cycles after its pick had fixed the memory,
+  so a direct route moved in one write could store one sample in another slot (design review R29). Patch 05
+  selects with the route as the pick read it; the cycle model's move case, a move step in test=resampler_grid and
+  test=retarget, and the sign-off fault `tests/faults/xbar_select_route.patch` cover it.
+- ECO 1 is not in a layout, and cannot be carried by an ECO on the released floorplan. Its RTL and testbench
+  changes are the patches in `eco/eco1/`, and with them every bench run passes, test=stall included, as do
+  coverage, the mutant draw and the four planted faults (runs/34-eco1-route.rst). Its crossbar splits the new
+  arbitration and data select over two cycles, since in one cycle it was projected at about -140 ps of setup at SS
+  (R27); placed from the floorplan, the split form keeps +165.5 ps on its worst crossbar path
+  (runs/31-xbar-pipeline.rst). On the released top, rebuilt at `e7ac28b`, the patch plans 8,540 cells added and
+  3,433 removed. With every unchanged cell locked the legalizer needs a reach of 120 um to place them (513 found no
+  site at its default), the half-perimeter wire length rises 57%, and global routing of the 10,532 touched nets
+  asks for 764,430 um of wire and overflows by 232,718 over the whole band between the partitions and the memories
+  (runs/34-eco1-route.rst). The ECO's detailed routing, repair, final stage, sign-off run, project scripts,
+  hand-off, [frozen] exceptions, record rows and release 1.1 therefore do not exist, and `make signoff` fails at
+  the ECO's patch step after release 1.0's steps. The goal bounds of `signoff/sbr_top_eco1.toml` come from that
+  plan. Make warns that `flow/eco1.mk` overrides the ECO build folder's 5_route and 5_3_eco recipes when the
+  synthesis sub-make runs with that folder; no target is affected. The specification and the interface describe
+  both releases: ECO 1's arbitration, stall bound, write latency and delay range, and the wait before a slot that
+  a resampler channel leaves is reused (32 core cycles after the response to the RS_CTRL write).
 - Sign-off's bench runs the resampler with a zero fraction, where a tap written late or overwritten early
   cannot reach the output; `tests/rs_delay_ends.py` checks the taps outside sign-off (runs/22-rs-delay-ends.rst).
 - The packet output offers each word for one cycle and re-offers it two cycles later, at most one word every
@@ -188,7 +200,7 @@ and the `signoff` command, which is the project's sign-off. `build/` holds every
 | `make signoff THREADS=14 sbr_link_THREADS=14` | both levels from a clean checkout to GDS (both at 14 threads, the count of the run of record), then `signoff run` on each, the project's scripts and the hand-off; the partition's sign-off run goes alongside the top's build on 3 more cores, and the target fails if any step failed (steps in `build/signoff/failed.txt`). `SIGNOFF_CLEAN=0` keeps the stages whose inputs have not changed. |
 | `make eco1-src` | copies `rtl/`, `tb/`, `design.json` and `tests/*.sv` to `build/eco1/src` and applies `eco/eco1/*.patch` in name order; fails on a patch that does not apply or that changes the partition's RTL |
 | `make eco1-synth` | synthesis of the patched copy with the top's settings into `build/sbr_top_eco1/1_synth.v` |
-| `make eco1` | ECO 1 on the released top's database, into `build/sbr_top_eco1/6_final.*` |
+| `make eco1` | ECO 1 on the released top's database, into `build/sbr_top_eco1/6_final.*`; it stops at global routing, which overflows (runs/34-eco1-route.rst); `ECO1_GRT_ITERATIONS=5` writes the congestion map sooner |
 | `make signoff-eco1` | the ECO's build, sign-off run (`signoff/sbr_top_eco1.toml`), project scripts and hand-off alone, beside levels already built and signed off; `make signoff` runs the same steps after release 1.0's |
 
 The project's own checks are `scripts/check_*.py` (floorplan and scan targets, scan shift simulation, flat
