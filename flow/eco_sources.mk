@@ -33,3 +33,20 @@ eco1-synth: eco1-src
 .PHONY: eco1-frozen
 eco1-frozen:
 	$(PYTHON) scripts/eco_frozen.py --report $(ECO1_BUILD)/reports/eco1.txt --out signoff/$(ECO1).frozen.toml
+
+# The crossbar fix on top of ECO 1's sources: eco/eco1/*.patch, then eco/xbar/*.patch, in build/xbar/src.
+# It is the RTL of a new implementation of the top, since no ECO on the released floorplan carries it
+# (runs/34-eco1-route.rst). Only sign-off's functional groups and the crossbar model run on it.
+XBAR_SRC := $(BUILD_ROOT)/xbar/src
+XBAR_DESIGN := $(XBAR_SRC)/design.json
+XBAR_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/xbar/*.patch))
+
+.PHONY: xbar-src
+xbar-src: $(XBAR_DESIGN)
+
+$(BUILD_ROOT)/xbar/stamps/src.sha: FORCE
+	@$(STAMP) $@ $(ECO1_SOURCES) $(XBAR_PATCHES) scripts/eco_sources.py
+
+$(XBAR_DESIGN): $(BUILD_ROOT)/xbar/stamps/src.sha
+	@echo "== xbar sources"
+	$(PYTHON) scripts/eco_sources.py --out $(XBAR_SRC) $(XBAR_PATCHES)

@@ -113,7 +113,7 @@ def redirect(work, out, partition_files):
 def main():
     parser = argparse.ArgumentParser(description="Copy rtl/, tb/, design.json and tests/*.sv and apply the patches")
     parser.add_argument("--out", required=True, help="folder of the copy, relative to the project")
-    parser.add_argument("patches", nargs="*", help="patches for patch -p1, applied in name order")
+    parser.add_argument("patches", nargs="*", help="patches for patch -p1, a folder's after the folder named before it, each folder's in name order")
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -121,7 +121,8 @@ def main():
         parser.error("--out must be relative to the project, since design.json names its paths so")
     target = ROOT / out
     work = target.with_name(target.name + ".tmp")
-    patches = sorted(args.patches, key=lambda path: Path(path).name)
+    folders = list(dict.fromkeys(str(Path(path).parent) for path in args.patches))
+    patches = sorted(args.patches, key=lambda path: (folders.index(str(Path(path).parent)), Path(path).name))
     try:
         shutil.rmtree(work, ignore_errors=True)
         work.mkdir(parents=True)

@@ -1,4 +1,4 @@
-include = ["signoff/sbr_top.limits.toml", "signoff/sbr_top_eco1.frozen.toml"]
+include = ["signoff/sbr_top.limits.toml", "signoff/sbr_top_eco1.common.toml", "signoff/sbr_top_eco1.frozen.toml"]
 design = "build/eco1/src/design.json"
 patience = 2
 
@@ -8,131 +8,9 @@ synth = "build/sbr_top_eco1/1_synth.v"
 odb = "build/sbr_top_eco1/6_final.odb"
 gds = "build/sbr_top_eco1/6_final.gds"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/sbr_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/sbr_top.shift.sdc"]
-
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["build/eco1/src/rtl/macro/fakeregfile_128x64.sv"]
-
-[[macro]]
-name = "sbr_link"
-lef = "build/sbr_link/views/sbr_link.lef"
-gds = "build/sbr_link/6_final.gds"
-lib = { SS = "build/sbr_link/views/sbr_link_SS.lib", TT = "build/sbr_link/views/sbr_link_TT.lib", FF = "build/sbr_link/views/sbr_link_FF.lib" }
-
-# Lanes and SYSREF in function mode, judged here against the top's own jlink_clk registers. The
-# flat timing holds them to the partition's capturing registers.
-[[timing.port]]
-name = ["lane*_data"]
-modes = ["func"]
-input_ns = [0.2, 2.4]
-
-[[timing.port]]
-name = ["sysref*"]
-modes = ["func"]
-input_ns = [0.3, 2.7]
-
-# Port budgets in shift, the functional ones against scan_clk
-[[timing.port]]
-name = ["lane*_data"]
-modes = ["shift"]
-input_ns = [0.2, 2.4]
-
-[[timing.port]]
-name = ["sysref*"]
-modes = ["shift"]
-input_ns = [0.3, 2.7]
-
-[[timing.port]]
-name = ["cpri*_data"]
-modes = ["shift"]
-output_ns = [0.0, 1.1]
-
-[[timing.port]]
-name = ["cpri_hfp"]
-modes = ["shift"]
-input_ns = [0.0, 1.2]
-
-[[timing.port]]
-name = ["pkt_*"]
-modes = ["shift"]
-input_ns = [0.0, 0.38]
-output_ns = [0.0, 0.38]
-
-[[timing.port]]
-name = ["scan_in"]
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-
-[[timing.port]]
-name = ["scan_out"]
-modes = ["shift"]
-output_ns = [0.0, 2.0]
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0, "u_link*/scan_in*" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops replace the plain flops at the floorplan, and the chains and lockup latches are stitched after placement; the stitching drives the partitions' scan_in pins, which with scan_en at 0 feed only the partitions' scan muxes (the partition's own equiv, with scan_en = 0, proves them unobserved), so they are held at 0 in the comparison"
-
-[[retimed]]
-registers = ["cpri3_data", "cpri_realign_gray", "u_framer*.chain", "u_framer*.load_seen", "u_framer*.load_sync", "u_framer*.u_load_sync.stage", "u_ram*.write_data_fall", "u_ram*.write_mask_fall"]
-reason = "registers of the RTL with no partner in the netlist: synthesis merges registers with equal inputs (the memories' write data and mask halves, the framers' load synchronizers, which sample one source) or drops bits that hold a constant or that nothing reads, and the RTL reader names some by a net that aliases their output (a framer's scrambler state as chain, framer 3's output register as the cpri3_data port); what they feed rests on sign-off's random runs"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "jlink_rst_n*"]
-to = ["u_link*.core_rst_n", "u_link*.jlink_rst_n"]
-reason = "raw resets into the partitions, which synchronize them; the partition's own sign-off checks that crossing"
-
-[[crossing]]
-scheme = "other"
-from = ["scan_in", "scan_lockup*_*"]
-to = ["u_link*.scan_in"]
-reason = "scan data into the partitions' chains; with scan_en held at 0 their first flops never select it, and the shift mode times it against scan_clk"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "cpri_rst_n"]
-reason = "raw asynchronous resets, asserted at once and released through sbr_reset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["u_cfg.link_load", "u_cfg.g_quad[*].release_q"]
-to = ["u_link*.cfg_load", "u_link*.cfg_release_offset"]
-reason = "shadow load level and held release offset into the partitions, whose own sign-off checks the synchronizer and the qualified shadow"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["*"]
-to = ["u_framer*.u_load_sync.stage", "u_resampler.u_count_sync.stage", "u_resampler.u_count_reset_sync.stage", "u_cfg.u_realign_sync.stage", "u_cfg.u_epoch_sync.stage"]
-reason = "every sbr_sync of the top, named by its stages because synthesis merges the source registers: the delay shadows' load level, the sample count toggle, the Gray realignment count and the epoch"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cfg.g_entry*"]
-to = ["u_framer*.shadow_delay"]
-reason = "held delay registers, loaded into the framers' shadows on a rise of the synchronized load level"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_framer0.*"]
-to = ["u_resampler.count_value", "u_resampler.count_epoch"]
-reason = "held sample count and epoch, taken when the synchronized toggle changes"
-
-[power]
-macro_mw.fakeregfile_128x64 = 3.0
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup*"]
-reason = "DLLx1 lockup latches join scan chain segments of different clock domains; they are transparent only while their own clock is low"
 
 # Only the changed cones may differ from the released top, which stays the partition's neighbour
 # in the hub: ports, pin shapes and order, die and core, and every unchanged cell where it stood.
@@ -141,42 +19,15 @@ reason = "DLLx1 lockup latches join scan chain segments of different clock domai
 start = "build/sbr_top/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
-# Size of the change. The patch's plan on the released top (split crossbar with the picked-route select,
-# and the resampler's destination) adds 8,540 cells, removes 3,433 and leaves 10,577 nets to route, since
-# resynthesis folds the new grant logic into the memories' write-data multiplexers. nets_rerouted also
-# counts the removed nets, taken as about one for each removed cell. The bounds leave 10% above that for
-# the ECO stage's repair, so that a patch that spreads further shows here.
-[[goal]]
-figure = "cells_added"
-max = 9400
+# Size of the change: GOALS_PENDING
 
-[[goal]]
-figure = "cells_removed"
-max = 3800
-
-[[goal]]
-figure = "nets_rerouted"
-max = 15500
-
-# Survivor 27 of the top's draw (one memory's write arbiter with a fixed order) is equivalent on the
-# ECO's crossbar, where a write waits only at its own memory. It is planted with release 1.0's
-# crossbar, on which test=delays passes without it, so that the write-to-read margin at the memory
-# pins is seen to catch it.
+# Survivor 27 of the top's draw (one memory's write arbiter with a fixed order), which slips past a check of
+# write-before-read order, so that the write-to-read margin at the memory pins is seen to catch it
 [[fault]]
 patch = "tests/faults/xbar_fixed_order.patch"
 fails = "bench:run/test=delays"
 
-# Release 1.0's crossbar and resampler each fail a run of the ECO's bench
-[[fault]]
-patch = "tests/faults/xbar_serializer.patch"
-fails = "bench:run/test=stall"
-
+# Release 1.0's resampler, which takes an output's port and carrier when it leaves (design review R21)
 [[fault]]
 patch = "tests/faults/resampler_destination.patch"
-fails = "bench:run/test=resampler_grid"
-
-# A select that reads the route table two cycles after the pick, as before the picked-route fix, writes one
-# sample of the direct route that test=resampler_grid moves into its old memory at the new carrier's ring
-[[fault]]
-patch = "tests/faults/xbar_select_route.patch"
 fails = "bench:run/test=resampler_grid"

@@ -346,6 +346,9 @@ foreach net [$block getNets] {
   }
   dict set saved_guides [$net getName] $guides
 }
+# The constraints name the clocks, so that the router gives the clock nets their layers and rules.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
 source $::env(FLOW_DIR)/sbr_top/route.tcl
 set congestion $::flow::reports/eco1_grt_congestion.rpt
 pin_access
