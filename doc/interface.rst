@@ -538,8 +538,9 @@ returns the register value. A write to a shadowed register runs the load sequenc
 specification (Configuration shadows), holds ``pkt_in_ready`` low for at least 32 core cycles and sends its
 response once the register has changed and the load level has risen again.
 
-ROUTE and RS registers act directly on ``core_clk``. A route change applies from the next frame that the
-crossbar takes from that link, and an RS_CTRL or RS_STEP change from the next count. For a direct route the
+ROUTE and RS registers act directly on ``core_clk``. A route change applies at the latest from the next frame
+that the crossbar takes from that link (`Where requests meet`_), and an RS_CTRL or RS_STEP change from the next
+count. For a direct route the
 port and carrier fields give the destination. For a resampled route the channel field does, and the channel's
 RS_CTRL gives the port and carrier.
 
@@ -639,9 +640,9 @@ Where requests meet
      - Outcome
    * - Two links and the resampler write one memory in the same cycle
      - The arbiter grants one per cycle: the resampler first, then the links in round-robin order, starting
-       after the last link it granted. In release 1.1 every other request of a link goes on to its own memory,
-       and a waiting write is granted after at most two others. In release 1.0 the others keep their samples and
-       their serializers stall, and a waiting link is granted within seven cycles.
+       after the last link it granted. In releases 1.0 and 1.1 the links that lose keep their samples and their
+       serializers stall, and a waiting link is granted within seven cycles. On the split crossbar every other
+       request of a link goes on to its own memory, and a waiting write is granted after at most two others.
        Their carriers differ and each write masks its own half word, so the stored result does not depend on the
        order, which is free.
    * - Two resampled streams from different links in one cycle
@@ -661,11 +662,18 @@ Where requests meet
      - The Gray crossing returns the old or the new value, never a mix. A reset of the counting domain is the
        exception, because it clears the counter in one step, and a read in the three core cycles after the
        reset takes effect may return any value.
-   * - A route change while its link delivers frames
+   * - A route change while its link delivers frames, releases 1.0 and 1.1
+     - Each sample of the frame that the crossbar holds goes whole to its old or its new slot and is written
+       once, because the link's request register takes the memory, ring and resampler channel together when it
+       picks the stream, and the write uses only that register. Every later frame follows the new route. A
+       disabled route's sample of that frame goes to its old slot or nowhere. test=resampler_grid and
+       test=retarget move a direct route in one write in traffic and pass on release 1.1
+       (runs/35-eco1-rescope.rst).
+   * - A route change while its link delivers frames, split crossbar
      - The frame that the crossbar holds may go to the old destination, the new one or both, and every later
-       frame follows the new route. Each sample goes whole to the old or the new slot, because the crossbar of release 1.1 selects a
-       stream's data with the ring and channel that its pick read. A disabled route's sample of that frame goes
-       to its old slot or nowhere.
+       frame follows the new route. Each sample goes whole to the old or the new slot, because the select takes
+       a stream's ring and channel from the cycle in which its pick read the memory (Grille-SBR design review,
+       R29). A disabled route's sample of that frame goes to its old slot or nowhere.
    * - An RS_CTRL write while the channel's outputs are in the resampler
      - From release 1.1 every output looked up before the write goes to the old port and carrier, and every
        later one to the new. In release 1.0 every output that leaves the resampler after the write goes to the

@@ -13,10 +13,12 @@ memories (``fakeregfile_128x64``). Ports, packets and registers are specified in
 document. Figures that still wait for a run are marked *planned* and are collected in
 `Planned and measured sizes`_.
 
-Release 1.1 is release 1.0's top with one functional ECO (ECO 1). It changes the crossbar's arbitration, so that
-a write waits only for the other carriers of its own memory, and makes each resampler output keep the port and
-carrier of its lookup. Where the two releases differ, this specification gives release 1.1 first and keeps
-release 1.0's text, since ``make signoff`` still rebuilds release 1.0.
+Release 1.1 is release 1.0's top with one functional ECO (ECO 1), which makes each resampler output keep the
+port and carrier that its channel's RS_CTRL held at its lookup. Its crossbar is release 1.0's, unchanged. The
+delay range of both releases allows 3 crossbar stall cycles per frame pair, and that allowance is not a bound
+(`Stall bound`_). The fix is the split crossbar, which this specification also gives. It is in no release,
+because it needs a new implementation of the top. Where the releases or the two crossbars differ, the text names
+each, and release 1.0's text is kept, since ``make signoff`` still rebuilds release 1.0.
 
 
 Data flow
@@ -65,7 +67,8 @@ per cycle.
    * - ``sbr_xbar``
      - top
      - core
-     - Frame registers, route table, memory write arbiters (with a serializer per link in release 1.0)
+     - Frame registers, route table, memory write arbiters, and a serializer per link (split crossbar: a pick
+       per link and target)
    * - ``sbr_resampler``
      - top
      - core
@@ -292,14 +295,39 @@ arbiter among the four links, which accepts one sample per core cycle.
 Arbitration
 -----------
 
-In release 1.1 a link requests, in the same cycle, every memory and the resampler input that one of its pending
-streams targets. For each of these nine targets it keeps a registered pick, the lowest pending stream of its
-frame that goes there, and a registered request. While the link is idle the picks of its next frame are kept
-ready, so the requests of a frame are registered at the edge that takes it. A memory arbiter registers its grant
-together with the granted link's pick, and the stream's sample, ring and frame index are selected into the write
-register one cycle after the grant. The resampler input arbiter works in the same way. Because of that cycle,
-each memory arbiter reserves the resampler's slot one cycle ahead from the resampler's output queue, and
-resampled writes keep the timing of release 1.0.
+In releases 1.0 and 1.1 each link has a 6:1 serializer. It takes a frame when it is idle or issuing its last
+sample and issues the frame's active streams in stream order, one request per cycle when granted. The link's
+request register takes the stream's memory, ring, resampler channel, frame index and sample together at the edge
+that picks the stream, from one registered copy of the route table, and the arbiters and the data select use
+only that register. A link that loses keeps its sample and its serializer stalls, and every other stream of the
+link waits behind it.
+
+A route moved in one write while its link runs therefore sends each sample whole to its old or its new slot, and
+each sample is written once. On release 1.1, test=resampler_grid and test=retarget move a direct route in one
+write in traffic, and both pass (runs/35-eco1-rescope.rst).
+
+The path to a memory is the arbiter, a rising-edge register, a falling-edge launch register and the macro pins,
+with no logic between the two registers. The write clock comes from ``sbr_clock_gate`` on ``core_clk``, enabled
+by the falling-edge write-enable register.
+
+Split crossbar
+--------------
+
+The split crossbar (``eco/xbar/``) is the specified fix for the stall bound. It is RTL only. Its sources have
+54,732 synthesized cells against release 1.0's 48,290. As an ECO on the released floorplan its 8,540 new cells
+land tens of microns from their connections, and their nets overflow global routing by 232,718 over the whole
+logic band (runs/34-eco1-route.rst). It therefore needs a new implementation of the top, with the logic band
+placed again from the floorplan. Placed that way, with ideal clocks and estimated parasitics, its worst crossbar
+path keeps +165.5 ps of setup at SS (runs/31-xbar-pipeline.rst).
+
+A link requests, in the same cycle, every memory and the resampler input that one of its pending streams
+targets. For each of these nine targets it keeps a registered pick, the lowest pending stream of its frame that
+goes there, and a registered request. While the link is idle the picks of its next frame are kept ready, so the
+requests of a frame are registered at the edge that takes it. A memory arbiter registers its grant together with
+the granted link's pick, and the stream's sample, ring and frame index are selected into the write register one
+cycle after the grant. The resampler input arbiter works in the same way. Because of that cycle, each memory
+arbiter reserves the resampler's slot one cycle ahead from the resampler's output queue, and resampled writes
+keep the timing of the released crossbar. The grant register stands between the arbiter and the select.
 
 A granted target moves to the link's next stream for it in the following cycle, and the frame is done when every
 target that requests has taken its last stream. The link takes its next frame at the edge at which the write
@@ -307,20 +335,28 @@ register takes the last select, so the select still reads the old frame. The sel
 and resampler channel from a copy of the route table delayed by two cycles, as its pick read them. A route moved
 in one write while its link runs therefore sends each sample whole to its old or its new slot.
 
-Release 1.0 has a 6:1 serializer for each link in place of the picks. It takes a frame when the serializer is
-idle or issuing its last sample and issues streams 0 to 5 in order, one request per cycle when granted. A link
-that loses keeps its sample and its serializer stalls, and every other stream of the link waits behind it.
-
-The path to a memory is the arbiter, a rising-edge register, a falling-edge launch register and the macro pins,
-with no logic between the two registers. In release 1.1 the grant register stands between the arbiter and the
-select. The write clock comes from ``sbr_clock_gate`` on ``core_clk``, enabled by the falling-edge write-enable
-register.
-
 Stall bound
 -----------
 
-In release 1.1 a direct write waits at most two cycles for other writes of its memory, and no backlog of frames
-can form. The proof has three steps.
+The crossbar of releases 1.0 and 1.1 has no stall bound. Their delay range allows 3 stall cycles per frame pair,
+but a link's serializer needs 14 of the 17.3 core cycles of a pair for its six streams, and some route maps lock
+the four serializers into 4 to 6 stall cycles a pair. The backlog then grows every pair until every frame FIFO
+overflows and frames are dropped. The crossbar's cycle model (``model/xbar_cycle.py``), which agrees with the RTL
+cycle for cycle, ran 30,000 drawn configurations of 24 direct streams, and 110 of them (0.4%) ran away, as did 3 of
+18,000 mixed maps. Direct maps that stayed bounded reached 8 stall cycles in a pair and direct writes 31.7 ns after
+release, and left the direct low ends of carriers 1, 2, 4 and 5 with margins of -2.89, -0.17, -2.26 and -1.11 ns,
+so delays inside the range read wrong samples (runs/30-stall-bound.rst). Stalls make writes later, so they move the
+low ends of the delay range, not the high ends.
+
+test=stall runs map ``stimulus_runaway`` of ``tests/cases/xbar_maps.json``, which reaches the runaway from reset
+at the bench's own link clocks, and checks port 0 carrier 1 at its low end of 24. On release 1.0's RTL it stops
+with a slot collision at 3.54 us, and with assertions off links 0 to 3 drop 41, 41, 42 and 42 frames
+(runs/30-stall-bound.rst). On release 1.1's RTL it stops at 3,539 ns with the assertion "sample RAM slot
+collision at word 51" in ``u_ram0a``, which is carrier 1's ring (runs/35-eco1-rescope.rst). The run stays in
+release 1.1's testbench as an open item.
+
+The split crossbar has a bound. In it a direct write waits at most two cycles for other writes of its memory,
+and no backlog of frames can form. The proof has three steps.
 
 1. A request goes to its own memory alone, so only the resampler's reserved slot or a grant to another
    request at that memory can delay it. Each of these is a write of another carrier of the same memory, and a
@@ -338,18 +374,11 @@ can form. The proof has three steps.
 
 From the proof, a direct write reaches the macro at most 8 core edges after ``smp_valid``, or 10 when it follows
 a frame with resampled streams, and a frame FIFO holds at most 4 frames (runs/31-xbar-pipeline.rst). The write
-times are given in `Write latency`_. The crossbar's cycle model (``model/xbar_cycle.py``, version ``pipe``), which
-agrees with the RTL of release 1.1 cycle for cycle, found no dropped frame and no direct write later than
-20.26 ns after release in 57,000 configurations of drawn route maps, link and count phases, synchronizer
-resolution and arbiter states (sets p and j_pipe of ``model/search.sh``, runs/31-xbar-pipeline.rst). The search
-is a sample and the bound rests on the proof. test=stall runs a map that makes every frame FIFO of release 1.0
-overflow from reset (runs/30-stall-bound.rst), and on the RTL of release 1.1 it passes with no frame dropped
-(runs/31-xbar-pipeline.rst).
-
-Release 1.0 has no such bound. Its delay range allows 3 stall cycles per frame pair, but a link's serializer
-needs 14 of the 17.3 core cycles of a pair for its six streams, and some maps lock the four serializers into 4 to
-6 stall cycles a pair, so the backlog grows until every frame FIFO overflows (runs/30-stall-bound.rst). Stalls
-make writes later, so they move the low ends of the delay range.
+times are given in `Write latency`_. The cycle model's version ``pipe``, which agrees with the split crossbar's
+RTL cycle for cycle, found no dropped frame and no direct write later than 20.26 ns after release in 57,000
+configurations of drawn route maps, link and count phases, synchronizer resolution and arbiter states (sets p and
+j_pipe of ``model/search.sh``, runs/31-xbar-pipeline.rst). The search is a sample and the bound rests on the
+proof. On the split crossbar's RTL, test=stall passes with no frame dropped (runs/31-xbar-pipeline.rst).
 
 
 Resampler
@@ -451,17 +480,17 @@ fill, 3 and 15, so a channel inside the range counts no fault.
 
 A resampled stream reaches its ring one core cycle after a direct stream in the same position would reach the
 macro, because the crossbar registers it for the resampler and the resampler registers it again before the ring
-entry's clock gate (RTL of ``sbr_xbar`` and ``sbr_resampler``). From release 1.0's `Write latency`_, with its
-allowance of 3 stall cycles per frame pair, a ring entry is therefore written 14.7 ns (1.5 link and 7 core cycles)
-to 26.8 ns (2 link and 17 core cycles) after its frame's release. In the reference phase, frame k + 2 is
-released ``rs_delay`` - 2 sample periods before count n starts and frame k + 15 is released 15 - ``rs_delay``
-periods after it. The write side keeps (``rs_delay`` - 2) x 8.138 ns + 5 core cycles - 26.8 ns, and the overwrite side
-(15 - ``rs_delay``) x 8.138 ns + 14.7 ns - 13 core cycles. The derivation gives 5 to 15, and you can use any
-value in it.
+entry's clock gate (RTL of ``sbr_xbar`` and ``sbr_resampler``). From the `Write latency`_ of releases 1.0 and 1.1,
+with their allowance of 3 stall cycles per frame pair, which is not a bound, a ring entry is therefore written
+14.7 ns (1.5 link and 7 core cycles) to 26.8 ns (2 link and 17 core cycles) after its frame's release. In the
+reference phase, frame k + 2 is released ``rs_delay`` - 2 sample periods before count n starts and frame k + 15 is
+released 15 - ``rs_delay`` periods after it. The write side keeps (``rs_delay`` - 2) x 8.138 ns + 5 core cycles - 26.8 ns,
+and the overwrite side (15 - ``rs_delay``) x 8.138 ns + 14.7 ns - 13 core cycles. The derivation gives 5 to 15, and
+you can use any value in it.
 
-In release 1.1 the resampler input's data are selected one cycle after its grant, as a memory's are, so the
-earliest ring write is unchanged. Its latest ring write has not been derived from the bound of release 1.1, so
-the range of ``rs_delay`` rests on release 1.0's figures and runs.
+In the split crossbar the resampler input's data are selected one cycle after its grant, as a memory's are, so
+the earliest ring write is unchanged. Its latest ring write has not been derived from the split crossbar's bound,
+so the range of ``rs_delay`` rests on release 1.0's figures and runs.
 
 The range is run at both ends and at 10, 11 and 12 (record ``22-rs-delay-ends.rst``). Each run of the bench with
 fixed-delay resampled carriers is repeated at the delay with a fraction of one half, so that every output depends
@@ -699,24 +728,41 @@ of the RTL sets it as follows.
   the link cycle after that, 1.5 link cycles after its own release, and writes it into the frame FIFO. The write
   pointer crosses a two-flop synchronizer, and the FIFO's output register loads at the third core edge after
   the write, or at the fourth when the synchronizer resolves late.
-* Crossbar, release 1.1. The crossbar takes the frame at the next edge, or once the link's previous frame is
-  done, and registers the frame's requests at that edge. A write that waits for no other is granted at the next
-  edge, the write register takes its select at the edge after the grant, and the falling-edge launch register
-  writes the macro at the edge after that. Each wait adds one edge, and a write waits at most twice
-  (`Stall bound`_).
-* Crossbar, release 1.0. The crossbar takes the frame at the next edge and issues the link's active streams one
-  per cycle in stream order, so the request of the k-th active stream (k = 0 to 5) is registered k + 1 edges
-  after the frame. The write register follows at the next edge, and the falling-edge launch register writes the
-  macro at the edge after that. Frame 2g + 1 arrives while the crossbar is still issuing frame 2g and is taken
-  one cycle after the last request of frame 2g. A request waits one cycle for each write of another carrier of
-  its memory that is granted before it, and the table allows 3 stall cycles in a frame pair, which is not a
-  bound (`Stall bound`_).
+* Crossbar, releases 1.0 and 1.1. The crossbar takes the frame at the next edge and issues the link's active
+  streams one per cycle in stream order, so the request of the k-th active stream (k = 0 to 5) is registered
+  k + 1 edges after the frame. The write register follows at the next edge, and the falling-edge launch register
+  writes the macro at the edge after that. Frame 2g + 1 arrives while the crossbar is still issuing frame 2g and
+  is taken one cycle after the last request of frame 2g. A request waits one cycle for each write of another
+  carrier of its memory that is granted before it, and the table allows 3 stall cycles in a frame pair, which is
+  not a bound (`Stall bound`_).
+* Split crossbar. The crossbar takes the frame at the next edge, or once the link's previous frame is done, and
+  registers the frame's requests at that edge. A write that waits for no other is granted at the next edge, the
+  write register takes its select at the edge after the grant, and the falling-edge launch register writes the
+  macro at the edge after that. Each wait adds one edge, and a write waits at most twice (`Stall bound`_).
 * Resampled. Counting the first core edge after the count's toggle changes as edge 1, the resampler offers the
   output of channel c at edge 18 + 2c, and the crossbar writes it to the macro at edge 21 + 2c, or one edge
   later when the toggle's synchronizer resolves late. Resampled writes have priority at the memory and never
-  wait. This holds in both releases, because release 1.1 reserves the resampler's slot one cycle ahead.
+  wait. This holds on both crossbars, because the split crossbar reserves the resampler's slot one cycle ahead.
 
-.. list-table:: Write latency of release 1.1
+.. list-table:: Write latency of releases 1.0 and 1.1
+   :header-rows: 1
+   :widths: 14 34 34 18
+
+   * - Path
+     - Latest write
+     - Earliest write
+     - Record
+   * - Direct
+     - 2 link and 16 core cycles, 25.9 ns or 9.55 cycles (frame 2g, sixth stream, late synchronizer, 3 stall
+       cycles, which is not a bound)
+     - 1.5 link and 6 core cycles, 13.8 ns or 5.08 cycles (frame 2g + 1, first stream, serializer free)
+     - runs/16-delay-range.rst, derived from the RTL
+   * - Resampled
+     - 28 core cycles, 26.3 ns or 9.71 cycles (channel 3, late synchronizer)
+     - 20 core cycles, 18.8 ns or 6.94 cycles (channel 0)
+     - runs/20-write-latency.rst
+
+.. list-table:: Write latency of the split crossbar
    :header-rows: 1
    :widths: 14 34 34 18
 
@@ -738,33 +784,18 @@ of the RTL sets it as follows.
      - 20 core cycles, 18.8 ns or 6.94 cycles (channel 0)
      - record ``20-write-latency.rst``, unchanged by the reserved slot (runs/31-xbar-pipeline.rst)
 
-.. list-table:: Write latency of release 1.0
-   :header-rows: 1
-   :widths: 14 43 43
-
-   * - Path
-     - Latest write
-     - Earliest write
-   * - Direct
-     - 2 link and 16 core cycles, 25.9 ns or 9.55 cycles (frame 2g, sixth stream, late synchronizer, 3 stall
-       cycles)
-     - 1.5 link and 6 core cycles, 13.8 ns or 5.08 cycles (frame 2g + 1, first stream, serializer free)
-   * - Resampled
-     - 28 core cycles, 26.3 ns or 9.71 cycles (channel 3, late synchronizer)
-     - 20 core cycles, 18.8 ns or 6.94 cycles (channel 0)
-
-The latest direct write of release 1.1 is 4.6 ns earlier than release 1.0's allowance, and the earliest is the
-same. On the RTL of release 1.1, the stall phase of test=delays writes direct samples 13.79 to 19.34 ns after
+The split crossbar's latest direct write is 4.6 ns earlier than the allowance of releases 1.0 and 1.1, and its
+earliest is the same. On its RTL, the stall phase of test=delays writes direct samples 13.79 to 19.34 ns after
 release (runs/31-xbar-pipeline.rst).
 
-The testbench measures release 1.0's pipeline with the slot probe of ``tests/slot_margins.py``. In test=delays the
-six streams of one link are written 14.9 to 22.1 ns after release and resampler channels 0 to 3 at 18.8 to
-25.4 ns. At its end, three links write one memory in step, and the stream that waits two cycles is written at up
-to 24.0 ns. The workload, in which every memory is written from three links and some carriers through the
-resampler, writes every direct sample within 14.9 to 22.6 ns (commands in record ``16-delay-range.rst``).
-Simulation always resolves a synchronizer early, one core cycle below the latest figures above. Release 1.0's
-cycle model reaches 31.7 ns in maps that stay bounded and about 83 ns in maps that run away
-(runs/30-stall-bound.rst).
+The testbench measures release 1.0's pipeline, whose crossbar release 1.1 keeps, with the slot probe of
+``tests/slot_margins.py``. In test=delays the six streams of one link are written 14.9 to 22.1 ns after release and
+resampler channels 0 to 3 at 18.8 to 25.4 ns. At its end, three links write one memory in step, and the stream that
+waits two cycles is written at up to 24.0 ns. The workload, in which every memory is written from three links and
+some carriers through the resampler, writes every direct sample within 14.9 to 22.6 ns (commands in record
+``16-delay-range.rst``). Simulation always resolves a synchronizer early, one core cycle below the latest figures
+above. The cycle model of the released crossbar reaches 31.7 ns in maps that stay bounded and about 83 ns in maps
+that run away (runs/30-stall-bound.rst).
 
 Range
 -----
@@ -784,10 +815,12 @@ both in cycles from the tables above.
    Dmin = floor((Wmax + 0.13 + 77 - s) / 3) + 1
    Dmax = min(63, ceil((191 - s + Wmin - 0.13) / 3) - 1)
 
-The table below gives the range of both releases, with the margins of release 1.0. In release 1.0 the latest
-direct and resampled writes differ by 0.16 cycles, which gives the same Dmin for both. The resampler's earliest
-write comes 1.86 cycles after the direct one, so three resampled high ends are one sample higher. The margin is
-the time that the worst sample keeps between its write and its read, or between its read and the overwrite.
+The table below gives the range of releases 1.0 and 1.1 with its margins. Their direct low ends rest on the
+allowance of 3 stall cycles per frame pair, which is not a bound (`Stall bound`_), so a route map that stalls more,
+or runs away, can read wrong samples at delays inside the range. The latest direct and resampled writes differ by 0.16
+cycles, which gives the same Dmin for both. The resampler's earliest write comes 1.86 cycles after the direct one,
+so three resampled high ends are one sample higher. The margin is the time that the worst sample keeps between its
+write and its read, or between its read and the overwrite.
 
 .. list-table:: Delay range in samples
    :header-rows: 1
@@ -864,18 +897,17 @@ sample outside its ends (``+delay_outside=1``), test=delays reads wrong samples 
 carriers 1, 2 and 4 and the high end of resampled carrier 3, and fails with slot collisions at the low end of
 resampled carrier 5 and the high end of direct carrier 2. Its direct low ends keep more margin than the table
 gives, because its single link meets no stalls there and feeds carriers 0 to 4 from earlier streams than the
-sixth. In release 1.0 the low ends of carriers 0 and 3 rest on the stall allowance. Without it they would be one
-sample lower.
+sixth. The low ends of carriers 0 and 3 rest on the stall allowance. Without it they would be one sample lower.
 
-Release 1.1 keeps this range. Its earliest writes are release 1.0's, so every high end and its margin stay as
-they are. Its latest direct write is 21.31 ns (7.86 cycles) against release 1.0's 25.9 ns, so every direct low end
-gains 4.6 ns of margin, as the table below gives (derived with the formulas above from the bound of
-runs/31-xbar-pipeline.rst). In the model's search the smallest direct low-end margin reached is 6.86 ns, at
-carriers 1 and 4 (runs/31-xbar-pipeline.rst). With the new bound the formula would put the direct low ends of
-carriers 0, 2, 3 and 5 one sample lower, but those ends have not been run and two of them would keep only
-0.38 ns, so they are not part of the range. The resampled low ends and their margins do not change.
+The split crossbar keeps this range. Its earliest writes are those of releases 1.0 and 1.1, so every high end and
+its margin stay as they are. Its latest direct write is 21.31 ns (7.86 cycles) against release 1.0's 25.9 ns, so
+every direct low end gains 4.6 ns of margin, as the table below gives (derived with the formulas above from the
+bound of runs/31-xbar-pipeline.rst). In the model's search the smallest direct low-end margin reached is 6.86 ns,
+at carriers 1 and 4 (runs/31-xbar-pipeline.rst). With the new bound the formula would put the direct low ends of
+carriers 0, 2, 3 and 5 one sample lower, but those ends have not been run and two of them would keep only 0.38 ns,
+so they are not part of the range. The resampled low ends and their margins do not change.
 
-.. list-table:: Direct low ends of release 1.1
+.. list-table:: Direct low ends with the split crossbar
    :header-rows: 1
    :widths: 14 14 14 18 20 20
 
@@ -1131,8 +1163,8 @@ clock and chain 1 on the core clock, each with its own ``scan_in`` and ``scan_ou
 partitions' chains and its own into four chains, with a ``DLLx1`` lockup latch wherever a chain passes from one
 domain to another. No chain at either level ends on a synchronizer's first stage. Clock gates take their test
 enable from ``scan_en``. They gate the elastic buffer entries, the frame FIFO entries, the release offset and delay
-shadows, the configuration registers, the crossbar's frame registers (and request registers in release 1.0), the
-resampler's input ring, the framers' sample FIFOs and the memory clocks.
+shadows, the configuration registers, the crossbar's frame registers (and request registers in releases 1.0
+and 1.1), the resampler's input ring, the framers' sample FIFOs and the memory clocks.
 
 
 Floorplan
@@ -1263,14 +1295,15 @@ A FIFO entry is busy from its write until the write side sees the read pointer p
 cycles for the write pointer to cross, the wait for the crossbar and 3 link cycles for the read pointer to cross
 back, 19 ns or about 2.3 frame periods when the crossbar is free.
 
-In release 1.1 a frame waits for the crossbar only until its link's previous frame is done, and no lateness
-carries from one frame pair to the next (`Stall bound`_). A FIFO then holds at most 4 frames, so 4 of its 8
-entries are spare. The model's search reaches a level of 3, and test=stall on the RTL of release 1.1 a
-high-water mark of 1 on every link (runs/31-xbar-pipeline.rst).
-
 Release 1.0 sized the other entries for 5 frames (43 core cycles) of arbitration stalls and the gearbox's pairs of
-frames in consecutive link cycles. Its stalls have no bound, and in some route maps every FIFO fills and drops
-frames (runs/30-stall-bound.rst).
+frames in consecutive link cycles, and release 1.1 keeps that crossbar. Its stalls have no bound, and in some
+route maps every FIFO fills and drops frames (`Stall bound`_). In test=stall on release 1.0's RTL, with
+assertions off, every FIFO reaches 8 of 8 (runs/30-stall-bound.rst).
+
+With the split crossbar a frame waits for the crossbar only until its link's previous frame is done, and no
+lateness carries from one frame pair to the next. A FIFO then holds at most 4 frames, so 4 of its 8 entries are
+spare. The model's search reaches a level of 3, and test=stall on the split crossbar's RTL a high-water mark of 1
+on every link (runs/31-xbar-pipeline.rst).
 
 Elastic buffer depth
 --------------------
@@ -1340,7 +1373,7 @@ Loads
    * - Resource
      - Load
      - Reason
-   * - Serializer of one link (release 1.0)
+   * - Serializer of one link (releases 1.0 and 1.1)
      - 6 cycles (69%)
      - one sample per stream per frame
    * - Memory write port
@@ -1356,12 +1389,12 @@ Loads
      - 51 of 96 CPRI cycles (53%)
      - three containers of 17 reads per basic frame
 
-In release 1.1 a direct write waits at most two cycles at its memory (`Stall bound`_). In release 1.0 a memory
-arbiter grants a waiting link within seven cycles, since three other links and at most four resampler writes can
-come first. A count period is 8.65 core cycles, so successive counts reach the core 8 or 9 core cycles apart
-through the toggle synchronizer, or 7 or 10 when it resolves late on one count and early on the other. A round
-looks up its four channels in its first 7 cycles, so it has issued every lookup before the next count starts a
-new round.
+In releases 1.0 and 1.1 a memory arbiter grants a waiting link within seven cycles, since three other links and at
+most four resampler writes can come first. With the split crossbar a direct write waits at most two cycles at its
+memory (`Stall bound`_). A count period is 8.65 core cycles, so successive counts reach the core 8 or 9 core cycles
+apart through the toggle synchronizer, or 7 or 10 when it resolves late on one count and early on the other. A
+round looks up its four channels in its first 7 cycles, so it has issued every lookup before the next count starts
+a new round.
 
 Crossing margins
 ----------------
@@ -1413,22 +1446,23 @@ that run.
      - 2 um
      - 1 um
      - floorplan of ``sbr_top``
-   * - Crossbar, arbitration and launch, direct writes, release 1.1
+   * - Crossbar, arbitration and launch, direct writes, releases 1.0 and 1.1
+     - 12 core cycles
+     - 4 to 12 core cycles from ``smp_valid`` to the macro write in test=workload, 4 to 13 with three links on one
+       memory in test=delays, measured on release 1.0; the RTL allows 15 with a late synchronizer and 3 stall
+       cycles, which is not a bound
+     - ``python3 tests/slot_margins.py "+test=workload +margin_from_ns=2500" "+test=delays
+       +margin_from_ns=14000"``, commit ``12cfd5a`` (record ``20-write-latency.rst``)
+   * - Crossbar, arbitration and launch, direct writes, split crossbar
      - none
      - at most 8 core edges from ``smp_valid`` to the macro write, 10 after a frame with resampled streams (proven
        bound; not measured with the slot probe)
      - runs/31-xbar-pipeline.rst
-   * - Crossbar, arbitration and launch, direct writes, release 1.0
-     - 12 core cycles
-     - 4 to 12 core cycles from ``smp_valid`` to the macro write in test=workload, 4 to 13 with three links on one
-       memory in test=delays; the RTL allows 15 with a late synchronizer and 3 stall cycles
-     - ``python3 tests/slot_margins.py "+test=workload +margin_from_ns=2500" "+test=delays
-       +margin_from_ns=14000"``, commit ``12cfd5a`` (record ``20-write-latency.rst``)
    * - Resampler write after a count change
      - 40 core cycles
      - 20 to 27 core cycles (18.8 to 25.4 ns) after the count's CPRI edge, at edge 21 + 2c for channel c; 28
        cycles (26.3 ns) with a late synchronizer
-     - the same run
+     - the same slot probe run, commit ``12cfd5a`` (record ``20-write-latency.rst``)
    * - Resampler tap read after a count change
      - 2 to 20 core cycles
      - 5 to 13 core cycles
@@ -1466,6 +1500,10 @@ The eleven testbench runs pass at the top and ten of them at the partition, whic
 99.65% of lines and 98.33% of branches (record ``14-resampler-loop.rst``, commit ``654814e``). The sign-off's
 mutant check passes at both levels, with 28 of 30 and 19 of 20 caught at the top and 29 of 30 and 19 of 20 in the
 partition (CI at ``e6dfd98``, record ``15-mutants.rst``).
+
+Release 1.1's testbench adds test=stall as a twelfth run at the top. It fails on release 1.1's RTL
+(`Stall bound`_), and the other 20 bench items of ECO 1's sign-off configuration pass on release 1.1's sources
+(runs/35-eco1-rescope.rst).
 
 .. list-table:: Testbench figures (``signoff run --only lock,design,bench``)
    :header-rows: 1
