@@ -542,35 +542,70 @@ so the GDS of ``sbr_top`` holds empty memory cells, and DRC and LVS take the mem
 Release 1.1
 ===========
 
-Release 1.1 adds ECO 1 to release 1.0's top. It changes the crossbar's arbitration, so that a write waits only
-for the other carriers of its own memory, and makes each resampler output keep the port and carrier of its
-lookup (specification, Crossbar and route table). The figures below come from the RTL of the ECO and the
-crossbar's cycle model, not from a layout.
+Release 1.1 is release 1.0's top with ECO 1, which changes one thing in the RTL. Each resampled output keeps the
+port and carrier that its channel's RS_CTRL held when the output was looked up, where release 1.0 reads them when
+the output leaves the resampler (specification, Pacing and the CPRI count). The crossbar, the partitions, the
+outline and the pins are release 1.0's. ECO 1 also changes the testbench (``eco/eco1/``): per-link clock offsets,
+write-to-read margins at the memory pins, test=stall as a twelfth run at the top, channel and route moves in
+test=resampler_grid and test=retarget, a checked end of test=packets, and every stream passed through the
+resampler in test=resampler_grid.
+
+For you the change is in RS_CTRL. You can stop a channel with any value, RS_CTRL = 0 included, or move it to
+another port and carrier in one write. You must then wait 32 core cycles after the response to the RS_CTRL write
+before you route anything into the channel's old port and carrier (interface, Registers). The route rules do not
+enforce this wait.
+
+The stall bound stays open in release 1.1. Its crossbar allows 3 stall cycles per frame pair, which is not a
+bound, so the delay ranges of release 1.0 remain with the same caveat (specification, Stall bound and Delay
+range). A route map that stalls more can read wrong samples at a direct low end, and in one that runs away every
+write comes 67 to 69 core cycles late and frames are dropped, whatever the delays (runs/30-stall-bound.rst).
+test=stall reaches that state from reset and fails on release 1.1's RTL at 3,539 ns, with a slot collision in
+``u_ram0a`` (runs/35-eco1-rescope.rst). The run stays in the bench as an open item, so ECO 1's sign-off will end
+SIGNOFF OPEN at best, and release 1.1 is not signed off. The write latency and the frame FIFO level are those of
+release 1.0.
+
+The fix is the split crossbar of the specification (``eco/xbar/``). It is RTL only and needs a new implementation
+of the top, because no ECO on the released floorplan can carry it (runs/34-eco1-route.rst).
 
 .. list-table:: Figures that release 1.1 moves
    :header-rows: 1
-   :widths: 28 30 30 12
+   :widths: 26 26 30 18
 
    * - Figure
      - Release 1.0
      - Release 1.1
-     - Record
-   * - Latest direct write after release
-     - 25.9 ns with an allowance of 3 stall cycles a frame pair, which is not a bound, and 31.7 ns reached in
-       bounded maps
-     - 21.31 ns proven, 20.26 ns reached
-     - ``runs/30-stall-bound.rst``, ``runs/31-xbar-pipeline.rst``
-   * - Earliest direct write after release
-     - 13.78 ns
-     - 13.78 ns
-     - ``runs/31-xbar-pipeline.rst``
-   * - Frame FIFO level, of 8 entries
-     - up to 8 and frames dropped, in the 0.4% of drawn maps of 24 direct streams that run away
-     - at most 4 proven, 3 reached, and no frame dropped in 57,000 configurations
-     - ``runs/30-stall-bound.rst``, ``runs/31-xbar-pipeline.rst``
+     - Run
+   * - Destination of an output looked up before an RS_CTRL write
+     - the new port and carrier
+     - the old port and carrier
+     - test=resampler_grid, runs/35-eco1-rescope.rst
+   * - Wait before a slot that a channel leaves is used again
+     - 32 core cycles after the enable bit is cleared, with port and carrier kept
+     - 32 core cycles after the response to the RS_CTRL write (test=retarget routes into the old slot 30.2 ns
+       after the response)
+     - test=retarget, runs/35-eco1-rescope.rst
+   * - Testbench runs at the top
+     - 11, all passing (runs/29-run-of-record.rst)
+     - 12, test=stall failing and the other 20 bench items passing
+     - runs/35-eco1-rescope.rst
+   * - Cells added and removed by the ECO
+     - none
+     - [FIGURE: cells added and removed by ECO 1 on the released top, make eco1]
+     - ECO 1 on the released top
+   * - Nets routed again by the ECO
+     - none
+     - [FIGURE: nets routed again by ECO 1 on the released top, make eco1]
+     - ECO 1 on the released top
+   * - ``core_clk`` setup at SS, flops and memories
+     - +27.5 ps (runs/29-run-of-record.rst)
+     - [FIGURE: core_clk setup at SS of the ECO'd top, make signoff-eco1]
+     - sign-off of the ECO'd top
+   * - Hold at SS, TT and FF inside the macro
+     - +14.8, +7.9 and +2.1 ps (runs/29-run-of-record.rst)
+     - [FIGURE: hold at SS, TT and FF of the ECO'd top, make signoff-eco1]
+     - sign-off of the ECO'd top
 
-The delay ranges of release 1.0 stay legal in release 1.1 (specification, Delay range), so you can keep your
-delays. Moves of a direct route or a resampler channel follow the rules of the interface (Registers).
+The physical ECO of release 1.1 has not been run, so its rows above have no figures yet.
 
 
 What is not signed off
@@ -585,3 +620,6 @@ remain:
 * The link clock of ``u_link1`` reaches its registers about 11 ps after the other copies' (173.6 ps at FF against
   158.8 to 163.0 ps at the lane registers), since the partition's root clock buffer sees 93 ps of slew through
   the top's clock mux. Every check passes with it, and it has not been mended in the clock tree stage.
+
+Release 1.1 is not signed off. test=stall fails on its RTL (Release 1.1), and its physical ECO, sign-off run and
+hand-off have not been run.
