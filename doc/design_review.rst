@@ -4,14 +4,17 @@ Grille-SBR design review
 
 The plan of Grille-SBR was reviewed before design work against the requirements alone. Every finding was shown
 with a concrete failing case, worked step by step through the plan, and the plan was then fixed. A later reading
-of the plan added R16 to R19, a review of the RTL against the requirements after the freeze added R20, and the delay-range runs added R21. The first functional ECO (``eco/eco1``) added R22 to R29, from a cycle model of
-the crossbar, its bench runs and a review of the changed crossbar. The Grille-SBR specification includes every
-fix below.
+of the plan added R16 to R19, a review of the RTL against the requirements after the freeze added R20, and the
+delay-range runs added R21. Work on the first functional ECO added R22 to R30, from a cycle model of the
+crossbar, its bench runs, a review of the changed crossbar and the ECO's placement and routing on the released
+top. R30 re-scoped that ECO. Release 1.1 (ECO 1, ``eco/eco1/``) carries the resampler's fix, and the crossbar's
+fix is the split crossbar (``eco/xbar/``), which is RTL only and waits for a new implementation of the top. The
+Grille-SBR specification includes every fix below.
 
 A finding is serious when it breaks a requirement or corrupts data without an error in normal operation or at a
 rated limit. The last two columns name the testbench run (``+test=NAME``) or the flow stage that covers each
-finding, and its result. The testbench results come from ``signoff run --only lock,design,bench`` at both levels
-on the current RTL, in which all ten runs pass.
+finding, and its result. The testbench results of R1 to R20 come from ``signoff run --only lock,design,bench``
+at both levels on release 1.0's RTL, and those of R21 onwards name their run.
 
 .. list-table::
    :header-rows: 1
@@ -239,9 +242,11 @@ on the current RTL, in which all ten runs pass.
        sample from its lookup was tried and made test=packets fail with a memory slot collision, which was not
        analysed further, so the RTL is unchanged.
      - test=delays; in ECO 1, test=resampler_grid and test=packets
-     - release 1.0 keeps the rule. ECO 1 carries the port and carrier with each output (R24), and
-       test=resampler_grid, which now stops a channel with RS_CTRL = 0 beside a direct port 0 carrier 0, fails on
-       release 1.0's resampler (sign-off [[fault]] ``tests/faults/resampler_destination.patch``)
+     - fixed in release 1.1, which carries the port and carrier with each output
+       (``eco/eco1/01-resampler-destination.patch``, R24). test=resampler_grid, which stops a channel with
+       RS_CTRL = 0 beside a direct port 0 carrier 0, passes on release 1.1's RTL and catches the sign-off
+       [[fault]] ``tests/faults/resampler_destination.patch``, release 1.0's resampler
+       (runs/35-eco1-rescope.rst). Release 1.0 keeps the rule.
 
    * - R22
      - The stall allowance of the delay range is not a bound, and frames can be dropped
@@ -252,12 +257,15 @@ on the current RTL, in which all ten runs pass.
        Without a runaway, direct low ends of carriers 1 and 4 read their slot up to 2.9 ns before the write.
        Stalls make writes later, so they move the low ends of the range, not the high ends.
      - serious
-     - Each link requests every memory and the resampler input that one of its pending streams targets, in one
-       cycle, from its frame register, so a write waits only for the other carriers of its own memory (at most
-       two) and a frame is done within 4 cycles, 6 with resampled streams
+     - In the split crossbar (``eco/xbar/01-xbar-requests.patch``) each link requests every memory and the
+       resampler input that one of its pending streams targets, in one cycle, so a write waits only for the other
+       carriers of its own memory (at most two) and a frame is done within 5 cycles, 7 with resampled streams.
+       Releases 1.0 and 1.1 keep the serializer.
      - test=stall; ``model/xbar_cycle.py``, runs/30-stall-bound.rst
-     - test=stall fails on release 1.0 (41 or 42 dropped frames a link) and passes on the ECO's RTL; routed
-       ECO open (R27)
+     - open in releases 1.0 and 1.1. test=stall fails on release 1.0 (41 or 42 dropped frames a link,
+       runs/30-stall-bound.rst) and on release 1.1, at 3,539 ns with a slot collision at word 51 of
+       ``u_ram0a`` (runs/35-eco1-rescope.rst). Fixed in the split crossbar's RTL only, because that crossbar
+       needs a new implementation of the top (R30). test=stall passes on it (runs/31-xbar-pipeline.rst)
    * - R23
      - The bench could not reach a stall state
      - The bench resolves every synchronizer early, keeps the link clocks a fixed 10 ps apart and cannot preset
@@ -267,7 +275,8 @@ on the current RTL, in which all ten runs pass.
        gives maps that reach the bad state from reset at the bench's phases, checked cycle for cycle against the
        RTL
      - test=stall, ``tests/test_xbar_model.py``
-     - the model matches the RTL through FIFO overflows; test=stall fails on release 1.0
+     - the model matches the RTL through FIFO overflows (runs/30-stall-bound.rst); test=stall fails on release
+       1.0 (runs/30-stall-bound.rst) and on release 1.1 (runs/35-eco1-rescope.rst)
    * - R24
      - Carrying the port and carrier made test=packets fail, and moves the hazard to the slot that a channel leaves
      - The failure was in the stimulus: test=packets enabled a channel into port 2 carrier 1 while that carrier's
@@ -279,8 +288,9 @@ on the current RTL, in which all ten runs pass.
      - test=packets loads a legal delay before it enables the channel. The interface tells you to wait 32 core
        cycles after the response to an RS_CTRL write before you route anything into the old port and carrier.
      - test=packets, test=resampler_grid
-     - both pass on the ECO's RTL; the channel's last samples are checked at their old slot. The Grille-SBR
-       interface (Registers) states the wait for release 1.1.
+     - fixed in release 1.1. Both runs pass on release 1.1's RTL, with the channel's last samples checked at
+       their old slot (runs/35-eco1-rescope.rst). The Grille-SBR interface (Registers) states the wait for
+       release 1.1.
    * - R25
      - A write-before-read check passes survivor 27
      - Survivor 27 (one arbiter with a fixed order) writes port 2 carrier 1 at 27.8 ns in test=delays, 0.95 ns
@@ -290,9 +300,10 @@ on the current RTL, in which all ten runs pass.
      - The memory model requires each half word that a read uses to be written at least 1.291 ns before it (a
        late synchronizer and the guard) and not overwritten within 0.35 ns after it, at the macro pins, so
        netlist simulation sees it too
-     - test=delays; sign-off [[fault]] ``tests/faults/xbar_fixed_order.patch``
-     - test=delays fails with survivor 27 on release 1.0's crossbar (written 0.927 ns before its read). On the
-       ECO's crossbar the mutant moves no write past the bound and is equivalent under the specification.
+     - test=delays; sign-off [[fault]] ``tests/faults/xbar_fixed_order.patch`` of ECO 1
+     - the fault plants survivor 27 on release 1.1's crossbar, which is release 1.0's, and test=delays catches
+       it through the 1.291 ns write lead (runs/35-eco1-rescope.rst). On the split crossbar the mutant moves no
+       write past the bound and is equivalent under the specification.
    * - R26
      - Survivors 9 and 96 were judged equivalent with a case left open
      - The case is reachable on release 1.0: with the frame FIFO's output loading only while the crossbar is
@@ -300,13 +311,14 @@ on the current RTL, in which all ten runs pass.
        none) and map ``mutant_link3`` writes a low-end sample 0.36 ns after its read (the design 5.95 ns
        before).
      - minor
-     - None in release 1.0's partition, which does not change. The ECO's crossbar finishes a frame within 4
-       cycles of the 5-cycle spacing of a pair, so the mutants change no write time there.
+     - None in the partition, which does not change. The split crossbar carries no lateness from one frame
+       pair to the next, so the mutants are expected to change no write time there.
      - ``tests/test_xbar_model.py --case mutant_link2`` and ``mutant_link3``
-     - both maps tell the mutants apart on the RTL of release 1.0; none of 2,000 maps does with the ECO's
-       crossbar
+     - both maps tell the mutants apart on the crossbar of releases 1.0 and 1.1 (runs/30-stall-bound.rst). With
+       the split crossbar the two maps give the same write times with and without the mutant in 85 drawn starts
+       each (runs/31-xbar-pipeline.rst)
    * - R27
-     - The ECO's crossbar adds logic to one cycle
+     - The split crossbar adds logic to one cycle
      - In the synthesized top the path from a link's frame register through the pick, the round robin and the
        24:1 select to ``write_data_q`` arrives at 774 ps, against 469 ps for release 1.0's stage. Release 1.0
        lost 256 ps on that stage from synthesis to global routing, so the new stage would miss setup at SS by
@@ -315,8 +327,9 @@ on the current RTL, in which all ten runs pass.
      - Register the pick of each link and target, and where the select still misses, register the grant and do
        the select one cycle later, which restores release 1.0's earliest write
      - placement of the ECO's RTL, the ECO stage's timing
-     - the split form in ``eco/eco1`` places with +165.5 ps on the worst crossbar path at SS (single cycle +8.8
-       ps after repair; runs/31-xbar-pipeline.rst); routed timing open
+     - concerns the split crossbar only. Its split form (``eco/xbar/01-xbar-requests.patch``) places from the
+       floorplan with +165.5 ps on the worst crossbar path at SS (single cycle +8.8 ps after repair;
+       runs/31-xbar-pipeline.rst). Routed timing waits for a new implementation of the top (R30)
    * - R28
      - The bound's proof took counts to be at least 8 core cycles apart
      - With the toggle's synchronizer late on one count and early on the next, two rounds can start 7 edges
@@ -324,19 +337,37 @@ on the current RTL, in which all ten runs pass.
      - minor
      - The proof needs at most one resampled write per carrier in any 4 cycles, which still holds
      - reading of the proof
-     - closed: the Grille-SBR specification (Crossbar and route table, Stall bound) gives the proof with this
-       condition
+     - closed for the split crossbar, which alone has the bound: the Grille-SBR specification (Crossbar and
+       route table, Stall bound) gives the proof with this condition
    * - R29
-     - A direct route moved in one write can write another slot in the ECO's crossbar
+     - A direct route moved in one write can write another slot in the split crossbar
      - The split crossbar fixes a stream's memory when it picks the stream and read its ring from the route table
        when it selected the data two cycles later. Moving an enabled direct route from port 0 carrier 0 to port 1
        carrier 4 in one write while link 0 runs stored one sample in port 0's memory A at carrier 4's ring, which
-       is port 0 carrier 1's slot. Release 1.0 picks and selects in one cycle and has no such write.
+       is port 0 carrier 1's slot. The crossbar of releases 1.0 and 1.1 takes the memory and the ring into one
+       request register at the pick and has no such write.
      - serious
      - The select takes each stream's ring and resampler channel from a copy of the route table delayed by two
-       cycles, as its pick read them (``eco/eco1/05-xbar-picked-route.patch``)
+       cycles, as its pick read them (``eco/xbar/02-xbar-picked-route.patch``)
      - ``tests/test_xbar_model.py`` (60 one-write moves in traffic, every write at the old or new slot);
        test=resampler_grid and test=retarget (a direct route moved in one write, every carrier checked);
        sign-off [[fault]] ``tests/faults/xbar_select_route.patch``
-     - the move case and both runs pass on the ECO's RTL; without the fix the move case finds 13 stray writes and
-       test=resampler_grid sends stream 5's sample of frame 2308 on port 0 carrier 3
+     - concerns the split crossbar only. Both runs pass on its sources, and test=resampler_grid catches the
+       sign-off fault (runs/34-eco1-route.rst). Without the fix the move case finds 13 stray writes and
+       test=resampler_grid sends stream 5's sample of frame 2308 on port 0 carrier 3. On release 1.1 both runs
+       pass their move steps (runs/35-eco1-rescope.rst)
+   * - R30
+     - The crossbar fix cannot be carried by an ECO on the released floorplan
+     - On release 1.0's top, rebuilt at ``e7ac28b``, ECO 1 as first planned, with the split crossbar, plans
+       8,540 cells added and 3,433 removed. With every old cell locked the legalizer needs a reach of 120 um to
+       place them, the half-perimeter wire length rises 57%, and global routing of the 10,532 touched nets
+       overflows by 232,718 over the whole logic band.
+     - serious
+     - ECO 1 carries the resampler's fix and the testbench only, and is release 1.1. The split crossbar moves to
+       ``eco/xbar/``, applied after ``eco/eco1/`` by ``make xbar-src``, and waits for a new implementation of
+       the top with the logic band placed again from the floorplan. Its functional checks run on its own
+       sources (``signoff/sbr_top_xbar.toml`` with ``--only lock,design,bench,coverage,mutants,faults``, and
+       ``tests/test_xbar_model.py``, CI target ci-xbar).
+     - ``make eco1`` on the released top, runs/34-eco1-route.rst
+     - decided. R22 stays open in release 1.1, whose sign-off will end SIGNOFF OPEN for test=stall
+       (runs/35-eco1-rescope.rst). The physical ECO of release 1.1 has not been run
