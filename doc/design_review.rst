@@ -326,7 +326,7 @@ at both levels on release 1.0's RTL, and those of R21 onwards name their run.
      - serious
      - Register the pick of each link and target, and where the select still misses, register the grant and do
        the select one cycle later, which restores release 1.0's earliest write
-     - placement of the ECO's RTL, the ECO stage's timing
+     - placement of the split crossbar's RTL; routed timing in a new implementation of the top
      - concerns the split crossbar only. Its split form (``eco/xbar/01-xbar-requests.patch``) places from the
        floorplan with +165.5 ps on the worst crossbar path at SS (single cycle +8.8 ps after repair;
        runs/31-xbar-pipeline.rst). Routed timing waits for a new implementation of the top (R30)
