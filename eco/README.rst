@@ -14,8 +14,9 @@ in a folder of its own.
      - Use
    * - ``eco/eco1/``
      - ``01-resampler-destination``: each resampled output carries the port and carrier that RS_CTRL held at
-       its lookup. ``02-bench`` to ``05-route-move``: the testbench changes, with test=stall as the twelfth run
-       (``03-stall-run``).
+       its lookup. ``02-bench`` to ``06-fifo-load``: the testbench changes, with test=stall as the twelfth run
+       (``03-stall-run``) and the cycle model's frame FIFO load maps at the end of test=delays
+       (``06-fifo-load``).
      - ECO 1, which ``make eco1`` carries into the released top's database. This is release 1.1, whose
        crossbar is release 1.0's.
    * - ``eco/xbar/``
