@@ -308,15 +308,21 @@ at both levels on release 1.0's RTL, and those of R21 onwards name their run.
      - Survivors 9 and 96 were judged equivalent with a case left open
      - The case is reachable on release 1.0: with the frame FIFO's output loading only while the crossbar is
        ready, map ``mutant_link2`` makes every link run away (15 to 16 drops a link in 7,000 cycles, the design
-       none) and map ``mutant_link3`` writes a low-end sample 0.36 ns after its read (the design 5.95 ns
-       before).
+       none) and map ``mutant_link3`` writes a low-end sample 0.36 ns after its read in the cycle model (the
+       design 5.95 ns before).
      - minor
-     - None in the partition, which does not change. The split crossbar carries no lateness from one frame
-       pair to the next, so the mutants are expected to change no write time there.
-     - ``tests/test_xbar_model.py --case mutant_link2`` and ``mutant_link3``
-     - both maps tell the mutants apart on the crossbar of releases 1.0 and 1.1 (runs/30-stall-bound.rst). With
-       the split crossbar the two maps give the same write times with and without the mutant in 85 drawn starts
-       each (runs/31-xbar-pipeline.rst)
+     - None in the partition, which does not change. Release 1.1's test=delays ends by holding three maps from a
+       link reset: ``mutant_link2``, ``mutant_link3_carrier1`` and ``mutant_every_link``. On the bench
+       ``mutant_link3`` as stored leaves the fault a lead of 2.32 ns, because its low-end carrier 4 runs at the
+       odd delay 9 and reads one CPRI cycle later than the model's margin assumes, so ``mutant_link3_carrier1``
+       swaps port 3's memories to put the late stream on carrier 1 at delay 24. The split crossbar carries no
+       lateness from one frame pair to the next, so the mutants are expected to change no write time there.
+     - ``tests/test_xbar_model.py --case mutant_link2``, test=delays (``eco/eco1/06-fifo-load.patch``)
+     - on release 1.1's bench with test=stall left out, the draw catches 30 of 30 and 20 of 20 control
+       mutants: survivor 9 by a write 0.23 ns ahead of its read (the design 7.48 ns), survivor 96 by wrong
+       samples on port 2 carrier 4 from 23.2 us, with 28 frames dropped a link (runs/35-eco1-rescope.rst).
+       With the split crossbar the first two maps give the same write times with and without the mutant in 85
+       drawn starts each (runs/31-xbar-pipeline.rst)
    * - R27
      - The split crossbar adds logic to one cycle
      - In the synthesized top the path from a link's frame register through the pick, the round robin and the
