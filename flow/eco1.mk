@@ -14,6 +14,8 @@ ECO1_NEW_NETLIST := $(E1)/1_synth.v
 ECO1_THREADS ?= $(THREADS)
 # Extra global-routing iterations against overflow
 ECO1_GRT_ITERATIONS ?= 50
+# Detailed-routing iterations of the patch, the router's own default
+ECO1_DRT_ITERATIONS ?= 64
 
 # The top's own settings, read from its configuration
 eco1_top_setting = $(shell sed -n 's/^export $(1) = //p' $(FLOW_DIR)/sbr_top/config.mk)
@@ -30,7 +32,7 @@ ECO1_ENV := FLOW_BLOCK=sbr_top_eco1 BUILD_DIR=$(E1) THREADS=$(ECO1_THREADS) OMP_
   MACRO_HALO=$(call eco1_top_setting,MACRO_HALO) PLACE_PADDING=$(call eco1_top_setting,PLACE_PADDING)
 ECO1_OPENROAD := $(ECO1_ENV) nice -n 10 $(OPENROAD) -no_init -no_splash -threads $(ECO1_THREADS) -exit
 ECO1_LOG = $(E1)/logs/$(1).log
-ECO1_SETTINGS := ECO1_THREADS CORNERS ECO1_FLOW_MACROS ECO1_FLOW_BLOCKS ECO1_GRT_ITERATIONS
+ECO1_SETTINGS := ECO1_THREADS CORNERS ECO1_FLOW_MACROS ECO1_FLOW_BLOCKS ECO1_GRT_ITERATIONS ECO1_DRT_ITERATIONS
 
 .PHONY: eco1 eco1-patch eco1-repair eco1-final
 eco1: $(E1)/6_final.odb $(E1)/6_final.gds $(E1)/reports/eco1.txt
@@ -47,7 +49,7 @@ $(E1)/stamps/patch.sha: FORCE | eco1-synth
 $(E1)/5_route.odb: $(E1)/stamps/patch.sha
 	@mkdir -p $(E1)/logs
 	@echo "== eco1 patch"
-	$(TIMED) ECO_GRT_ITERATIONS=$(ECO1_GRT_ITERATIONS) ECO_START=$(ECO1_START) ECO_OLD_NETLIST=$(ECO1_OLD_NETLIST) ECO_NEW_NETLIST=$(ECO1_NEW_NETLIST) \
+	$(TIMED) ECO_GRT_ITERATIONS=$(ECO1_GRT_ITERATIONS) ECO_DRT_ITERATIONS=$(ECO1_DRT_ITERATIONS) ECO_START=$(ECO1_START) ECO_OLD_NETLIST=$(ECO1_OLD_NETLIST) ECO_NEW_NETLIST=$(ECO1_NEW_NETLIST) \
 	  $(ECO1_OPENROAD) $(FLOW_DIR)/lib/functional_eco.tcl 2>&1 | tee $(call ECO1_LOG,5_2_patch) | $(PROGRESS)
 	@grep -E "^(cells|nets|router)" $(E1)/reports/eco1_patch.txt
 

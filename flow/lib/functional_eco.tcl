@@ -378,7 +378,7 @@ foreach net [$block getNets] {
 ::flow::log "eco: [expr {[llength $held] / 4}] routed nets held as special wiring"
 
 set violations $::flow::reports/eco1_drc.rpt
-detailed_route -output_drc $violations -verbose 1
+detailed_route -output_drc $violations -verbose 1 -droute_end_iter $::env(ECO_DRT_ITERATIONS)
 set markers [drt::detailed_route_num_drvs]
 
 # Release the held nets with their own wires and guides.

@@ -191,7 +191,7 @@ and the `signoff` command, which is the project's sign-off. `build/` holds every
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels; `sbr_link` through global placement with the flow's checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies); `signoff run --early` on `sbr_link`'s placed database and `sbr_top`'s netlist; the model's self-test and the crossbar cycle model's agreement with the RTL; the floorplan check, its bad-input test and its run on the placed partition; the hold-buffer check's bad-input test |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels; `sbr_link` through global placement with the flow's checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies); `signoff run --early` on `sbr_link`'s placed database and `sbr_top`'s netlist; the model's self-test and the crossbar cycle model's agreement with the RTL; the floorplan check, its bad-input test and its run on the placed partition; the hold-buffer check's bad-input test; on ECO 1's sources and on the split crossbar's, sign-off's lock, design, bench, coverage, mutant and fault checks, and on ECO 1's netlist `signoff run --early` |
 | `make place BLOCK=sbr_link` | synthesis, floorplan, scan stitching, global and detailed placement of a level; stages rerun when their inputs' content changes |
 | `make place BLOCK=sbr_top ABSTRACT_STAGE=3_place BLOCK_TARGETS=views` | the top on an abstract of the placed partition |
 | `make final BLOCK=...`, `make views BLOCK=sbr_link` | clock trees, routing, fill and GDS; the partition's LEF and SS, TT and FF Liberty, one corner per session |
@@ -199,8 +199,9 @@ and the `signoff` command, which is the project's sign-off. `build/` holds every
 | `make handoff THREADS=2` | the hand-off views and reports of both levels from their final databases (below); `make handoff-sbr_link` or `make handoff-sbr_top` writes one level |
 | `make signoff THREADS=14 sbr_link_THREADS=14` | both levels from a clean checkout to GDS (both at 14 threads, the count of the run of record), then `signoff run` on each, the project's scripts and the hand-off; the partition's sign-off run goes alongside the top's build on 3 more cores, and the target fails if any step failed (steps in `build/signoff/failed.txt`). `SIGNOFF_CLEAN=0` keeps the stages whose inputs have not changed. |
 | `make eco1-src` | copies `rtl/`, `tb/`, `design.json` and `tests/*.sv` to `build/eco1/src` and applies `eco/eco1/*.patch` in name order; fails on a patch that does not apply or that changes the partition's RTL |
+| `make xbar-src` | the same copy in `build/xbar/src` with `eco/eco1/*.patch` and then `eco/xbar/*.patch`: the split crossbar's RTL, checked with `signoff run signoff/sbr_top_xbar.toml --only lock,design,bench,coverage,mutants,faults` |
 | `make eco1-synth` | synthesis of the patched copy with the top's settings into `build/sbr_top_eco1/1_synth.v` |
-| `make eco1` | ECO 1 on the released top's database, into `build/sbr_top_eco1/6_final.*`; it stops at global routing, which overflows (runs/34-eco1-route.rst); `ECO1_GRT_ITERATIONS=5` writes the congestion map sooner |
+| `make eco1` | ECO 1 on the released top's database, into `build/sbr_top_eco1/6_final.*`: the changed cones planned from both netlists, new cells legalized with every old cell locked, touched nets routed with every other net held, then the top's ECO stage, final stage and GDS; `make eco1-frozen` writes the cells that it removes into `signoff/sbr_top_eco1.frozen.toml` |
 | `make signoff-eco1` | the ECO's build, sign-off run (`signoff/sbr_top_eco1.toml`), project scripts and hand-off alone, beside levels already built and signed off; `make signoff` runs the same steps after release 1.0's |
 
 The project's own checks are `scripts/check_*.py` (floorplan and scan targets, scan shift simulation, flat
@@ -215,8 +216,8 @@ four-state Icarus run); `tests/test_checks.py` and `tests/test_model.py` show ea
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
 | `flow/` | the Tcl flow library (`flow/lib/`) and each block's setup, floorplan, pins, clock and routing files |
 | `scripts/` | the project's own checks and the flow's Python scripts |
-| `signoff/` | sign-off configurations (`sbr_top_eco1.toml` for ECO 1), the locked limits and the list of open items |
-| `eco/` | the patches of each functional ECO to a copy of the released sources |
+| `signoff/` | sign-off configurations (`sbr_top_eco1.toml` for ECO 1, `sbr_top_xbar.toml` for the split crossbar's functional checks), the locked limits and the list of open items |
+| `eco/` | the patches of ECO 1 (`eco/eco1/`) and of the split crossbar (`eco/xbar/`) to a copy of the released sources |
 | `runs/` | the run table and a record of each run that decided something |
 
 ## Hand-off
