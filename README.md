@@ -16,19 +16,22 @@ The notes for placing `sbr_top` in the hub are in [doc/integration.rst](doc/inte
 
 ## Status
 
-Grille-SBR is signed off at both levels. The run of record is one `make signoff` at commit `93723e1`
+Release 1.0 is signed off at both levels. The run of record is one `make signoff` at commit `93723e1`
 (runs/29-run-of-record.rst): both levels built from an empty build folder in one checkout, SIGNOFF PASS for
 `sbr_link` (28 checks) and for `sbr_top` (30 checks), and every project script passing. Figures below come
-from that run unless a row names another. Release 1.0 is taken from its databases (Release 1.0, below).
+from that run unless a row names another. `make signoff` at `42bd872` built release 1.0 again from an empty
+build folder with the same router markers, wire length and verdicts, and every project script and the hand-off
+passed (runs/35-eco1-rescope.rst).
 
-Since then a cycle model of the crossbar showed that release 1.0 can drop frames under some route maps
-(runs/30-stall-bound.rst). The first functional ECO, ECO 1, changes the crossbar and the resampler's output
-destination as patches in `eco/eco1/`, applied to a copy of the released sources. Its RTL and testbench are in,
-and its functional sign-off checks pass on them. It cannot be carried into the released top's database as an
-ECO: on the release rebuilt at `e7ac28b`, the patch's 8,540 new cells found sites only tens of microns from their
-connections, and their nets overflowed global routing over the whole logic band (runs/34-eco1-route.rst). Release
-1.1 is not built, and `make signoff` fails at the ECO's patch step (Open, below). The figures of this README come
-from commit `93723e1` unless they name another run.
+Release 1.1 is not built. It is to be release 1.0's top with functional ECO 1, which carries each resampled
+output's port and carrier from its lookup (design review R21) and adds the testbench's new runs and margins. The
+crossbar that releases 1.0 and 1.1 share can drop frames and read wrong samples under some route maps and link
+phases (design review R22). Its fix, the split crossbar in `eco/xbar/`, passes every bench run, but no ECO on the
+released floorplan can carry it (runs/34-eco1-route.rst), so it waits for a new implementation of the top, and
+test=stall stays in ECO 1's bench as a failing run. On the released top, ECO 1's patch adds 175 cells and removes
+43 with no old cell moved, but its detailed routing with every untouched net held did not converge
+(runs/35-eco1-rescope.rst). ECO 1's database, sign-off run, scripts and hand-off therefore do not exist yet, and
+`make signoff` stops at the ECO's patch step (Open, below).
 
 RTL freeze is declared at commit `b2268ba`. Later RTL changes need a reason from a report, a review or a
 failing test. Changes since: `u_cfg.group_q` carries `(* fsm_encoding = "none" *)`, because synthesis
@@ -86,48 +89,44 @@ Closed:
   runs/18-top-rebuild.rst); the 5-hour routing of the earlier runs came from the machine (runs/28-release.rst).
 - CI (`make ci`) as listed under Building.
 
-Open (signoff/pending lists no sign-off item; these are weaknesses found by probes, reviews or reasoning):
-- Release 1.0 can drop frames. Its delay range rests on at most 3 crossbar stall cycles per frame pair, and
-  that is not a bound: a cycle model of the crossbar and the frame FIFOs, checked cycle for cycle against the
-  RTL, finds maps of 24 direct streams whose serializers lock into 4 to 6 stall cycles a pair from reset at the
-  testbench's own clocks, so the backlog grows until every frame FIFO overflows, and without a runaway direct low
-  ends of carriers 1, 2, 4 and 5 read their slots up to 2.9 ns before the write (runs/30-stall-bound.rst, design
-  review R22). Stalls make writes later, so they move the low ends of the range, not the high ends. test=stall
-  shows it on the RTL (41 or 42 dropped frames a link). ECO 1 (below) fixes it in the RTL, but not in a layout.
-- A resampler channel's outputs still in its pipeline take a new RS_CTRL's port and carrier in release 1.0
-  (design review R21). ECO 1 carries them from the lookup; the collision that stopped an earlier attempt came
-  from test=packets enabling a channel into a carrier whose delay was still 0 (R24).
-- Mutant survivors of release 1.0. Survivor 27 (one memory's write arbiter with a fixed order) is caught by the
-  write-to-read margin at the memory pins that ECO 1's bench adds (R25), and on ECO 1's crossbar it is
-  equivalent. Survivors 9 and 96 (frame FIFO load) are not equivalent on release 1.0: two maps tell them apart on
-  the RTL (R26); on ECO 1's crossbar they change no write.
-- ECO 1's own mutant draw (`signoff run signoff/sbr_top_eco1.toml --only mutants`) catches 27 of 30 (at least 85%
-  wanted) and 19 of 20 control mutants on the patched sources of `c991734` (runs/34-eco1-route.rst). Survivor 28 of
-  `9cf41ff`, bit 31 of link 1 stream 4 at the resampler input stuck at 1, is caught by test=resampler_grid, which
-  now sends each of the eight streams that no run resampled through the resampler
-  (runs/33-eco-resampler-inputs.rst). Survivors: 27, a link's held request raised while it has no frame, which
-  re-writes an old sample into its own slot and is judged equivalent by reading only; 29, the fixed-order arbiter
-  of release 1.0's survivor 27, equivalent on ECO 1's crossbar (R25); 9 and 96 as above.
-- ECO 1's split crossbar first read a stream's ring at the select, two cycles after its pick had fixed the memory,
-  so a direct route moved in one write could store one sample in another slot (design review R29). Patch 05
-  selects with the route as the pick read it; the cycle model's move case, a move step in test=resampler_grid and
-  test=retarget, and the sign-off fault `tests/faults/xbar_select_route.patch` cover it.
-- ECO 1 is not in a layout, and cannot be carried by an ECO on the released floorplan. Its RTL and testbench
-  changes are the patches in `eco/eco1/`, and with them every bench run passes, test=stall included, as do
-  coverage, the mutant draw and the four planted faults (runs/34-eco1-route.rst). Its crossbar splits the new
-  arbitration and data select over two cycles, since in one cycle it was projected at about -140 ps of setup at SS
-  (R27); placed from the floorplan, the split form keeps +165.5 ps on its worst crossbar path
-  (runs/31-xbar-pipeline.rst). On the released top, rebuilt at `e7ac28b`, the patch plans 8,540 cells added and
-  3,433 removed. With every unchanged cell locked the legalizer needs a reach of 120 um to place them (513 found no
-  site at its default), the half-perimeter wire length rises 57%, and global routing of the 10,532 touched nets
-  asks for 764,430 um of wire and overflows by 232,718 over the whole band between the partitions and the memories
-  (runs/34-eco1-route.rst). The ECO's detailed routing, repair, final stage, sign-off run, project scripts,
-  hand-off, [frozen] exceptions, record rows and release 1.1 therefore do not exist, and `make signoff` fails at
-  the ECO's patch step after release 1.0's steps. The goal bounds of `signoff/sbr_top_eco1.toml` come from that
-  plan. Make warns that `flow/eco1.mk` overrides the ECO build folder's 5_route and 5_3_eco recipes when the
-  synthesis sub-make runs with that folder; no target is affected. The specification and the interface describe
-  both releases: ECO 1's arbitration, stall bound, write latency and delay range, and the wait before a slot that
-  a resampler channel leaves is reused (32 core cycles after the response to the RS_CTRL write).
+Open (signoff/pending lists ECO 1's test=stall, and its coverage and mutant draw, which need every run to pass;
+the rest are weaknesses found by probes, reviews or reasoning):
+- Releases 1.0 and 1.1 can drop frames. Their delay range rests on at most 3 crossbar stall cycles per frame
+  pair, and that is not a bound: a cycle model of the crossbar and the frame FIFOs, checked cycle for cycle
+  against the RTL, finds maps of 24 direct streams whose serializers lock into 4 to 6 stall cycles a pair from
+  reset at the testbench's own clocks, so the backlog grows until every frame FIFO overflows, and without a
+  runaway direct low ends of carriers 1, 2, 4 and 5 read their slots up to 2.9 ns before the write
+  (runs/30-stall-bound.rst, design review R22). Stalls make writes later, so they move the low ends of the range,
+  not the high ends. test=stall shows it on release 1.1's RTL: it stops at 3,539 ns on a sample RAM slot
+  collision at word 51 of `u_ram0a`, and on the RTL as Yosys reads it gives 29 errors from 4,079 ns
+  (runs/35-eco1-rescope.rst). The run stays in ECO 1's bench, so ECO 1's sign-off can end SIGNOFF OPEN at best.
+- The split crossbar (`eco/xbar/`) fixes it in the RTL: every bench run passes, test=stall included, with a
+  mutant draw of 27 of 30 (one more proved equivalent) and 19 of 20 control before the frame FIFO load maps were
+  added, and both of its planted faults caught (runs/35-eco1-rescope.rst). It splits arbitration and data select
+  over two cycles (R27), selects with the route as the pick read it (R29), and placed from the floorplan keeps
+  +165.5 ps on its worst crossbar path (runs/31-xbar-pipeline.rst). No ECO on the released floorplan carries it:
+  on the release rebuilt at `e7ac28b` it planned 8,540 cells added and 3,433 removed, needed a legalizer reach
+  of 120 um, raised the wire length 57% and overflowed global routing by 232,718 over the whole band between the
+  partitions and the memories (runs/34-eco1-route.rst). It needs a new implementation of the top, which has not
+  been run.
+- ECO 1's physical patch is not finished. On the release built at `42bd872`, the plan proves 27,787 of 27,927
+  endpoints unchanged and adds 175 cells (60 registers) and removes 43, all in the resampler, with no old cell
+  moved and 290 nets to route. The detailed router, with every untouched net held as special wiring, left 2,249
+  markers after its first pass and 1,503 after its second, with 561 M1 and about 800 M2 spacing markers that did
+  not fall, and was stopped (runs/35-eco1-rescope.rst). The ECO's repair and final stages, GDS, sign-off run,
+  [frozen] exceptions, goal bounds, project scripts on the ECO'd top, hand-off, `--release` run and the tag
+  v1.1 do not exist, and `make signoff` stops at the ECO's patch step after release 1.0's steps, which pass.
+- ECO 1's coverage and mutant draw cannot run in sign-off while test=stall fails. On a copy of the design file
+  without test=stall (not committed) they give 99.654% of lines, 98.326% of branches, and a draw of 30 of 30 and
+  20 of 20 control mutants, at `138c5d7` (runs/35-eco1-rescope.rst). Survivors 9 and 96 of release 1.0 (frame FIFO
+  load, R26) are caught there by the maps that test=delays now holds at its end; survivor 27 (a fixed-order write
+  arbiter) by the write-to-read margin at the memory pins, and it is planted as a sign-off fault (R25).
+- Release 1.0's resampler sends a channel's outputs still in its pipeline to a new RS_CTRL's port and carrier
+  (design review R21). ECO 1 carries them from the lookup, so a slot that a channel leaves may be reused only 32
+  core cycles after the response to the RS_CTRL write; the collision that stopped an earlier attempt came from
+  test=packets enabling a channel into a carrier whose delay was still 0 (R24). This is in no layout yet.
+- Make warns that `flow/eco1.mk` overrides the ECO build folder's 5_route and 5_3_eco recipes when the synthesis
+  sub-make runs with that folder; no target is affected.
 - Sign-off's bench runs the resampler with a zero fraction, where a tap written late or overwritten early
   cannot reach the output; `tests/rs_delay_ends.py` checks the taps outside sign-off (runs/22-rs-delay-ends.rst).
 - The packet output offers each word for one cycle and re-offers it two cycles later, at most one word every
@@ -180,8 +179,18 @@ Run of record: `make signoff` at `93723e1` (runs/29-run-of-record.rst), routed a
 Release 1.0 is the run of record: the databases that `make signoff` at `93723e1` built and signed off
 (runs/29-run-of-record.rst), and the hand-off views and reports that it wrote from them (Hand-off, below). The
 release bars, `signoff run signoff/LEVEL.toml --release`, passed at both levels on those databases (SIGNOFF
-PASS, release true, no check left out; runs/29-run-of-record.rst). The release is tagged `v1.0`. The hand-off files
+PASS, release true, no check left out; runs/29-run-of-record.rst). Its sources are commit `93723e1` (tag `v1.0`). The hand-off files
 are build outputs and are not in the repository; `make signoff` or `make handoff` writes them again.
+
+## Release 1.1
+
+Release 1.1 is to be release 1.0's top with ECO 1 (`eco/eco1/`): the resampler's output destination in the RTL,
+brought into the released routed database by `make eco1`, and the testbench's twelfth run, test=stall, with the
+write-to-read margins at the memory pins and the held maps of test=delays. The partition does not change.
+Its sign-off configuration, `signoff/sbr_top_eco1.toml`, includes the locked limits of the top and adds a
+[frozen] table against the released database and goals on the size of the change. It cannot reach SIGNOFF PASS
+while test=stall fails, so release 1.1 will not be signed off for the crossbar's stall bound. It is not built:
+its patch does not yet route (Open, above), so it has no database, hand-off, targets table or tag.
 
 ## Building
 
