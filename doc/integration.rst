@@ -590,22 +590,22 @@ of the top, because no ECO on the released floorplan can carry it (runs/34-eco1-
      - runs/35-eco1-rescope.rst
    * - Cells added and removed by the ECO
      - none
-     - [FIGURE: cells added and removed by ECO 1 on the released top, make eco1]
-     - ECO 1 on the released top
+     - 175 added and 43 removed in the plan, no old cell moved
+     - runs/35-eco1-rescope.rst (unrouted)
    * - Nets routed again by the ECO
      - none
-     - [FIGURE: nets routed again by ECO 1 on the released top, make eco1]
-     - ECO 1 on the released top
+     - 290 touched nets in the plan
+     - runs/35-eco1-rescope.rst (unrouted)
    * - ``core_clk`` setup at SS, flops and memories
      - +27.5 ps (runs/29-run-of-record.rst)
-     - [FIGURE: core_clk setup at SS of the ECO'd top, make signoff-eco1]
+     - not yet measured
      - sign-off of the ECO'd top
    * - Hold at SS, TT and FF inside the macro
      - +14.8, +7.9 and +2.1 ps (runs/29-run-of-record.rst)
-     - [FIGURE: hold at SS, TT and FF of the ECO'd top, make signoff-eco1]
+     - not yet measured
      - sign-off of the ECO'd top
 
-The physical ECO of release 1.1 has not been run, so its rows above have no figures yet.
+ECO 1's patch has been planned and legalized on the released top, but its detailed routing left 1,503 router markers and did not converge (runs/35-eco1-rescope.rst), so release 1.1 has no routed database and its timing rows have no figures yet.
 
 
 What is not signed off

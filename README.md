@@ -101,8 +101,9 @@ the rest are weaknesses found by probes, reviews or reasoning):
   collision at word 51 of `u_ram0a`, and on the RTL as Yosys reads it gives 29 errors from 4,079 ns
   (runs/35-eco1-rescope.rst). The run stays in ECO 1's bench, so ECO 1's sign-off can end SIGNOFF OPEN at best.
 - The split crossbar (`eco/xbar/`) fixes it in the RTL: every bench run passes, test=stall included, with a
-  mutant draw of 27 of 30 (one more proved equivalent) and 19 of 20 control before the frame FIFO load maps were
-  added, and both of its planted faults caught (runs/35-eco1-rescope.rst). It splits arbitration and data select
+  mutant draw of 28 of 30 (one more proved equivalent) and 19 of 20 control, and both of its planted faults
+  caught (CI at `7125c57`, runs/35-eco1-rescope.rst). Its survivors are the frame FIFO load mutants 9 and 96,
+  which are expected to change no write on that crossbar (R26), and release 1.0's fixed-order arbiter (29, R25). It splits arbitration and data select
   over two cycles (R27), selects with the route as the pick read it (R29), and placed from the floorplan keeps
   +165.5 ps on its worst crossbar path (runs/31-xbar-pipeline.rst). No ECO on the released floorplan carries it:
   on the release rebuilt at `e7ac28b` it planned 8,540 cells added and 3,433 removed, needed a legalizer reach
@@ -113,7 +114,10 @@ the rest are weaknesses found by probes, reviews or reasoning):
   endpoints unchanged and adds 175 cells (60 registers) and removes 43, all in the resampler, with no old cell
   moved and 290 nets to route. The detailed router, with every untouched net held as special wiring, left 2,249
   markers after its first pass and 1,503 after its second, with 561 M1 and about 800 M2 spacing markers that did
-  not fall, and was stopped (runs/35-eco1-rescope.rst). The ECO's repair and final stages, GDS, sign-off run,
+  not fall, and was stopped (runs/35-eco1-rescope.rst). Of those markers 1,226 lie between a signal net and a
+  supply rail, and 514 of the 551 nets that they name are untouched nets that the router held as fixed shapes,
+  407 of them clock nets; the top's own ECO stage holds nets the same way without markers, and the cause of the
+  difference has not been found. The ECO's repair and final stages, GDS, sign-off run,
   [frozen] exceptions, goal bounds, project scripts on the ECO'd top, hand-off, `--release` run and the tag
   v1.1 do not exist, and `make signoff` stops at the ECO's patch step after release 1.0's steps, which pass.
 - ECO 1's coverage and mutant draw cannot run in sign-off while test=stall fails. On a copy of the design file
