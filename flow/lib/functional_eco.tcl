@@ -351,7 +351,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 source $::env(FLOW_DIR)/sbr_top/route.tcl
 set congestion $::flow::reports/eco1_grt_congestion.rpt
-pin_access
+
+# Leave pin access to the detailed router. A pin_access call here, with its own layer defaults, left 1,503
+# markers after two routing passes, 1,226 of them untouched clock and signal nets against the supply rails.
 if {[catch {global_route -congestion_report_file $congestion -congestion_iterations $::env(ECO_GRT_ITERATIONS) \
     -verbose} message]} {
   ::flow::log "eco: global routing failed: $message"
