@@ -377,4 +377,4 @@ at both levels on release 1.0's RTL, and those of R21 onwards name their run.
      - ``make eco1`` on the released top, runs/34-eco1-route.rst
      - decided. R22 stays open in release 1.1, whose sign-off will end SIGNOFF OPEN for test=stall
        (runs/35-eco1-rescope.rst). ECO 1's patch plans 175 cells added and 43 removed with no old cell moved, but
-       its detailed routing has not converged (runs/35-eco1-rescope.rst)
+       its routing still ends with three shorts (runs/35-eco1-rescope.rst)

@@ -591,11 +591,11 @@ of the top, because no ECO on the released floorplan can carry it (runs/34-eco1-
    * - Cells added and removed by the ECO
      - none
      - 175 added and 43 removed in the plan, no old cell moved
-     - runs/35-eco1-rescope.rst (unrouted)
+     - runs/35-eco1-rescope.rst (plan; routing not finished)
    * - Nets routed again by the ECO
      - none
      - 290 touched nets in the plan
-     - runs/35-eco1-rescope.rst (unrouted)
+     - runs/35-eco1-rescope.rst (plan; routing not finished)
    * - ``core_clk`` setup at SS, flops and memories
      - +27.5 ps (runs/29-run-of-record.rst)
      - not yet measured
@@ -605,7 +605,7 @@ of the top, because no ECO on the released floorplan can carry it (runs/34-eco1-
      - not yet measured
      - sign-off of the ECO'd top
 
-ECO 1's patch has been planned and legalized on the released top, but its detailed routing left 1,503 router markers and did not converge (runs/35-eco1-rescope.rst), so release 1.1 has no routed database and its timing rows have no figures yet.
+ECO 1's patch has been planned, legalized and routed on the released top, but its routing ends with three shorts and its hold repair and sign-off have not been run (runs/35-eco1-rescope.rst), so release 1.1 has no finished database and its timing rows have no figures yet.
 
 
 What is not signed off

@@ -125,9 +125,9 @@ Every added register belongs to the resampler (``issue_port``, ``issue_carrier``
 ``look_carrier`` and the ``stage_carrier`` pipeline). Framer 3 is not rebuilt this time. Global routing of the
 290 touched nets found 2,207 clock nets, now that the patch step reads the constraints, and no overflow.
 
-Detailed routing did not converge. With every untouched net held as special wiring, the router's first pass
-left 2,249 markers and its second 1,503, and the 561 M1 and about 800 M2 spacing markers did not fall between
-the passes. The first run was stopped in its third pass. A second run with ``ECO1_DRT_ITERATIONS=1`` wrote the
+Detailed routing first did not converge. With every untouched net held as special wiring, the router's first
+pass left 2,249 markers and its second 1,503, and the 561 M1 and about 800 M2 spacing markers did not fall
+between the passes. The first run was stopped in its third pass. A second run with ``ECO1_DRT_ITERATIONS=1`` wrote the
 marker report after the same two passes::
 
     Viol/Layer          M1     M2     V2     M3     V3     M5     M6
@@ -142,23 +142,64 @@ marker report after the same two passes::
 Of the 1,503 markers, 1,226 lie between a signal net and a supply rail (VDD or VSS). They name 551 signal nets,
 and only 37 of them are among the 290 nets that the patch touched. 407 are clock nets (``clknet_*``, the framers'
 ``entry_clock`` leaves, ``core_clock``, the gated ``frame_clock`` and ``rs_ctrl_clock`` nets), which the patch
-did not change and which the router held as fixed shapes, so it could not repair them. The top's own ECO stage
-holds nets the same way and ended with no marker on 16 nets in release 1.0 (``29-run-of-record.rst``). The
-functional patch differs from it in running ``pin_access`` and a global route of every net before the hold, and
-in the much wider area that its 290 nets open to the router. Which of these puts held clock shapes within
-spacing of the rails has not been found. The next step is to compare the held shapes of one marked net (for
-example ``u_xbar.g_link[3].frame_clock`` at 161.57, 18.10 um on M1) with its released wire.
+did not change. The top's own ECO stage holds nets the same way and ended with no marker on 16 nets in release 1.0
+(``29-run-of-record.rst``), so two differences of the functional patch were tried, each with two routing passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch step
+     - Markers after pass 1
+     - Markers after pass 2
+     - M1 / M2 spacing after the last pass
+   * - untouched nets held, ``pin_access`` before global routing
+     - 2,249
+     - 1,503
+     - 561 / 806
+   * - untouched nets not held, ``pin_access`` before global routing
+     - 2,116
+     - stopped
+     - 561 / 818
+   * - untouched nets held, no ``pin_access`` call
+     - 490
+     - 87
+     - 0 / 4
+
+The separate ``pin_access`` call was the cause. The router then reuses the access that the call computed with
+its own defaults, and those vias meet the rails. Without it the router finds pin access itself, as in the top's
+ECO stage, and each pass took about half a minute. ``flow/lib/functional_eco.tcl`` no longer calls it.
+With that change, ``make signoff-eco1 THREADS=14`` at ``3cb3f7e`` routed the patch in 64 passes (490, 87, 41, 13,
+5, then 3 to 5 markers) and stopped with three M2 shorts, each between a new net of the patch and an untouched
+net that was held::
+
+    violation type: Short
+        srcs: net:_34932_ net:eco1_net32
+        bbox = (195.1690, 16.8120) - (195.1790, 16.8300) on Layer M2
+    violation type: Short
+        srcs: net:_28962_ net:eco1_net107
+    violation type: Short
+        srcs: net:_29659_ net:net5557
+
+The router cannot move a held net, so these stay. The next step is to free the wires of the untouched nets
+that a marker names and route them again with the patch's nets, as a scripted round of the patch step.
+
+The top's ECO stage then timed the patched database, extracted, in both modes at SS, TT and FF
+(``5_3_eco_before_func.txt``). Setup holds as in release 1.0 (``core_clk`` 0.0 ps at the lockup latches, +997.0
+ps on ``cpri_clk``). Hold misses at 15 endpoints, worst -43.0 ps at SS on ``u_xbar.route_target[36]``'s scan
+input, and the new resampler registers (``stage_port``, ``stage_carrier``) miss by up to 28.5 ps at FF, since
+the patch places them without hold repair. The stage planned 44 hold buffers on those 15 endpoints. REPAIR_RESULT
 
 .. image:: images/sbr_top_eco1_route_35.png
 
-The picture (``flow/probe/eco_markers_picture.tcl`` on the ECO's ``5_route.odb``, east half of the top) shows the
-115 added cells that it found by name and the 551 nets that the markers name, spread over the whole logic band.
+The picture (``flow/probe/eco_markers_picture.tcl`` on the first run's ``5_route.odb``, east half of the top) shows
+the 115 added cells that it found by name and the 551 nets that that run's markers name, spread over the whole
+logic band.
 
 Not run
 -------
 
-The ECO's repair and final stages, its GDS, ``make eco1-frozen``, the goal bounds (``signoff/sbr_top_eco1.toml``
-keeps none), the ECO's sign-off run, the project's scripts on the ECO'd top, its hand-off and ``signoff run
---release`` on it, a netlist simulation of release 1.1, and a new implementation of the top with the split
-crossbar. ``make signoff`` at this commit runs release 1.0's steps and then ECO 1's patch step, whose detailed
-routing does not converge.
+The ECO's hold repair and routing round, final stage and GDS had not finished when this was written, and
+``make eco1-frozen``, the goal bounds (``signoff/sbr_top_eco1.toml`` keeps none), the ECO's sign-off run, the
+project's scripts on the ECO'd top, its hand-off and ``signoff run --release`` on it were not run. Nor were a
+netlist simulation of release 1.1 and a new implementation of the top with the split crossbar. ``make signoff``
+at this commit runs release 1.0's steps and then ECO 1's, whose patch step ends with the three shorts above.

@@ -425,12 +425,12 @@ on the routed top of the run of record (``29-run-of-record.rst``, commit ``359be
      - 0 (release router)
      - 9,872.2 (ECO, placed)
    * - ``35-eco1-rescope.rst``, release 1.0 rebuilt, ECO 1 re-scoped
-     - ``42bd872`` (release), ECO 1 of ``138c5d7``
+     - ``42bd872`` (release), ECO 1 of ``3cb3f7e``
      - both
-     - release 1.0 signed off again; ECO 1 (resampler only) legal, routed with markers
-     - -
-     - -
-     - -
+     - release 1.0 signed off again; ECO 1 (resampler only) legal and routed, timed before repair
+     - 0.0 (ECO, latches)
+     - 0
+     - -43.0 (ECO, before repair)
      - 0 (ECO global route)
-     - 0 (release router); 1,503 (ECO router, two passes)
+     - 0 (release router); 3 shorts (ECO router)
      - -

@@ -20,7 +20,7 @@ start = "build/sbr_top/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # Goals on the size of the change (cells added and removed, nets routed again) follow from the routed patch,
-# which does not exist yet: the plan adds 175 cells and removes 43, and its routing has not converged (runs/35)
+# which does not exist yet: the plan adds 175 cells and removes 43, and its routing ends with three shorts (runs/35)
 
 # Survivor 27 of the top's draw (one memory's write arbiter with a fixed order), which slips past a check of
 # write-before-read order, so that the write-to-read margin at the memory pins is seen to catch it

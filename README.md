@@ -29,9 +29,9 @@ crossbar that releases 1.0 and 1.1 share can drop frames and read wrong samples 
 phases (design review R22). Its fix, the split crossbar in `eco/xbar/`, passes every bench run, but no ECO on the
 released floorplan can carry it (runs/34-eco1-route.rst), so it waits for a new implementation of the top, and
 test=stall stays in ECO 1's bench as a failing run. On the released top, ECO 1's patch adds 175 cells and removes
-43 with no old cell moved, but its detailed routing with every untouched net held did not converge
-(runs/35-eco1-rescope.rst). ECO 1's database, sign-off run, scripts and hand-off therefore do not exist yet, and
-`make signoff` stops at the ECO's patch step (Open, below).
+43 with no old cell moved, and routes with three M2 shorts against held untouched nets left
+(runs/35-eco1-rescope.rst). ECO 1's finished database, sign-off run, scripts and hand-off therefore do not exist
+yet (Open, below).
 
 RTL freeze is declared at commit `b2268ba`. Later RTL changes need a reason from a report, a review or a
 failing test. Changes since: `u_cfg.group_q` carries `(* fsm_encoding = "none" *)`, because synthesis
@@ -112,14 +112,15 @@ the rest are weaknesses found by probes, reviews or reasoning):
   been run.
 - ECO 1's physical patch is not finished. On the release built at `42bd872`, the plan proves 27,787 of 27,927
   endpoints unchanged and adds 175 cells (60 registers) and removes 43, all in the resampler, with no old cell
-  moved and 290 nets to route. The detailed router, with every untouched net held as special wiring, left 2,249
-  markers after its first pass and 1,503 after its second, with 561 M1 and about 800 M2 spacing markers that did
-  not fall, and was stopped (runs/35-eco1-rescope.rst). Of those markers 1,226 lie between a signal net and a
-  supply rail, and 514 of the 551 nets that they name are untouched nets that the router held as fixed shapes,
-  407 of them clock nets; the top's own ECO stage holds nets the same way without markers, and the cause of the
-  difference has not been found. The ECO's repair and final stages, GDS, sign-off run,
-  [frozen] exceptions, goal bounds, project scripts on the ECO'd top, hand-off, `--release` run and the tag
-  v1.1 do not exist, and `make signoff` stops at the ECO's patch step after release 1.0's steps, which pass.
+  moved (12.4 um at most) and 290 nets to route, with no global-routing overflow. Its detailed routing, with every
+  untouched net held, ends after 64 passes with three M2 shorts between new nets and held untouched nets, which
+  the router cannot move; the next step is to free the named nets and route again (runs/35-eco1-rescope.rst). An
+  earlier form of the patch step called `pin_access` before routing and left 1,503 markers on untouched nets.
+  Timed before repair, the patched top meets setup as release 1.0 does and misses hold at 15 endpoints, worst
+  -43.0 ps at SS, on the resampler's new registers and scan inputs whose chain the patch joined; the top's ECO
+  stage plans 44 hold buffers for them. The ECO's final stage and GDS, [frozen] exceptions, goal bounds, sign-off
+  run, project scripts on the ECO'd top, hand-off, `--release` run and the tag v1.1 do not exist, and `make
+  signoff` runs release 1.0's steps, which pass, and then ECO 1's, whose patch step ends with those shorts.
 - ECO 1's coverage and mutant draw cannot run in sign-off while test=stall fails. On a copy of the design file
   without test=stall (not committed) they give 99.654% of lines, 98.326% of branches, and a draw of 30 of 30 and
   20 of 20 control mutants, at `138c5d7` (runs/35-eco1-rescope.rst). Survivors 9 and 96 of release 1.0 (frame FIFO
