@@ -187,7 +187,7 @@ The top's ECO stage then timed the patched database, extracted, in both modes at
 (``5_3_eco_before_func.txt``). Setup holds as in release 1.0 (``core_clk`` 0.0 ps at the lockup latches, +997.0
 ps on ``cpri_clk``). Hold misses at 15 endpoints, worst -43.0 ps at SS on ``u_xbar.route_target[36]``'s scan
 input, and the new resampler registers (``stage_port``, ``stage_carrier``) miss by up to 28.5 ps at FF, since
-the patch places them without hold repair. The stage planned 44 hold buffers on those 15 endpoints. REPAIR_RESULT
+the patch places them without hold repair. The stage planned 44 hold buffers on those 15 endpoints.
 
 .. image:: images/sbr_top_eco1_route_35.png
 
