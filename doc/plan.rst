@@ -823,10 +823,8 @@ is the time that the worst sample keeps between its write and its read, or betwe
      - 39
      - 8.0 ns
 
-test=delays runs every resampled end at the worst start s of the carrier's reads, with every sample checked
-exactly. It runs the direct ends in the same way, except that it takes the direct low ends of carriers 0, 2 and 3
-one sample higher (30, 19 and 15), the direct high end of carrier 4 one sample lower (43), and not the direct low
-end of carrier 5.
+test=delays runs every end in this table, direct and resampled, at the worst start s of the carrier's reads,
+with every sample checked exactly.
 
 The ranges of resampled carriers do not depend on the release phase, because their writes are paced by the CPRI
 count. They hold for the resampler's pipeline as built, and a change of its depth moves them. The delays 30 to 39
@@ -851,41 +849,58 @@ lanes, as CPRI sample F + D + 9, counted in sample periods from the start of the
 The 9 samples are the same for every carrier and include the 8.67 sample periods from block 0 on the lanes to the
 release edge.
 
-test=delays routes the six streams of link 0 directly to port 0 and programs the delays below. Each carrier
-starts at its first delay and is changed to its second in traffic. The delays before a carrier in its memory set
-its start s, so memory A goes from all low ends to all high ends, and memory B holds carrier 4 one sample inside
-its high end to give carrier 5 its latest start. Every end but the low end of carrier 5 and the high end of
-carrier 4 is run at its worst start, and the direct low ends of carriers 0, 2 and 3 are run one sample above the
-range (`Range`_). The run ends with links 1 and 2 started and every stream of links 0 to 2
+test=delays routes streams 0 to 3 of link 0 directly to carriers 0 to 3 of port 0, stream 4 to carrier 4 of
+port 1 and stream 5 to carrier 5 of port 2, and programs the delays below. Each carrier starts at its first delay
+and is changed to its second in traffic, and carrier 0 then moves to its third. The delays before a carrier in its
+memory set its start s. Memory A of port 0 carries three streams, so at the low ends of carriers 1 and 2 their
+writes also wait for one and two writes of the same link. Carrier 0 starts at 46, an even delay that gives carriers
+1 and 2 their earliest starts, and carriers 1 and 2 keep their high ends while carrier 0 moves from its low end to
+its high end. Carriers 3 to 5 are alone in their memories. The carriers read before carriers 4 and 5 carry no
+stream, and they get even delays beside a low end and odd delays beside a high end. Every direct end of `Range`_
+is run at its worst start. The run ends with links 1 and 2 started and every stream of links 0 to 2
 routed direct, stream k of link l to carrier k of port l and every stream 5 to memory A of port 3, whose three
 carriers are then requested in the same cycle of every even frame. Last, link 3 starts and 18 streams of the four
 links take a map in which link 2 issues all six streams. Its sixth stream feeds carrier 1 of port 2 at the low
 end of 24, at the worst start of 15.
 
-.. list-table:: Delays of test=delays
+.. list-table:: Direct delays of test=delays
    :header-rows: 1
 
    * - Carrier
+     - Port
      - First delay
      - Second delay
+     - Third delay
    * - 0
-     - 30 (Dmin + 1)
+     - 0
+     - 46
+     - 29 (Dmin)
      - 63 (Dmax)
    * - 1
+     - 0
      - 24 (Dmin, s = 15)
      - 59 (Dmax, s = 16)
+     - 59 (Dmax, s = 16)
    * - 2
-     - 19 (Dmin + 1, s = 31)
+     - 0
+     - 18 (Dmin, s = 31)
+     - 54 (Dmax, s = 33)
      - 54 (Dmax, s = 33)
    * - 3
+     - 0
      - 50 (Dmax)
-     - 15 (Dmin + 1)
+     - 14 (Dmin)
+     - 14 (Dmin)
    * - 4
+     - 1
      - 9 (Dmin, s = 60)
-     - 43 (Dmax - 1, s = 61)
+     - 44 (Dmax, s = 61)
+     - 44 (Dmax, s = 61)
    * - 5
-     - 39 (Dmax, s = 77)
+     - 2
      - 39 (Dmax, s = 78)
+     - 3 (Dmin, s = 76)
+     - 3 (Dmin, s = 76)
 
 test=delays then passes streams 0 to 3 of link 0 through resampler channels 0 to 3 in fixed-delay mode (step of
 one, ``rs_delay`` 11, no fraction) and gives the resampled carriers below the ends of their ranges, first delay
@@ -893,8 +908,9 @@ and then second delay in traffic, with every sample checked exactly. Afterwards 
 two rows. Each end is taken at the carrier's worst start s. The carriers read before it in its memory carry no
 stream and get even delays beside a minimum and odd delays beside a maximum. Carriers 1 and 4, whose minimum has
 the smallest margin, go to channel 3, whose output comes last in a round, and carrier 3, whose maximum has the
-smallest margin, to channel 0, whose output comes first. The other runs give resampled carriers the middle of
-their ranges.
+smallest margin, to channel 0, whose output comes first. Carriers 4 and 5 of ports 1 and 2 stay direct at their
+third delays meanwhile, and their starts move with the delays of the resampled rows before them. The other runs
+give resampled carriers the middle of their ranges.
 
 .. list-table:: Resampled ends of test=delays
    :header-rows: 1

@@ -1173,6 +1173,13 @@
     set_delay(port, carrier, delay);
   endtask
 
+  // Print the delay and read start of each directly routed carrier of test=delays
+  function automatic void note_direct_delays(int direct_port [CARRIERS]);
+    for (int c = 0; c < CARRIERS; c++)
+      note($sformatf("port %0d carrier %0d delay %0d, s = %0d", direct_port[c], c, cfg_delay[direct_port[c]][c],
+                     read_start(direct_port[c], c)));
+  endfunction
+
   // Route map at the stall allowance, port and carrier of stream s of link l at 6l + s, -1 for none
   localparam int ALLOWANCE_PORT [LINKS * STREAMS] = '{-1, 2, 1, 3, 0, -1,  3, 1, 3, -1, 2, 1,
                                                       2, 3, 3, 1, 1, 2,   -1, 2, -1, -1, 1, 0};
@@ -1180,51 +1187,61 @@
                                                          3, 4, 5, 5, 1, 1,   -1, 4, -1, -1, 2, 3};
 
   // Delays at both ends of each carrier's range, changed in traffic
-  // Every end but the low end of carrier 5 and the high end of carrier 4 is taken at the worst start s of its
-  // reads, which the parities of the delays before it in its memory set: memory A goes from all low ends to all
-  // high ends, and memory B from (high, low, high) to (low, high - 1, high). Carrier 5 keeps its delay and must
-  // pass its neighbours' shadow loads undisturbed. Streams 0 to 3 then pass the resampler, whose channels take
-  // the rows of rs_port and rs_carrier in two rounds: rows 0 to 3 on channels 0 to 3, then rows 4 and 5 on
-  // channels 2 and 3. Carriers 1 and 4, whose low ends are the tightest, go to channel 3, the last output of a
-  // count, and carrier 3, whose high end is the tightest, to channel 0, the first.
+  // Stream c of link 0 feeds carrier c of port 0, except streams 4 and 5, which feed carrier 4 of port 1 and
+  // carrier 5 of port 2. Every end is taken at the worst start s of its carrier's reads, which the parities of the
+  // delays before it in its memory set. Memory A of port 0 holds streams 0 to 2, so at their low ends carrier 2's
+  // write waits for two others and carrier 1's for one. It goes from (even, low, low) to (low, high, high) and then
+  // (high, high, high), where carriers 1 and 2 must pass carrier 0's shadow load undisturbed. Carriers 3 to 5 sit
+  // alone in their memories, and the carriers before them, which carry no stream, take the parities that
+  // set_end_delay gives. Streams 0 to 3 then pass the resampler, whose channels take the rows of rs_port and
+  // rs_carrier in two rounds: rows 0 to 3 on channels 0 to 3, then rows 4 and 5 on channels 2 and 3. Carriers 4
+  // and 5 stay direct and must pass the shadow loads of the resampled rows before them. Carriers 1 and 4, whose
+  // resampled low ends are the tightest, go to channel 3, the last output of a count, and carrier 3, whose
+  // resampled high end is the tightest, to channel 0, the first.
   task automatic test_delays();
-    int first [CARRIERS];
-    int second [CARRIERS];
+    int direct_port [CARRIERS] = '{0, 0, 0, 0, 1, 2};
     int rs_port [6] = '{1, 1, 3, 2, 3, 2};
     int rs_carrier [6] = '{3, 0, 2, 1, 5, 4};
     int rs_row_channel [6] = '{0, 1, 2, 3, 2, 3};
     bit rs_first_max [6] = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0};
-    for (int c = 0; c < 3; c++) begin
-      first[c] = end_min(c, 1'b0);
-      second[c] = end_max(c, 1'b0);
-    end
-    first[3] = end_max(3, 1'b0);
-    second[3] = end_min(3, 1'b0);
-    first[4] = end_min(4, 1'b0);
-    second[4] = end_max(4, 1'b0) - 1;
-    first[5] = end_max(5, 1'b0);
-    second[5] = end_max(5, 1'b0);
     if (delay_outside != 0) note($sformatf("ends moved %0d samples outside the range", delay_outside));
     start_design(4'b0001);
-    for (int s = 0; s < STREAMS; s++) set_delay(0, s, first[s]);
-    for (int s = 0; s < STREAMS; s++) note($sformatf("carrier %0d delay %0d, s = %0d", s, first[s], read_start(0, s)));
-    wait_delays_loaded();
-    for (int s = 0; s < STREAMS; s++) set_route(0, s, direct_route(0, s));
-    start_checking(4'b0001);
-    wait_slots(EMB_FRAMES, RECOVERY_TIMEOUT_NS, "first delays");
 
-    for (int s = 0; s < STREAMS; s++) begin
-      if (second[s] == first[s]) continue;
-      slot_armed[s] = 1'b0;
-      set_delay(0, s, second[s]);
-    end
-    for (int s = 0; s < STREAMS; s++)
-      note($sformatf("carrier %0d delay %0d to %0d, s = %0d", s, first[s], second[s], read_start(0, s)));
+    // Write the first ends, then route the streams there
+    set_delay(0, 0, delay_middle(0, 1'b0) / 2 * 2);
+    set_delay(0, 1, end_min(1, 1'b0));
+    set_delay(0, 2, end_min(2, 1'b0));
+    set_end_delay(0, 3, end_max(3, 1'b0), 1'b1);
+    set_end_delay(1, 4, end_min(4, 1'b0), 1'b0);
+    set_end_delay(2, 5, end_max(5, 1'b0), 1'b1);
+    note_direct_delays(direct_port);
+    wait_delays_loaded();
+    for (int c = 0; c < CARRIERS; c++) set_route(0, c, direct_route(direct_port[c], c));
+    start_checking(4'b0001);
+    wait_slots(EMB_FRAMES, RECOVERY_TIMEOUT_NS, "first direct ends");
+
+    // Change every carrier to its other end in traffic
+    for (int c = 0; c < CARRIERS; c++) slot_armed[CARRIERS * direct_port[c] + c] = 1'b0;
+    set_delay(0, 0, end_min(0, 1'b0));
+    set_delay(0, 1, end_max(1, 1'b0));
+    set_delay(0, 2, end_max(2, 1'b0));
+    set_end_delay(0, 3, end_min(3, 1'b0), 1'b0);
+    set_end_delay(1, 4, end_max(4, 1'b0), 1'b1);
+    set_end_delay(2, 5, end_min(5, 1'b0), 1'b0);
+    note_direct_delays(direct_port);
     map_slots();
     #(SETTLE_NS);
-    for (int s = 0; s < STREAMS; s++)
-      if (second[s] != first[s]) arm_slot(s);
-    wait_slots(EMB_FRAMES, RECOVERY_TIMEOUT_NS, "changed delays");
+    for (int c = 0; c < CARRIERS; c++) arm_slot(CARRIERS * direct_port[c] + c);
+    wait_slots(EMB_FRAMES, RECOVERY_TIMEOUT_NS, "changed direct ends");
+
+    // Move carrier 0 to its high end under carriers 1 and 2
+    slot_armed[0] = 1'b0;
+    set_delay(0, 0, end_max(0, 1'b0));
+    note_direct_delays(direct_port);
+    map_slots();
+    #(SETTLE_NS);
+    arm_slot(0);
+    wait_slots(EMB_FRAMES, RECOVERY_TIMEOUT_NS, "carrier 0 at its high end");
 
     /*verilator unroll_disable*/
     for (int round = 0; round < 2; round++) begin
@@ -1286,8 +1303,9 @@
     for (int p = 0; p < PORTS; p++)
       for (int c = 0; c < CARRIERS; c++) set_delay(p, c, delay_middle(c, 1'b0));
     wait_delays_loaded();
-    for (int ch = 0; ch < CHANNELS; ch++) set_route(0, ch, direct_route(0, ch));
+    for (int s = 0; s < STREAMS - 1; s++) set_route(0, s, direct_route(0, s));
     set_route(0, 5, direct_route(3, 0));
+
     // Disable each channel at its own port and carrier. A channel's outputs already in its pipeline are written
     // where RS_CTRL points when they leave it.
     for (int ch = 0; ch < CHANNELS; ch++) begin

@@ -146,16 +146,16 @@
   endfunction
 
   // Delay range in samples for the reference phase
-  // The low ends are the same for direct and resampled carriers. The resampler writes its outputs later than a
-  // link's earliest direct write, so three resampled high ends are one sample higher.
+  // The resampler writes its outputs later than a link's latest and earliest direct writes, so four resampled low
+  // ends and three resampled high ends are one sample higher than the direct ones.
   function automatic int delay_min(int carrier, bit resampled);
     case (carrier)
-      0: return 30;
+      0: return resampled ? 30 : 29;
       1: return 24;
-      2: return 19;
-      3: return 15;
+      2: return resampled ? 19 : 18;
+      3: return resampled ? 15 : 14;
       4: return 9;
-      default: return 4;
+      default: return resampled ? 4 : 3;
     endcase
   endfunction
 
@@ -174,9 +174,9 @@
   // overwrite at the high end
   function automatic real margin_min(int carrier);
     case (carrier)
-      0, 3: return 6.6;
-      1, 4: return 1.2;
-      default: return 3.9;
+      0, 3: return 3.1;
+      1, 4: return 5.8;
+      default: return 0.39;
     endcase
   endfunction
 

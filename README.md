@@ -93,9 +93,6 @@ by tests, probes or reasoning):
   is ready) are reachable: they take a frame one core cycle later when it becomes visible before the crossbar has
   finished a frame with resampled streams. No bench run can see it, because every write stays before the latest
   write of the specification, and they are not proved equivalent (runs/37-round-robin.rst).
-- test=delays runs the direct low ends of carriers 0, 2 and 3 one sample above the range that the specification
-  now gives (30, 19 and 15 against 29, 18 and 14), and not the direct low end of carrier 5 (3). Its tables still
-  carry release 1.0's margins.
 - A chip simulation has the sample RAM's slot check only from the second of two hyperframe pulses that agree on
   the count's ring phase, so a collision before that pulse is not reported.
 - After a CPRI reset the count's epoch bit reads 1 before the first pulse, whatever it read before the reset.
