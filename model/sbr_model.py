@@ -139,6 +139,10 @@ def crc12_bytes(data):
 
 # Sync word
 
+COMMAND_POSITIONS = {16: 6, 17: 5, 18: 4, 20: 3, 24: 2, 25: 1, 26: 0}
+PILOT = [0, 0, 0, 0, 1]
+
+
 def sync_word(crc, eoemb, command=0):
     """32 sync bits of one multiblock, position 0 first."""
     bits = [0] * 32
@@ -146,17 +150,15 @@ def sync_word(crc, eoemb, command=0):
         for j in range(3):
             bits[4 * group + j] = (crc >> (11 - 3 * group - j)) & 1
         bits[4 * group + 3] = 1
-    bits[16] = (command >> 6) & 1
-    bits[17] = (command >> 5) & 1
-    bits[18] = (command >> 4) & 1
+
+    # Command bits 6 to 4 at 16 to 18, bit 3 at 20, bits 2 to 0 at 24 to 26
+    for position, bit in COMMAND_POSITIONS.items():
+        bits[position] = (command >> bit) & 1
     bits[19] = 1
-    bits[20] = (command >> 3) & 1
-    bits[21] = (command >> 2) & 1
+    bits[21] = 0
     bits[22] = eoemb & 1
     bits[23] = 1
-    bits[24] = (command >> 1) & 1
-    bits[25] = command & 1
-    bits[26:32] = [0, 0, 0, 0, 0, 1]
+    bits[27:32] = PILOT
     return bits
 
 
@@ -165,9 +167,11 @@ def parse_sync_word(bits):
     for group in range(4):
         for j in range(3):
             crc = (crc << 1) | bits[4 * group + j]
-    command = (bits[16] << 6) | (bits[17] << 5) | (bits[18] << 4) | (bits[20] << 3) | (bits[21] << 2)
-    command |= (bits[24] << 1) | bits[25]
-    fixed_ok = all(bits[p] == 1 for p in (3, 7, 11, 15, 19, 23)) and bits[26:32] == [0, 0, 0, 0, 0, 1]
+    command = 0
+    for position, bit in COMMAND_POSITIONS.items():
+        command |= bits[position] << bit
+    fixed_ok = (all(bits[p] == 1 for p in (3, 7, 11, 15, 19, 23)) and bits[21] == 0
+                and bits[27:32] == PILOT)
     return {"crc": crc, "eoemb": bits[22], "command": command, "fixed_ok": fixed_ok}
 
 

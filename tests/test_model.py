@@ -120,6 +120,14 @@ def test_crc(cases):
 
 
 def test_sync_word(cases):
+    # Check each command bit at its position in the plan's sync word table
+    command_positions = {6: 16, 5: 17, 4: 18, 3: 20, 2: 24, 1: 25, 0: 26}
+    base = model.sync_word(0, 0)
+    for bit, position in command_positions.items():
+        changed = [j for j, (a, b) in enumerate(zip(base, model.sync_word(0, 0, 1 << bit))) if a != b]
+        expect(changed == [position], f"command bit {bit} at positions {changed}, not {position}")
+    expect(base[21] == 0 and base[27:32] == [0, 0, 0, 0, 1], "position 21 or the pilot is wrong")
+
     rng = random.Random(3)
     for _ in range(200):
         crc = rng.getrandbits(12)
@@ -132,7 +140,7 @@ def test_sync_word(cases):
         for end in range(32, 64):
             if stream[end - 4:end + 1] == [0, 0, 0, 0, 1]:
                 expect(end == 63, f"pilot pattern ends at position {end - 32}")
-    return "fields round trip, pilot ends only at position 31"
+    return "command bits at the table's positions, fields round trip, pilot ends only at position 31"
 
 
 # Link

@@ -96,8 +96,6 @@ by tests, probes or reasoning):
 - A chip simulation has the sample RAM's slot check only from the second of two hyperframe pulses that agree on
   the count's ring phase, so a collision before that pulse is not reported.
 - After a CPRI reset the count's epoch bit reads 1 before the first pulse, whatever it read before the reset.
-- The model's `sync_word()` still puts the sync word's command bits at the plan's earlier positions. The receiver
-  ignores them and the testbench sends zeros there, so no check depends on it.
 - The top's bench takes about 52 s of the CI's sign-off bench check, above the 40 s that a short run aims at.
 - Sign-off's bench runs the resampler with a zero fraction, where a tap written late or overwritten early cannot
   reach the output; `tests/rs_delay_ends.py` checks the taps outside sign-off (runs/22-rs-delay-ends.rst).
