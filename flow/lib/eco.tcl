@@ -3,6 +3,11 @@
 source [file dirname [info script]]/common.tcl
 source $::flow::block_dir/eco.tcl
 
+# How the changed nets are routed: "held", with every untouched net held as fixed
+# special wiring, or "all", with every signal net routed again on its guides.
+if {![info exists ::env(ECO_ROUTE)]} {
+  set ::env(ECO_ROUTE) held
+}
 set step $::env(ECO_STEP)
 set corners $::env(CORNERS)
 set margin $::env(ECO_HOLD_MARGIN_PS)
@@ -459,6 +464,21 @@ foreach point [$block getAccessPoints] {
   odb::dbAccessPoint_destroy $point
 }
 
+# With ECO_ROUTE all, every signal net is routed again on its kept global-route guides.
+# On the top, holding the untouched nets (below) left its 1,110 touched nets with 10,878
+# router markers after the first pass and 8,632 at 70% of the second, far from converging.
+if {$::env(ECO_ROUTE) eq "all"} {
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+  ::flow::log "eco: wires of all $unrouted routed nets removed, their guides kept"
+}
+
 # Hold every routed net while the unrouted ones are routed. A plain incremental route
 # checks and repairs the whole die, and so reroutes nets that the ECO never touched:
 # on the partition, its first pass took an hour at 3 threads and found 542 markers on
@@ -484,7 +504,7 @@ foreach net [$block getNets] {
 ::flow::log "eco: [expr {[llength $held] / 4}] routed nets held as special wiring"
 
 set violations $::flow::reports/5_3_eco_drc.rpt
-detailed_route -output_drc $violations -verbose 1
+detailed_route -output_drc $violations -drc_report_iter_step 5 -verbose 1
 set markers [drt::detailed_route_num_drvs]
 
 # Release the held nets with their own wires and guides.

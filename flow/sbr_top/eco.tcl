@@ -12,3 +12,7 @@ foreach link {u_link0 u_link1 u_link2 u_link3} {
   lappend ::env(ECO_PAD_PINS) "$link/scan_in\[0\]" "$link/scan_in\[1\]"
 }
 set ::env(ECO_PAD_CELLS) 1
+
+# Route every signal net again on its guides after the repair, since the ECO's new cells
+# are many (757 in run 36) and holding the untouched wires did not converge.
+set ::env(ECO_ROUTE) all
