@@ -551,8 +551,9 @@ Sources after the run of record
 
 Every figure of this document comes from the macro that the run of record built at ``93723e1``. The sources now
 differ from that macro in the points below. A new implementation of both levels from them has signed off the
-partition and routed the top, whose ECO stage has not finished (``runs/36-repairs.rst``), so no finished macro
-carries them yet, and the physical and timing figures above do not cover them.
+partition (``runs/36-repairs.rst``) and taken the top to GDS (``runs/38-top-eco-reroute.rst``). That top is not
+signed off. It misses setup at SS by 43.9 ps, hold at FF by 4.8 ps and the slew limit at 121 pins, and its clock
+reaches the top's registers up to 527.4 ps after the port. The physical and timing figures above do not cover it.
 
 * The crossbar is the one that the specification gives (Crossbar and route table). A direct write waits at most
   two cycles at its memory, no route map drops frames, and the delay ranges are those of the specification
@@ -582,5 +583,5 @@ remain:
   158.8 to 163.0 ps at the lane registers), since the partition's root clock buffer sees 93 ps of slew through
   the top's clock mux. Every check passes with it, and it has not been mended in the clock tree stage.
 
-The changes listed in Sources after the run of record have no finished top, sign-off run of the top or hand-off
-yet.
+The changes listed in Sources after the run of record have no signed-off top yet, so no hand-off of them is
+given here.

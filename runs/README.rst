@@ -9,7 +9,7 @@ reduced with ``convert -resize 900x -colors 64``. ``signoff.csv`` holds the main
 --record`` wrote, against which sign-off's ``record`` check compares every later run (2%): the partition's
 rows from ``signoff run signoff/sbr_link.toml --record`` on the repaired partition (``36-repairs.rst``, which
 rebuilt the same database), the top's from ``signoff run signoff/sbr_top.toml --record``
-on the routed top of the run of record (``29-run-of-record.rst``, commit ``359be9d``).
+on the final top of ``38-top-eco-reroute.rst`` (commit ``c499a39``, with the testbench of ``0028e05``).
 
 .. list-table::
    :header-rows: 1
@@ -455,3 +455,13 @@ on the routed top of the run of record (``29-run-of-record.rst``, commit ``359be
      - -
      - -
      - -
+   * - ``38-top-eco-reroute.rst``, the top's ECO with every net routed again, final stage and sign-off
+     - ``c499a39``
+     - ``sbr_top``
+     - GDS and sign-off run: SIGNOFF FAIL (slack, electrical)
+     - -43.9
+     - -57.1
+     - -4.8 (FF)
+     - 0
+     - 0 (router), clean (sign-off DRC)
+     - 10,344.4

@@ -31,10 +31,11 @@ The sources hold release 1.0's design with six repairs (design review R21, R22, 
 
 Run 36 implements both levels again from these sources (runs/36-repairs.rst), with the frozen outlines and the
 flow of `1988f98`. The partition is routed and signed off: SIGNOFF PASS, 28 checks, with every figure
-below. The top is placed, its clocks are built, and it is routed with no router marker, but its ECO stage has not
-finished, with hold and slew still failing, so it has no final database, GDS, sign-off
-run, project scripts or hand-off. The top is not signed off, and neither are these sources as a whole. Two of the
-top's targets are already missed by the layout (starting utilization and insertion delay, Open below).
+below. Run 38 takes the routed top of run 36 through its ECO stage, now with every net routed again, and through
+the final stage and GDS (runs/38-top-eco-reroute.rst). The top's sign-off run fails on two groups: setup at SS
+(-43.9 ps, 3 endpoints), hold at FF (-4.8 ps, 18 endpoints) and slew (121 pins at SS). DRC, LVS, equivalence,
+IR drop, power, the bench, coverage and the mutant draw pass there. The top is not signed off, and neither are
+these sources as a whole. Every miss is listed in signoff/pending (Open below).
 
 Release 1.0 (tag `v1.0`, commit `93723e1`, runs/29-run-of-record.rst) is the last design signed off at both
 levels before these repairs. `make` no longer builds it; check out its tag to rebuild it. The functional ECO
@@ -60,33 +61,42 @@ Closed:
   write latency and frame FIFO level are restated from the repaired pipeline.
 - The partition from RTL to GDS (run 36): 16,506 cells, setup +111.6 ps at SS, hold +1.5 ps at FF, router clean,
   SIGNOFF PASS with 28 checks, its LEF and SS, TT and FF Liberty written one corner per session.
+- The top from RTL to GDS (runs 36 and 38): 65,268 cells, router clean, and in its sign-off run DRC, LVS,
+  equivalence against the RTL, static drop, power, gate-level simulation, bench, coverage and mutants pass.
 - Both levels keep the frozen outlines, 151.4 x 34.3 um and 286.2 x 143.1 um.
 - CI (`make ci`) as listed under Building, in 15 minutes at `2b76de7`.
 
 Open (signoff/pending lists the misses that sign-off or a project script measures; the rest are weaknesses found
 by tests, probes or reasoning):
-- The top of run 36 is not finished. It is routed with no router marker after 2 h 30 min, and timed before repair it
-  misses setup by 40.3 ps at SS (6 endpoints), hold by 41.4 ps at FF in func (295 endpoints) and by 21.3 ps in
-  shift at FF (32 endpoints, among them the `pkt_in` input registers), with 264 slew, capacitance and fanout violators (up to 879 ps of slew on
-  nets where one BUFx2 reaches 9 to 20 loads). The ECO stage met setup and then stopped in its electrical repair
-  with RSZ-0074 on a net whose loads setup repair had just split. With the electrical repair first (`flow/lib/eco.tcl`)
-  the repair went through, and the routing of its 1,110 nets met 10,878 markers after the first pass and was
-  stopped for lack of time. The final stage, GDS,
-  sign-off run, the project's scripts on the top (flat timing, clock tree, scan shift, TT hold, hold buffers, SLVT
-  share, four-state run) and the hand-off have not run, and no layout carries the repairs. Release 1.0's hand-off
-  (tag `v1.0`) is the last one written, and doc/integration.rst still gives its figures.
+- The final top of run 38 misses setup at SS by 43.9 ps at 3 endpoints, the read of the partitions' CRC counts
+  into `u_cfg.read_link_count`, whose starting net the ECO's setup repair could not buffer (RSZ-0075). Flat
+  timing reads -32.7 ps on the same path.
+- It misses hold at FF by 4.8 ps at 18 endpoints in func and 23 in shift, all resampler ring entries. The ECO
+  stage sized its delay cells on the wires before the repair, and routing every net again moved them.
+- 121 pins keep more slew than 320 ps at SS, up to 787 ps, on nets where one placement buffer drives 17 to 25
+  inputs over about 35 um (`place6540`, `place6356`). The ECO's electrical repair judges them on global-route
+  estimates, which put most of them under the limit.
+- A second ECO round for these misses has not run. Each full reroute of the top takes over three hours (3 h 19
+  min in run 38), and the ECO with the untouched nets held did not converge (run 36).
+- The ECO after-check's lists of failing endpoints read 0 while its own slack table shows the misses above, and
+  the final stage's hold report reads -16.2 ps at FF, 11.4 ps worse than sign-off, since it reads the constraints
+  before the parasitics. Neither is mended.
+- The hand-off of run 38 and the project scripts other than the clock tree and flat timing are recorded in
+  runs/38-top-eco-reroute.rst with their results.
 - The top's clock insertion delay at SS misses 350 ps: 481.5 ps at the latest register after the tree stage and
-  520.7 ps on global-route estimates. The skew on those estimates is 104.5 ps against 80 (77.4 ps after the tree
-  stage). The tree builder's latency balancing lifts every branch to the latest gated one, the resampler's ring
-  entries; without the balancing the skew is 144.5 ps (runs/36-repairs.rst). The clock tree script has not run on the
-  routed top.
+  527.4 ps on the final top (clock tree script, run 38). The skew there is 130.5 ps against 80 (77.4 ps after the
+  tree stage). The tree builder's latency balancing lifts every branch to the latest gated one, the resampler's ring
+  entries; without the balancing the skew is 144.5 ps (runs/36-repairs.rst).
 - The tree builder still clones two crossbar frame gates and moves each clock gate among its loads, away from
   its enable's driver. On the top this took the enable of `u_xbar.g_link[1]`'s frame gate 40 um from its driver, and
   global routing needed a second setup repair (runs/36-repairs.rst).
 - The placer puts some of the top's logic besides the lane buffers and clock muxes (26 flops and about 60 gates) in
   the 4 um channel west of the partitions, so nets such as `u_link0`'s CRC counts cross a partition. The routed top's
   slew report does not single them out.
-- The partition's hold at FF is +1.5 ps on its own. Flat timing across the hierarchy has not run on run 36.
+- The partition's hold at FF is +1.5 ps on its own.
+- test=delays runs every direct end of the delay range, but in simulation the writes at the direct low ends lead
+  their reads by 5.2 ns or more (carrier 2 at 18), against 0.39 ns at the specification's latest write. No run
+  delays a direct write to the latest time that the specification allows.
 - The top's starting utilization is 62.3% of the free core area against 56 +- 3 (floorplan script, run 36). The
   split crossbar adds about 6,000 cells (54,630 against release 1.0's 48,278) inside the frozen outline.
 - Survivors 9 and 96 of the top's mutant draw (the frame FIFO loads its output register only while the crossbar
@@ -106,35 +116,38 @@ by tests, probes or reasoning):
 
 ## Targets and results
 
-Figures of run 36 (runs/36-repairs.rst) at the stage named: the partition built from the sources of `2b76de7` and
-signed off in its own sign-off run, the top built with the flow of `1988f98`, whose design inputs are the same. The
-top's routed figures are timed before the ECO stage's repair, which stopped.
+Figures of run 36 (runs/36-repairs.rst) for the partition, built from the sources of `2b76de7` and signed off
+in its own sign-off run, and of run 38 (runs/38-top-eco-reroute.rst) for the top: run 36's routed top through the
+ECO stage of `c499a39`, the final stage and the top's sign-off run at `c499a39` with the testbench of `0028e05`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Setup at SS, `sbr_link`, func / shift | met | +111.6 / +157.8 ps | run 36, signoff run |
 | Hold at SS, TT and FF, `sbr_link`, both modes | met | +16.8, +6.5, +1.5 ps | run 36, signoff run |
-| `core_clk` setup at SS, `sbr_top` | met | -40.3 ps, missed (routed, before repair) | run 36, ECO stage report |
-| Hold at SS, TT and FF, `sbr_top` | met | +13.3, +2.2, -41.4 ps, missed (routed, before repair, func) | run 36, ECO stage report |
+| `core_clk` setup at SS, `sbr_top` | met | -43.9 ps, missed (3 endpoints) | run 38, signoff run |
+| Hold at SS, TT and FF, `sbr_top` | met | +16.2, +6.0, -4.8 ps, missed at FF (18 endpoints) | run 38, signoff run |
 | Throughput, `link_words_per_cycle` | at least 1.0 | 1.0 | run 36, partition bench; top bench at `dacc988` |
 | `carriers_out` | 24 | 24 | as above |
 | `latency_spread_ps` | at most 2712 | 0 | as above |
-| Lines / branches covered | 90% / 90% | 99.669% / 98.41% (top), 98.8% / 98.44% (link) | top at `dacc988`; link run 36 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 19 (top), 27 / 19 (link) | top at `dacc988`; link run 36 |
+| Lines / branches covered | 90% / 90% | 99.669% / 98.41% (top), 98.8% / 98.44% (link) | run 38, signoff runs of both levels |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 19 (top), 27 / 19 (link) | top at `dacc988`; link run 36; both draws pass in run 38 |
 | Starting utilization, partition | 62% | 64.3% | run 36, floorplan script |
 | Starting utilization, top | 56% | 62.3%, missed | run 36, floorplan report |
-| Hold buffers, share of cell area, top | at most 8% | 4.41% (both modes, global routing) | run 36, stage report |
+| Hold buffers, share of cell area, top | at most 8% | 4.81% (final) | run 38, final stage report |
 | Static IR drop, partition | at most 1% | 0.33% | run 36, signoff run |
-| Clock skew and insertion delay, top | 80 ps, 350 ps | 104.5 ps, 520.7 ps at SS (global-route estimate), missed | run 36, global routing |
+| Static IR drop, top | at most 2% | 0.94% (VDD), 0.97% (VSS) | run 38, signoff run |
+| Clock skew and insertion delay, top | 80 ps, 350 ps | 130.5 ps, 527.4 ps at SS, missed | run 38, clock tree script |
 | DRC, LVS, equivalence, `sbr_link` | clean | clean | run 36, signoff run |
-| Router markers, `sbr_top` | 0 | 0 | run 36, detailed routing |
-| Slew, capacitance, fanout, `sbr_top` | no violator | 264 violators (routed, before repair) | run 36, ECO stage report |
+| DRC, LVS, equivalence, `sbr_top` | clean | clean | run 38, signoff run |
+| Router markers, `sbr_top` | 0 | 0 | run 38, ECO stage |
+| Slew, capacitance, fanout, `sbr_top` | no violator | 121 slew violators at SS, up to 787 ps, missed | run 38, signoff run |
 | Sign-off, `sbr_link` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 36 |
-| Sign-off, `sbr_top` | SIGNOFF PASS | not run | - |
+| Sign-off, `sbr_top` | SIGNOFF PASS | SIGNOFF FAIL (slack, electrical; 28 checks pass) | run 38 |
 | Power, `sbr_link` | none stated | 2.64 mW at TT | run 36, signoff run |
+| Power, `sbr_top` with four partitions | none stated | 67.68 mW at TT, test=workload | run 38, signoff run |
 | Synthesized cells, `sbr_link` | about 21,000 (estimate); 14,500 planned | 16,506 | run 36 |
 | Synthesized cells, `sbr_top` own | about 19,000 (estimate); 43,000 planned | 54,630 | run 36 |
-| Detailed routing time | within one session | 32 min 31 s (partition, 14 threads); 2 h 30 min (top, 12 threads) | run 36 |
+| Detailed routing time | within one session | 32 min 31 s (partition, 14 threads); 2 h 30 min (top, 12 threads), 3 h 19 min for the top's ECO reroute | runs 36 and 38 |
 
 ## Building
 
