@@ -89,16 +89,15 @@ the limit::
 The hold cells were planned on the wires before the ECO, to a margin of 5 ps. The full reroute changed every wire,
 the clock nets too, and 18 endpoints of the resampler ring entries ended 4.8 ps short at FF.
 
-The after-check's lists of failing endpoints read 0 for setup and hold, while its slack table, sign-off and flat
-timing all find failing endpoints. The lists come from ``find_timing_paths`` in ``flow/lib/eco.tcl`` and were not
-debugged in this run. The final stage's own hold report reads -16.2 ps at FF (52 endpoints), because it reads the
+The after-check lists 3 setup and 18 hold endpoints below zero in func, and none in shift, where it times
+``scan_clk`` alone. The final stage's own hold report reads -16.2 ps at FF (52 endpoints), because it reads the
 constraints before the parasitics, which moves the port budgets' reference pins.
 
 Sign-off of the top
 -------------------
 
-``signoff run signoff/sbr_top.toml --record --out build/signoff/sbr_top -j 12`` at ``c499a39`` with the
-testbench commits that follow it (15 min)::
+``signoff run signoff/sbr_top.toml --record --out build/signoff/sbr_top -j 12`` at ``c499a39``, which holds the
+testbench of ``0028e05`` (15 min)::
 
     FAIL  electrical   7 of 13 items passed
             fail slew/func/SS: 121 pins over; worst _55491_/B2 0.7872 ns (at most 0.32)
@@ -124,7 +123,8 @@ checks again (22 min on 3 cores, alongside the top's ECO).
 Project scripts
 ---------------
 
-Run one by one on the final databases of both levels, in the order of ``make signoff``:
+Run one by one on the final databases of both levels (``6_final.odb`` of run 36's partition and of this top), in
+the order of ``make signoff``, at ``567ea28``:
 
 .. list-table::
    :header-rows: 1
@@ -132,10 +132,37 @@ Run one by one on the final databases of both levels, in the order of ``make sig
    * - Script
      - Result
    * - ``check_clock_tree.py``
-     - fails: core_clk skew 130.5 ps in the top (limit 80) and across the hierarchy (limit 100), insertion
-       delay 527.4 ps to top registers (limit 350); 463.5 ps to partition registers (limit 600) passes
+     - FAIL: core_clk skew 130.5 ps in the top (limit 80) and across the hierarchy (limit 100), insertion delay
+       527.4 ps to top registers (limit 350); 463.5 ps to partition registers (limit 600) passes
    * - ``check_flat_timing.py``
-     - see below
+     - FAIL: setup -32.7 ps at SS (``u_cfg.read_link_count[5]``), hold -10.5 ps at FF in func
+       (``u_xbar.g_link[2].frame_data[62]``) and -1.7 ps at FF in shift (``u_cfg.g_entry[23].route_q[5]`` at SI)
+   * - ``check_floorplan.py``
+     - partition PASS (64.3%); top FAIL on utilization only, 63.1% of the free core area against 56 +- 3
+   * - ``check_hold_buffers.py``
+     - PASS
+   * - ``check_hold_tt.py``
+     - PASS, no negative hold slack at TT in either mode
+   * - ``check_scan_shift.py``
+     - PASS, 4 chains of the top and 2 of each partition shift their 256-bit pattern out
+   * - ``check_vt_share.py``
+     - PASS, 4.4% SLVT in the top and 2.0% in all
+   * - ``check_xprop.py``
+     - FAIL: Icarus does not compile the sources (below)
+
+The four-state run has not compiled since the split crossbar and the memory model's margin checks came into the
+sources, and no run before this one noticed, since CI does not run it. Icarus refused two constructs::
+
+    rtl/macro/fakeregfile_128x64.sv:76: syntax error
+    rtl/sbr_xbar.sv:283: error: A reference to a net or variable (`l') is not allowed in a constant expression.
+
+The memory model now writes its margin package's variables through an import, which Icarus accepts. The bench
+passes with it (``signoff run signoff/sbr_top.toml --only design,bench``, 21 of 21). The crossbar's double index
+into its packed request array is left as it was laid out.
+
+``make handoff THREADS=2`` wrote the views and reports of both levels. The top's hold reports give -4.8 ps at FF
+in both modes, 18 endpoints, as sign-off does, and the hold buffers take 3.92% (func) and 0.89% (shift) of the
+cell area.
 
 Not run
 -------

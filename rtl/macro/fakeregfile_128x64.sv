@@ -20,6 +20,9 @@ module fakeregfile_128x64 (
   output logic [63:0] rdata_out
 );
 
+  // Icarus writes package variables only through an import
+  import fakeregfile_128x64_margin::*;
+
   logic [63:0] mem [128];
 
   // Write the bits selected by the mask
@@ -73,8 +76,8 @@ module fakeregfile_128x64 (
 
   function automatic void violation(string text);
     string report = $sformatf("%s: %s", instance_name, text);
-    fakeregfile_128x64_margin::violations++;
-    fakeregfile_128x64_margin::reports.push_back(report);
+    violations++;
+    reports.push_back(report);
     $display("[%10.3f ns] MEMORY MARGIN %s", $realtime, report);
   endfunction
 
@@ -119,7 +122,7 @@ module fakeregfile_128x64 (
         close_run();
       run_time[run_length] = $realtime;
       run_address[run_length] = raddr_in;
-      run_enabled[run_length] = fakeregfile_128x64_margin::enabled;
+      run_enabled[run_length] = enabled;
       for (int h = 0; h < 2; h++) begin
         run_written[run_length][h] = last_write[raddr_in][h] < 0.0 ? -1.0 : $realtime - last_write[raddr_in][h];
         run_overwritten[run_length][h] = -1.0;

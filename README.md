@@ -64,7 +64,7 @@ Closed:
 - The top from RTL to GDS (runs 36 and 38): 65,268 cells, router clean, and in its sign-off run DRC, LVS,
   equivalence against the RTL, static drop, power, gate-level simulation, bench, coverage and mutants pass.
 - Both levels keep the frozen outlines, 151.4 x 34.3 um and 286.2 x 143.1 um.
-- CI (`make ci`) as listed under Building, in 15 minutes at `2b76de7`.
+- CI (`make ci`) as listed under Building, in 11 min 24 s at `567ea28` (a rehearsal on a clean clone).
 
 Open (signoff/pending lists the misses that sign-off or a project script measures; the rest are weaknesses found
 by tests, probes or reasoning):
@@ -78,11 +78,12 @@ by tests, probes or reasoning):
   estimates, which put most of them under the limit.
 - A second ECO round for these misses has not run. Each full reroute of the top takes over three hours (3 h 19
   min in run 38), and the ECO with the untouched nets held did not converge (run 36).
-- The ECO after-check's lists of failing endpoints read 0 while its own slack table shows the misses above, and
-  the final stage's hold report reads -16.2 ps at FF, 11.4 ps worse than sign-off, since it reads the constraints
-  before the parasitics. Neither is mended.
-- The hand-off of run 38 and the project scripts other than the clock tree and flat timing are recorded in
-  runs/38-top-eco-reroute.rst with their results.
+- The final stage's hold report reads -16.2 ps at FF, 11.4 ps worse than sign-off, since it reads the
+  constraints before the parasitics, which moves the port budgets' reference pins. It is not mended.
+- Of the project's scripts on run 38, the clock tree, flat timing (setup -32.7 ps at SS, hold -10.5 ps at FF),
+  floorplan (top utilization) and four-state checks fail. The four-state run does not compile in Icarus, which
+  refuses the split crossbar's double index into its packed request array (`rtl/sbr_xbar.sv`, line 283). The hold
+  buffer, TT hold, scan shift and SLVT share scripts pass (runs/38-top-eco-reroute.rst).
 - The top's clock insertion delay at SS misses 350 ps: 481.5 ps at the latest register after the tree stage and
   527.4 ps on the final top (clock tree script, run 38). The skew there is 130.5 ps against 80 (77.4 ps after the
   tree stage). The tree builder's latency balancing lifts every branch to the latest gated one, the resampler's ring
@@ -97,8 +98,9 @@ by tests, probes or reasoning):
 - test=delays runs every direct end of the delay range, but in simulation the writes at the direct low ends lead
   their reads by 5.2 ns or more (carrier 2 at 18), against 0.39 ns at the specification's latest write. No run
   delays a direct write to the latest time that the specification allows.
-- The top's starting utilization is 62.3% of the free core area against 56 +- 3 (floorplan script, run 36). The
-  split crossbar adds about 6,000 cells (54,630 against release 1.0's 48,278) inside the frozen outline.
+- The top's starting utilization is 63.1% of the free core area against 56 +- 3 (floorplan script on run 36's
+  placement, run 38; 62.3% in the floorplan stage's report). The split crossbar adds about 6,000 cells (54,630
+  against release 1.0's 48,278) inside the frozen outline.
 - Survivors 9 and 96 of the top's mutant draw (the frame FIFO loads its output register only while the crossbar
   is ready) are reachable: they take a frame one core cycle later when it becomes visible before the crossbar has
   finished a frame with resampled streams. No bench run can see it, because every write stays before the latest
@@ -132,7 +134,7 @@ ECO stage of `c499a39`, the final stage and the top's sign-off run at `c499a39` 
 | Lines / branches covered | 90% / 90% | 99.669% / 98.41% (top), 98.8% / 98.44% (link) | run 38, signoff runs of both levels |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 19 (top), 27 / 19 (link) | top at `dacc988`; link run 36; both draws pass in run 38 |
 | Starting utilization, partition | 62% | 64.3% | run 36, floorplan script |
-| Starting utilization, top | 56% | 62.3%, missed | run 36, floorplan report |
+| Starting utilization, top | 56% | 63.1%, missed | run 38, floorplan script on run 36's placement |
 | Hold buffers, share of cell area, top | at most 8% | 4.81% (final) | run 38, final stage report |
 | Static IR drop, partition | at most 1% | 0.33% | run 36, signoff run |
 | Static IR drop, top | at most 2% | 0.94% (VDD), 0.97% (VSS) | run 38, signoff run |
