@@ -125,12 +125,12 @@ module sbr_xbar (
   // with their successors worked out beside them, so the arbiters start at flops.
   localparam int TARGETS = 9;
 
-  logic [3:0][TARGETS-1:0]      link_request;
-  logic [3:0][TARGETS-1:0]      link_last;
-  logic [3:0][TARGETS-1:0][5:0] link_pick;
-  logic [3:0][TARGETS-1:0]      link_granted;
-  logic [3:0][191:0]            link_data;
-  logic [3:0][5:0]              link_index;
+  logic [TARGETS-1:0]           link_request [4];
+  logic [TARGETS-1:0]           link_last [4];
+  logic [TARGETS-1:0][5:0]      link_pick [4];
+  logic [TARGETS-1:0]           link_granted [4];
+  logic [191:0]                 link_data [4];
+  logic [5:0]                   link_index [4];
 
   for (genvar l = 0; l < 4; l++) begin : g_link
     logic         frame_valid;

@@ -148,7 +148,7 @@ the order of ``make signoff``, at ``567ea28``:
    * - ``check_vt_share.py``
      - PASS, 4.4% SLVT in the top and 2.0% in all
    * - ``check_xprop.py``
-     - FAIL: Icarus does not compile the sources (below)
+     - FAIL at ``567ea28``: Icarus does not compile the sources (below); PASS after the two fixes below
 
 The four-state run has not compiled since the split crossbar and the memory model's margin checks came into the
 sources, and no run before this one noticed, since CI does not run it. Icarus refused two constructs::
@@ -156,9 +156,14 @@ sources, and no run before this one noticed, since CI does not run it. Icarus re
     rtl/macro/fakeregfile_128x64.sv:76: syntax error
     rtl/sbr_xbar.sv:283: error: A reference to a net or variable (`l') is not allowed in a constant expression.
 
-The memory model now writes its margin package's variables through an import, which Icarus accepts. The bench
-passes with it (``signoff run signoff/sbr_top.toml --only design,bench``, 21 of 21). The crossbar's double index
-into its packed request array is left as it was laid out.
+The memory model now writes its margin package's variables through an import, which Icarus accepts. The crossbar
+keeps its per-link request, pick, grant, data and index signals in unpacked arrays over the links, which Icarus
+indexes with two loop variables. Synthesized again, the top gives a netlist byte for byte equal to the one that
+was laid out (``cmp`` of the two ``1_synth.v``), so the layout stands for the new sources. With both fixes the
+four-state run passes: every control output is known at every sampled edge after its reset, and
+``pkt_out_data`` and the CPRI data bits are unknown only before the first packet and where no memory was written.
+The bench, coverage, mutant, equivalence, RTL proof and crossing checks of sign-off were run again on the new
+sources (``signoff run --only design,bench,coverage,mutants,equiv,rtl,crossings``), with the result below.
 
 ``make handoff THREADS=2`` wrote the views and reports of both levels. The top's hold reports give -4.8 ps at FF
 in both modes, 18 endpoints, as sign-off does, and the hold buffers take 3.92% (func) and 0.89% (shift) of the

@@ -80,10 +80,10 @@ by tests, probes or reasoning):
   min in run 38), and the ECO with the untouched nets held did not converge (run 36).
 - The final stage's hold report reads -16.2 ps at FF, 11.4 ps worse than sign-off, since it reads the
   constraints before the parasitics, which moves the port budgets' reference pins. It is not mended.
-- Of the project's scripts on run 38, the clock tree, flat timing (setup -32.7 ps at SS, hold -10.5 ps at FF),
-  floorplan (top utilization) and four-state checks fail. The four-state run does not compile in Icarus, which
-  refuses the split crossbar's double index into its packed request array (`rtl/sbr_xbar.sv`, line 283). The hold
-  buffer, TT hold, scan shift and SLVT share scripts pass (runs/38-top-eco-reroute.rst).
+- Of the project's scripts on run 38, the clock tree, flat timing (setup -32.7 ps at SS, hold -10.5 ps at FF) and
+  floorplan (top utilization) checks fail. The hold buffer, TT hold, scan shift, SLVT share and four-state
+  scripts pass, the last after the Icarus fixes of `54dce1e` and the commit that follows it
+  (runs/38-top-eco-reroute.rst).
 - The top's clock insertion delay at SS misses 350 ps: 481.5 ps at the latest register after the tree stage and
   527.4 ps on the final top (clock tree script, run 38). The skew there is 130.5 ps against 80 (77.4 ps after the
   tree stage). The tree builder's latency balancing lifts every branch to the latest gated one, the resampler's ring
