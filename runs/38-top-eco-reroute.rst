@@ -163,7 +163,15 @@ was laid out (``cmp`` of the two ``1_synth.v``), so the layout stands for the ne
 four-state run passes: every control output is known at every sampled edge after its reset, and
 ``pkt_out_data`` and the CPRI data bits are unknown only before the first packet and where no memory was written.
 The bench, coverage, mutant, equivalence, RTL proof and crossing checks of sign-off were run again on the new
-sources (``signoff run --only design,bench,coverage,mutants,equiv,rtl,crossings``), with the result below.
+sources (``signoff run --only design,bench,coverage,mutants,equiv,rtl,crossings``)::
+
+    PASS  bench        21 of 21 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+            note: survivor 9 (all): rtl/sbr_frame_fifo.sv:113: u_link3.u_fifo.output_valid stuck at 1
+            note: survivor 96 (control): rtl/sbr_frame_fifo.sv:113: '!output_valid' stuck at 0
 
 ``make handoff THREADS=2`` wrote the views and reports of both levels. The top's hold reports give -4.8 ps at FF
 in both modes, 18 endpoints, as sign-off does, and the hold buffers take 3.92% (func) and 0.89% (shift) of the

@@ -82,7 +82,7 @@ by tests, probes or reasoning):
   constraints before the parasitics, which moves the port budgets' reference pins. It is not mended.
 - Of the project's scripts on run 38, the clock tree, flat timing (setup -32.7 ps at SS, hold -10.5 ps at FF) and
   floorplan (top utilization) checks fail. The hold buffer, TT hold, scan shift, SLVT share and four-state
-  scripts pass, the last after the Icarus fixes of `54dce1e` and the commit that follows it
+  scripts pass, the last after the Icarus fixes of `54dce1e` and `faf2697`
   (runs/38-top-eco-reroute.rst).
 - The top's clock insertion delay at SS misses 350 ps: 481.5 ps at the latest register after the tree stage and
   527.4 ps on the final top (clock tree script, run 38). The skew there is 130.5 ps against 80 (77.4 ps after the
