@@ -26,6 +26,11 @@ export OMP_NUM_THREADS := $(THREADS)
 
 include $(FLOW_DIR)/$(BLOCK)/config.mk
 
+# The last ECO round's database, which the final stage reads: a block with the settings
+# file eco2.tcl has a second round (flow/eco.mk).
+ECO2_SETTINGS := $(notdir $(wildcard $(FLOW_DIR)/$(BLOCK)/eco2.tcl))
+ECO_LAST := $(if $(ECO2_SETTINGS),5_4_eco,5_3_eco)
+
 # A block's inputs can be redirected from the command line, e.g. sbr_link_SDC_FUNC=FILE.
 export SDC_FUNC := $(or $($(BLOCK)_SDC_FUNC),constraints/$(BLOCK).func.sdc)
 export SDC_SHIFT := $(or $($(BLOCK)_SDC_SHIFT),constraints/$(BLOCK).shift.sdc)
@@ -152,14 +157,15 @@ $(B)/5_route.odb: $(B)/stamps/route.sha
 
 # Final database, netlist and parasitics. The database and DEF are written before
 # extraction, which drops the router's patches.
-$(B)/stamps/final.sha: $(B)/5_3_eco.odb FORCE
+$(B)/stamps/final.sha: $(B)/$(ECO_LAST).odb FORCE
 	@$(STAMP) $@ $< $(SDC_FUNC) $(BLOCK_VIEWS) $(LIBRARY) $(FLOW_DIR)/lib/final.tcl $(BLOCK_FILES) \
 	  -- $(call settings,THREADS CORNERS FLOW_MACROS FLOW_BLOCKS SDC_FUNC)
 
 $(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v $(B)/6_final.spef &: $(B)/stamps/final.sha
 	@mkdir -p $(B)/logs
 	@echo "== final $(BLOCK)"
-	$(TIMED) $(RUN_OPENROAD) $(FLOW_DIR)/lib/final.tcl 2>&1 | tee $(call LOG,6_final) | $(PROGRESS)
+	$(TIMED) FINAL_INPUT=$(ECO_LAST) $(RUN_OPENROAD) $(FLOW_DIR)/lib/final.tcl 2>&1 | tee $(call LOG,6_final) \
+	  | $(PROGRESS)
 	@cat $(B)/reports/6_final_slack.txt $(B)/reports/6_final_hold.txt $(B)/reports/6_final_clocks.txt
 
 # GDS from the DEF and the cells' layouts, with the kit's layer map. A memory without

@@ -1,22 +1,51 @@
 # ECO stage on the routed database
 
 source [file dirname [info script]]/common.tcl
-source $::flow::block_dir/eco.tcl
+source [file dirname [info script]]/eco_sizing.tcl
+
+# A round reads one routed stage and writes the next, with the block's settings of that
+# round: 5_route to 5_3_eco with eco.tcl, and a second round where the block has one.
+if {![info exists ::env(ECO_INPUT)]} {
+  set ::env(ECO_INPUT) 5_route
+}
+if {![info exists ::env(ECO_OUTPUT)]} {
+  set ::env(ECO_OUTPUT) 5_3_eco
+}
+if {![info exists ::env(ECO_SETTINGS)]} {
+  set ::env(ECO_SETTINGS) eco.tcl
+}
+source $::flow::block_dir/$::env(ECO_SETTINGS)
+set ::eco_input $::env(ECO_INPUT)
+set ::eco_name $::env(ECO_OUTPUT)
 
 # How the changed nets are routed: "held", with every untouched net held as fixed
 # special wiring, or "all", with every signal net routed again on its guides.
 if {![info exists ::env(ECO_ROUTE)]} {
   set ::env(ECO_ROUTE) held
 }
+# In the held mode, nets whose wires on M1 to M3 pass within ECO_RIPUP_UM of a new,
+# resized or moved cell are routed again too, so that held metal does not cover the
+# cell's pins. 0 leaves them held.
+if {![info exists ::env(ECO_RIPUP_UM)]} {
+  set ::env(ECO_RIPUP_UM) 0
+}
+# Electrical repair: "design" runs repair_design, which judges routed nets by its own
+# wire estimate; "extracted" sizes each driver of a pin over the limit on its extracted
+# wires to ECO_SLEW_TARGET_PS, and splits the nets that no size mends.
+if {![info exists ::env(ECO_ELECTRICAL)]} {
+  set ::env(ECO_ELECTRICAL) design
+}
 set step $::env(ECO_STEP)
 set corners $::env(CORNERS)
 set margin $::env(ECO_HOLD_MARGIN_PS)
+# Setup is repaired to this margin (ps) where the checks find a failing endpoint.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN_PS)] ? $::env(ECO_SETUP_MARGIN_PS) : 0}]
 set modes [dict create func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)]
-set input $::flow::build/5_route.odb
-set output $::flow::build/5_3_eco.odb
+set input $::flow::build/$::eco_input.odb
+set output $::flow::build/$::eco_name.odb
 
 proc plan_file {mode} {
-  return $::flow::build/tmp/5_3_eco_$mode.plan
+  return $::flow::build/tmp/${::eco_name}_$mode.plan
 }
 
 # Open a database with its extracted wires in every corner and one mode's constraints.
@@ -38,15 +67,16 @@ proc open_timed {database spef sdc {extract 0}} {
   read_sdc $sdc
 }
 
-# Worst slack of each endpoint below zero, over the corners, as {pin {slack corner}}
-proc failing_endpoints {delay} {
+# Worst slack of each endpoint below a limit (zero by default), over the corners, as
+# {pin {slack corner}}
+proc failing_endpoints {delay {limit 0.0}} {
   set found [dict create]
   foreach corner $::env(CORNERS) {
     set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 \
-      -endpoint_path_count 1 -slack_max 0.0]
+      -endpoint_path_count 1 -slack_max $limit]
     foreach path $paths {
       set slack [get_property $path slack]
-      if {$slack >= 0.0} {
+      if {$slack >= $limit} {
         continue
       }
       set pin [get_full_name [get_property $path endpoint]]
@@ -60,7 +90,7 @@ proc failing_endpoints {delay} {
 
 # Slew, capacitance and fanout violators, one line each
 proc electrical_violations {} {
-  set file $::flow::build/tmp/5_3_eco_electrical.txt
+  set file $::flow::build/tmp/${::eco_name}_electrical.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
   set channel [open $file]
   set lines {}
@@ -200,11 +230,86 @@ proc hold_segment {swire layer begin end} {
   }
 }
 
+# Boxes of the named cells, widened by a margin in microns, in bins of 10 um
+proc ripup_bins {names margin} {
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  set grow [expr {round($margin * $unit)}]
+  set bin [expr {10 * $unit}]
+  set bins [dict create]
+  set block [ord::get_db_block]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+      [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+    lassign $area x1 y1 x2 y2
+    for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+      for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+        dict lappend bins "$i $j" $area
+      }
+    }
+  }
+  return [list $bin $bins]
+}
+
+# True when a segment or via of a net's wire on the lower layers meets one of the boxes
+proc wire_meets {wire lower bins} {
+  lassign $bins bin boxes
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set last {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op <= $odb::dbWireDecoder_VWIRE} {
+      set layer [[$decoder getLayer] getName]
+      set last {}
+      continue
+    }
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+      if {$last eq ""} {
+        set last $point
+      }
+      if {$layer in $lower} {
+        lassign $last xa ya
+        lassign $point xb yb
+        set x1 [expr {min($xa, $xb)}]
+        set x2 [expr {max($xa, $xb)}]
+        set y1 [expr {min($ya, $yb)}]
+        set y2 [expr {max($ya, $yb)}]
+        for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+          for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+            if {![dict exists $boxes "$i $j"]} {
+              continue
+            }
+            foreach area [dict get $boxes "$i $j"] {
+              lassign $area bx1 by1 bx2 by2
+              if {$x1 <= $bx2 && $x2 >= $bx1 && $y1 <= $by2 && $y2 >= $by1} {
+                return 1
+              }
+            }
+          }
+        }
+      }
+      set last $point
+    } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+      set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      set bottom [[$via getBottomLayer] getName]
+      set top [[$via getTopLayer] getName]
+      set layer [expr {$layer eq $top ? $bottom : $top}]
+    }
+  }
+  return 0
+}
+
 # Time one mode and plan its hold repair
 if {$step eq "check"} {
   set stage $::env(ECO_STAGE)
   set mode $::env(ECO_MODE)
-  set when [expr {$stage eq "5_route" ? "before" : "after"}]
+  set when [expr {$stage eq $::eco_input ? "before" : "after"}]
   set spef $::flow::build/tmp/$stage.spef
 
   # Extract in the first mode's session, and read its result in the other.
@@ -214,7 +319,7 @@ if {$step eq "check"} {
   set setup [failing_endpoints max]
   set hold [failing_endpoints min]
   set electrical [electrical_violations]
-  set file $::flow::reports/5_3_eco_${when}_$mode.txt
+  set file $::flow::reports/${::eco_name}_${when}_$mode.txt
   set channel [open $file w]
   puts $channel "Mode $mode on $stage.odb, extracted wires at [join $corners {, }]"
   puts $channel ""
@@ -309,7 +414,7 @@ if {[info exists ::env(ECO_PAD_PINS)]} {
 }
 set setup [dict get $plans func setup]
 set electrical [expr {[dict get $plans func electrical] + [dict get $plans shift electrical]}]
-set report $::flow::reports/5_3_eco_changes.txt
+set report $::flow::reports/${::eco_name}_changes.txt
 set channel [open $report w]
 puts $channel [join $failing "\n"]
 if {[info exists ::env(ECO_PAD_PINS)]} {
@@ -322,21 +427,21 @@ if {[dict get $plans shift setup] > 0} {
 # Copy the input when there is nothing to repair, so that the final stage's stamp stays
 # unchanged.
 if {[dict size $hold] == 0 && $setup == 0 && $electrical == 0} {
-  file copy -force $input $::flow::build/tmp/5_3_eco.odb
-  file rename -force $::flow::build/tmp/5_3_eco.odb $output
+  file copy -force $input $::flow::build/tmp/$::eco_name.odb
+  file rename -force $::flow::build/tmp/$::eco_name.odb $output
 
   # Date the copy now, since make compares it with the stamp and the copy keeps the
   # input's date.
   file mtime $output [clock seconds]
   puts $channel "changed 0"
-  puts $channel "Nothing is repaired, so 5_3_eco.odb is a copy of 5_route.odb."
+  puts $channel "Nothing is repaired, so $::eco_name.odb is a copy of $::eco_input.odb."
   close $channel
   puts [exec cat $report]
-  ::flow::log "eco: nothing to repair, 5_3_eco.odb is a copy of 5_route.odb"
+  ::flow::log "eco: nothing to repair, $::eco_name.odb is a copy of $::eco_input.odb"
   exit
 }
 
-open_timed 5_route.odb $::flow::build/tmp/5_route.spef [dict get $modes func]
+open_timed $::eco_input.odb $::flow::build/tmp/$::eco_input.spef [dict get $modes func]
 remove_fillers
 
 # Note each cell's master and place, and each net's pins.
@@ -357,16 +462,46 @@ foreach net [$block getNets] {
 # first, since after setup repair had split a net's loads it found the net's old global
 # route (RSZ-0074).
 global_route -start_incremental
-if {$electrical > 0} {
+if {$electrical > 0 && $::env(ECO_ELECTRICAL) eq "design"} {
   repair_design -verbose
+} elseif {$electrical > 0} {
+  set sized [::eco::size_slew_drivers $::env(ECO_SLEW_TARGET_PS)]
+  foreach name [dict get $sized unmended] {
+    ::eco::split_net $name $::env(ECO_SPLIT_BUFFER) $::env(ECO_SPLIT_LOADS)
+  }
 }
 if {$setup > 0} {
-  repair_timing -setup -setup_margin 0 -verbose
+  repair_timing -setup -setup_margin $setup_margin -verbose
 }
 unset_dont_use $::flow::hold_cells
 dict for {pin count} $hold {
   for {set index 0} {$index < $count} {incr index} {
     insert_delay_cell $pin
+  }
+}
+
+# With ECO_HOLD_AGAIN, hold is timed again in the functional mode after the repairs above,
+# which can speed paths up (a split net's far loads arrive earlier), and delay cells are
+# added to each endpoint under the margin as in the plan. New nets have no wire yet, which
+# makes their data early, the pessimistic side for hold.
+if {[info exists ::env(ECO_HOLD_AGAIN)] && $::env(ECO_HOLD_AGAIN)} {
+  set again [failing_endpoints min $margin]
+  ::flow::log "eco: [dict size $again] endpoints under the hold margin after the repairs"
+  foreach pin [lsort [dict keys $again]] {
+    set object [get_pins -quiet $pin]
+    if {$object eq ""} {
+      set object [get_ports $pin]
+    }
+    set count 0
+    while {[get_property $object slack_min] < $margin && $count < 8} {
+      insert_delay_cell $pin
+      incr count
+      if {[get_property $object slack_max] < 0.0} {
+        break
+      }
+    }
+    puts $channel [format "hold again: %-60s %2d cells, hold %8.1f, setup %8.1f" $pin $count \
+      [get_property $object slack_min] [get_property $object slack_max]]
   }
 }
 set_dont_use $::flow::dont_use
@@ -477,6 +612,21 @@ if {$::env(ECO_ROUTE) eq "all"} {
     incr unrouted
   }
   ::flow::log "eco: wires of all $unrouted routed nets removed, their guides kept"
+} elseif {$::env(ECO_RIPUP_UM) > 0} {
+  set bins [ripup_bins [dict keys $changed] $::env(ECO_RIPUP_UM)]
+  set near 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[wire_meets [$net getWire] {M1 M2 M3} $bins]} {
+      odb::dbWire_destroy [$net getWire]
+      lappend touched [$net getName]
+      incr near
+    }
+  }
+  ::flow::log "eco: wires of $near more nets within $::env(ECO_RIPUP_UM) um of a changed cell removed,\
+    their guides kept"
 }
 
 # Hold every routed net while the unrouted ones are routed. A plain incremental route
@@ -503,7 +653,7 @@ foreach net [$block getNets] {
 }
 ::flow::log "eco: [expr {[llength $held] / 4}] routed nets held as special wiring"
 
-set violations $::flow::reports/5_3_eco_drc.rpt
+set violations $::flow::reports/${::eco_name}_drc.rpt
 detailed_route -output_drc $violations -drc_report_iter_step 5 -verbose 1
 set markers [drt::detailed_route_num_drvs]
 
@@ -531,7 +681,7 @@ check_placement -verbose
 global_connect
 
 ::flow::log "eco: router markers after the ECO: $markers"
-::flow::save_stage 5_3_eco.odb
+::flow::save_stage $::eco_name.odb
 
 puts $channel "changed 1"
 puts $channel "cells added: [llength $added]"
@@ -554,4 +704,4 @@ foreach name [lsort $touched] {
 puts $channel "router_violations $markers"
 close $channel
 puts [exec cat $report]
-::flow::report_cells 5_3_eco
+::flow::report_cells $::eco_name

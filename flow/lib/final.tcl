@@ -2,8 +2,11 @@
 
 source [file dirname [info script]]/common.tcl
 
+# The last ECO round's database: 5_3_eco, or 5_4_eco where the block has a second round.
+# The constraints are read after the parasitics, since the port budgets pick their
+# reference pins from the clock arrivals.
 set corners $::env(CORNERS)
-::flow::open_stage 5_3_eco.odb {} $corners
+::flow::open_stage $::env(FINAL_INPUT).odb none $corners
 
 # Write the layout before extraction, which drops the router's patches.
 ::flow::save_stage 6_final.odb
@@ -20,6 +23,9 @@ file rename -force $::flow::build/tmp/6_final.spef $::flow::build/6_final.spef
 foreach corner $corners {
   read_spef -corner $corner $::flow::build/6_final.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+::flow::free_scan_enable
 
 ::flow::report_slack 6_final
 ::flow::report_hold 6_final $corners

@@ -76,10 +76,13 @@ by tests, probes or reasoning):
 - 121 pins keep more slew than 320 ps at SS, up to 787 ps, on nets where one placement buffer drives 17 to 25
   inputs over about 35 um (`place6540`, `place6356`). The ECO's electrical repair judges them on global-route
   estimates, which put most of them under the limit.
-- A second ECO round for these misses has not run. Each full reroute of the top takes over three hours (3 h 19
-  min in run 38), and the ECO with the untouched nets held did not converge (run 36).
-- The final stage's hold report reads -16.2 ps at FF, 11.4 ps worse than sign-off, since it reads the
-  constraints before the parasitics, which moves the port budgets' reference pins. It is not mended.
+- A second ECO round for these misses is in the flow (`flow/sbr_top/eco2.tcl`, runs/39-top-eco-second-round.rst):
+  drivers sized on the extracted wires, nets that no size mends split, one delay cell at each top endpoint under
+  2 ps of hold in flat timing, and hold timed again after the repairs. With the untouched wires held, its routing
+  did not converge (12,107 markers after the third pass), so it routes every net again. That reroute had not
+  finished at this commit, and the top's figures here are still run 38's.
+- The final stage now reads the constraints after the parasitics. On run 38 it read them before, and its hold
+  report gave -16.2 ps at FF against sign-off's -4.8. No final stage has run with the change yet.
 - Of the project's scripts on run 38, the clock tree, flat timing (setup -32.7 ps at SS, hold -10.5 ps at FF) and
   floorplan (top utilization) checks fail. The hold buffer, TT hold, scan shift, SLVT share and four-state
   scripts pass, the last after the Icarus fixes of `54dce1e` and `faf2697`
@@ -163,7 +166,7 @@ and the `signoff` command, which is the project's sign-off. `build/` holds every
 | `make place BLOCK=sbr_link` | synthesis, floorplan, scan stitching, global and detailed placement of a level; stages rerun when their inputs' content changes |
 | `make place BLOCK=sbr_top ABSTRACT_STAGE=3_place BLOCK_TARGETS=views` | the top on an abstract of the placed partition |
 | `make final BLOCK=...`, `make views BLOCK=sbr_link` | clock trees, routing, fill and GDS; the partition's LEF and SS, TT and FF Liberty, one corner per session |
-| `make eco BLOCK=...` | the ECO stage alone: both modes timed at SS, TT and FF on the extracted routed database, repair of the failing endpoints only, and routing of only the nets it touched; `make final` runs it before the final stage, and its report is `build/BLOCK/reports/5_3_eco.txt` |
+| `make eco BLOCK=...` | the ECO rounds alone: both modes timed at SS, TT and FF on the extracted routed database, repair of the failing endpoints, and routing of the touched nets with the others held (partition) or of every net on its kept guides (top); the top has a second round (`flow/sbr_top/eco2.tcl`); `make final` runs them before the final stage, and their reports are `build/BLOCK/reports/5_3_eco.txt` and `5_4_eco.txt` |
 | `make handoff THREADS=2` | the hand-off views and reports of both levels from their final databases (below); `make handoff-sbr_link` or `make handoff-sbr_top` writes one level |
 | `make signoff THREADS=12 sbr_link_THREADS=14` | both levels from a clean checkout to GDS (the partition at 14 threads and the top at 12, the counts of run 36), then `signoff run` on each, the project's scripts and the hand-off; the partition's sign-off run goes alongside the top's build on 3 more cores, and the target fails if any step failed (steps in `build/signoff/failed.txt`). `SIGNOFF_CLEAN=0` keeps the stages whose inputs have not changed. |
 
