@@ -465,3 +465,15 @@ on the final top of ``38-top-eco-reroute.rst`` (commit ``c499a39``, with the tes
      - 0
      - 0 (router), clean (sign-off DRC)
      - 10,344.4
+   * - ``39-top-eco-second-round.rst``, a second ECO round on the top: sizing on extracted wires, net splits,
+       flat-timing hold padding
+     - ``2b28522``
+     - ``sbr_top``
+     - ECO repair; the held-wire routing stopped at 12,107 markers after its third pass; the full reroute has no
+       result in this row
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
