@@ -68,8 +68,18 @@ Full reroute
 ------------
 
 Since every wire moves in a full reroute (the first round's delay cells, planned to 5 ps, ended 4.8 ps short at
-FF in run 38), the round repairs to margins of 10 ps for hold and 15 ps for setup. The round's checks and repair
-were run in their own build folder by the steps of the make recipe, at 12 threads.
+FF in run 38), the round repairs to margins on the views' timing. With 10 ps for hold, 2,999 endpoints were under
+the margin after the repairs and the round added 3,314 cells; that trial was stopped before routing. With 7 ps for
+hold and 15 ps for setup (``flow/sbr_top/eco2.tcl``)::
+
+    flow: eco: 1220 endpoints under the hold margin after the repairs
+    flow: eco: 1488 cells added, 14 resized, 0 removed, 2849 nets to route again
+    flow: eco: wires of all 64324 routed nets removed, their guides kept
+
+The setup repair found 9 endpoints under 15 ps, resized 6 cells and swapped the pins of one, and could not buffer
+the nets of three memory input registers that feed the scan lockup latches (RSZ-0075), whose 0 ps is the latches'
+time borrowing. The round's checks and repair were run in their own build folder by the steps of the make
+recipe, at 12 threads.
 
 Not run
 -------

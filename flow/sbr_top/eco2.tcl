@@ -2,8 +2,9 @@
 
 # Hold and setup are repaired to margins on the views' timing, since routing every net
 # again moves the wires under the new cells: the first round's delay cells, planned to
-# 5 ps, ended 4.8 ps short at FF after its reroute.
-set ::env(ECO_HOLD_MARGIN_PS) 10
+# 5 ps, ended 4.8 ps short at FF after its reroute. A hold margin of 10 ps put 2,999
+# endpoints under it after the repairs and added 3,314 cells.
+set ::env(ECO_HOLD_MARGIN_PS) 7
 set ::env(ECO_SETUP_MARGIN_PS) 15
 
 # Flat timing with every partition copy reads some top endpoints worse than the views do,
