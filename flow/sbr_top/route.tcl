@@ -15,3 +15,24 @@ rename detailed_placement ::flow::detailed_placement_near
 proc detailed_placement {args} {
   ::flow::detailed_placement_near -max_displacement {80 10} {*}$args
 }
+
+# Repair slew and capacitance with margins, and split nets of more than 16 loads. On the
+# routed top of runs 36 and 38, placement buffers that drive 17 to 25 gate inputs spread
+# over about 35 um reached up to 787 ps of slew at SS on the extracted wires, where the
+# global-route estimates had put them under the 320 ps limit.
+set_max_fanout 16 [current_design]
+rename repair_design ::flow::repair_design_plain
+proc repair_design {args} {
+  ::flow::repair_design_plain -slew_margin 20 -cap_margin 20 {*}$args
+}
+
+# Repair setup to 20 ps beyond zero. The routed and extracted top of run 36 read 40.3 ps
+# worse at SS than its global route (-2.2 ps), on the read of the partitions' counts
+# into u_cfg.read_link_count, which crosses the die.
+rename repair_timing ::flow::repair_timing_plain
+proc repair_timing {args} {
+  if {"-setup" in $args} {
+    set args [linsert $args 0 -setup_margin 20]
+  }
+  ::flow::repair_timing_plain {*}$args
+}
