@@ -84,5 +84,10 @@ recipe, at 12 threads.
 Not run
 -------
 
-At the time of this record the full reroute has not finished; its result, the final stage, GDS, sign-off and
-the project's scripts on it are not in this record.
+The full reroute (12 threads, 23.5 GB at its peak) met 35,635, 8,235, 7,076 and 1,732 markers after its passes 0
+to 3, the first in 24 minutes and the fourth about two hours after the start. The machine that ran it was shut
+down during its fifth pass, which ended the run and removed its build folder, so the round has no result: no
+final stage, GDS, sign-off run or project script ran on it. Its settings stay in the tree outside the build
+(``eco/top_round2/``) and run at ``11f87ac``, where they are ``flow/sbr_top/eco2.tcl`` and its list; the list
+of flat-timing endpoints belongs to run 38's layout and does not carry to another. Run 40 builds both levels
+again (``40-top-margins.rst``).

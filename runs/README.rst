@@ -469,8 +469,8 @@ on the final top of ``38-top-eco-reroute.rst`` (commit ``c499a39``, with the tes
        flat-timing hold padding
      - ``2b28522``
      - ``sbr_top``
-     - ECO repair; the held-wire routing stopped at 12,107 markers after its third pass; the full reroute has no
-       result in this row
+     - ECO repair; the held-wire routing stopped at 12,107 markers after its third pass; the full reroute was
+       ended in its fifth pass (1,732 markers after the fourth) when its machine was shut down, and has no result
      - -
      - -
      - -

@@ -36,3 +36,13 @@ proc repair_timing {args} {
   }
   ::flow::repair_timing_plain {*}$args
 }
+
+# Route clock nets without the tree's non-default rule (double spacing). With the repairs
+# above, the incremental global route after the electrical repair dropped the rule from
+# crowded ring-entry clock nets and then stopped on one of them with GRT-0183 (heap
+# underflow during 3D maze routing, clknet_0_u_resampler.g_ring[0].g_entry[0].entry_clk).
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}

@@ -1,0 +1,51 @@
+Both levels again, with margins ahead of detailed routing
+========================================================
+
+Run 39's full reroute was ended when its machine was shut down, and the build folder went with it. Each ECO
+round that routes every net of the top again takes over three hours (runs 38 and 39), so the top could not be
+built, rerouted and signed off in one working session. This run builds both levels again from an empty build
+folder with margins ahead of detailed routing, so that the routed top should need an ECO without a full reroute.
+
+Changes
+-------
+
+Commit ``516cab0`` and the clock-rule change below. They touch the top's flow only; the partition's flow is that
+of run 36.
+
+* Global routing repairs slew and capacitance with 20% margins and splits every net of more than 16 loads
+  (``flow/sbr_top/route.tcl``). On the routed tops of runs 36 and 38, placement buffers that drive 17 to 25 gate
+  inputs over about 35 um reached up to 787 ps of slew at SS on extracted wires, where the global-route
+  estimates had them under 320 ps.
+* Global routing repairs setup to 20 ps: run 36's extracted top read 40.3 ps worse at SS than its global route.
+* Hold is repaired to 10 ps from the tree stage on (5 ps before), for the change to extracted wires and for flat
+  timing, which read the crossbar's frame registers behind ``u_link2`` up to 10.5 ps worse at FF than the
+  partition's views did (run 38).
+* The settings of run 39's second ECO round were written for run 38's layout and move out of the build to
+  ``eco/top_round2/``.
+
+Partition
+---------
+
+``make BLOCK=sbr_link THREADS=14 final views`` from an empty build folder took 40 minutes, and the partition's
+sign-off run (``signoff run signoff/sbr_link.toml --record --out build/signoff/sbr_link -j 2``, alongside the
+top's first stages) gave SIGNOFF PASS with run 36's figures: setup +111.6 ps at SS, hold +1.5 ps at FF, 16,506
+synthesized cells, 114,470 um of wire and 2.64 mW at TT. Its ``record`` check reads N/A, since ``--record`` writes
+the figures to ``runs/signoff.csv`` in place of comparing them.
+
+Top
+---
+
+``make BLOCK=sbr_top THREADS=13 sbr_link_THREADS=14 route``. Synthesis, floorplan and placement gave run 36's
+figures: 54,630 cells, 62.3% of the free core area at the floorplan, -177.2 ps after global placement and
+0.0 ps after placement repair (the lockup latches' borrowing). The tree stage inserted 8,802 hold buffers in
+func and 1,649 in shift (10,451, 5.86% of the cell area; run 36: 5,196), and left hold at +16.6, +13.7 and
++7.2 ps on ``core_clk`` at SS, TT and FF, with 70.3% of the free core area used.
+
+The first global routing stage ended in its incremental route after the electrical repair, which had buffered
+about 1,370 nets with about 2,930 buffers::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_resampler.g_ring\[0\].g_entry\[11\].entry_clk
+    [ERROR GRT-0183] Net clknet_0_u_resampler.g_ring\[0\].g_entry\[0\].entry_clk: heap underflow during 3D maze routing.
+
+The router drops the tree's non-default rule (double spacing) from crowded clock nets and then failed on one.
+The top's clock nets now take the default rule before global routing (``flow/sbr_top/route.tcl``).

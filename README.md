@@ -76,11 +76,15 @@ by tests, probes or reasoning):
 - 121 pins keep more slew than 320 ps at SS, up to 787 ps, on nets where one placement buffer drives 17 to 25
   inputs over about 35 um (`place6540`, `place6356`). The ECO's electrical repair judges them on global-route
   estimates, which put most of them under the limit.
-- A second ECO round for these misses is in the flow (`flow/sbr_top/eco2.tcl`, runs/39-top-eco-second-round.rst):
-  drivers sized on the extracted wires, nets that no size mends split, one delay cell at each top endpoint under
-  2 ps of hold in flat timing, and hold timed again after the repairs. With the untouched wires held, its routing
-  did not converge (12,107 markers after the third pass), so it routes every net again. That reroute had not
-  finished at this commit, and the top's figures here are still run 38's.
+- A second ECO round for these misses (runs/39-top-eco-second-round.rst: drivers sized on the extracted wires,
+  nets that no size mends split, delay cells at the top endpoints that flat timing reads under 2 ps of hold) has
+  no result: its machine was shut down during the full reroute. Its settings were written for run 38's layout and
+  stay outside the build in `eco/top_round2/`; they run at `11f87ac`. Run 40 (runs/40-top-margins.rst) builds
+  both levels again with margins ahead of detailed routing, so that the routed top needs no full reroute in its
+  ECO stage: global routing repairs slew and capacitance with 20% margins, splits nets of more than 16 loads and
+  repairs setup to 20 ps, and hold is repaired to 10 ps from the tree stage on. At this commit run 40's partition
+  is built and signed off again with run 36's figures, and its top has not reached detailed routing; the top's
+  figures here are still run 38's.
 - The final stage now reads the constraints after the parasitics. On run 38 it read them before, and its hold
   report gave -16.2 ps at FF against sign-off's -4.8. No final stage has run with the change yet.
 - Of the project's scripts on run 38, the clock tree, flat timing (setup -32.7 ps at SS, hold -10.5 ps at FF) and
@@ -166,7 +170,7 @@ and the `signoff` command, which is the project's sign-off. `build/` holds every
 | `make place BLOCK=sbr_link` | synthesis, floorplan, scan stitching, global and detailed placement of a level; stages rerun when their inputs' content changes |
 | `make place BLOCK=sbr_top ABSTRACT_STAGE=3_place BLOCK_TARGETS=views` | the top on an abstract of the placed partition |
 | `make final BLOCK=...`, `make views BLOCK=sbr_link` | clock trees, routing, fill and GDS; the partition's LEF and SS, TT and FF Liberty, one corner per session |
-| `make eco BLOCK=...` | the ECO rounds alone: both modes timed at SS, TT and FF on the extracted routed database, repair of the failing endpoints, and routing of the touched nets with the others held (partition) or of every net on its kept guides (top); the top has a second round (`flow/sbr_top/eco2.tcl`); `make final` runs them before the final stage, and their reports are `build/BLOCK/reports/5_3_eco.txt` and `5_4_eco.txt` |
+| `make eco BLOCK=...` | the ECO rounds alone: both modes timed at SS, TT and FF on the extracted routed database, repair of the failing endpoints, and routing of the touched nets with the others held (partition) or of every net on its kept guides (top); a block with an `eco2.tcl` in its flow folder gets a second round (`5_4_eco`), which no block has at present; `make final` runs them before the final stage, and their reports are `build/BLOCK/reports/5_3_eco.txt` (and `5_4_eco.txt`) |
 | `make handoff THREADS=2` | the hand-off views and reports of both levels from their final databases (below); `make handoff-sbr_link` or `make handoff-sbr_top` writes one level |
 | `make signoff THREADS=12 sbr_link_THREADS=14` | both levels from a clean checkout to GDS (the partition at 14 threads and the top at 12, the counts of run 36), then `signoff run` on each, the project's scripts and the hand-off; the partition's sign-off run goes alongside the top's build on 3 more cores, and the target fails if any step failed (steps in `build/signoff/failed.txt`). `SIGNOFF_CLEAN=0` keeps the stages whose inputs have not changed. |
 
@@ -185,7 +189,7 @@ fails on the released framer (`--rtl`).
 | `flow/` | the Tcl flow library (`flow/lib/`) and each block's setup, floorplan, pins, clock and routing files |
 | `scripts/` | the project's own checks and the flow's Python scripts |
 | `signoff/` | sign-off configurations of both levels, the locked limits and the list of open items; `sbr_top_eco1*.toml` and `sbr_top_xbar.toml` belong to the superseded ECO and run at `b45687f` |
-| `eco/` | the superseded ECO's patches (`eco/eco1/`, `eco/xbar/`) to a copy of release 1.0's sources, which apply at `b45687f` |
+| `eco/` | the superseded ECO's patches (`eco/eco1/`, `eco/xbar/`) to a copy of release 1.0's sources, which apply at `b45687f`; the settings of run 39's second ECO round on the top (`eco/top_round2/`), which run at `11f87ac` |
 | `runs/` | the run table and a record of each run that decided something |
 
 ## Hand-off
