@@ -49,3 +49,13 @@ about 1,370 nets with about 2,930 buffers::
 
 The router drops the tree's non-default rule (double spacing) from crowded clock nets and then failed on one.
 The top's clock nets now take the default rule before global routing (``flow/sbr_top/route.tcl``).
+
+The second global routing stage, with the clock nets on the default rule, stopped in the legalization after the
+electrical repair::
+
+    [INFO DPL-0035]  wire18340
+    [ERROR DPL-0036] Detailed placement failed.
+
+The repair had put a repeater beyond the legalizer's reach, over a block. Ahead of each legalization in the
+top's global routing stage, every standard cell whose centre lies on a partition or memory now moves just
+outside the block's nearest edge (``::flow::pull_off_blocks`` in ``flow/sbr_top/route.tcl``).

@@ -13,6 +13,21 @@ foreach link {u_link0 u_link1 u_link2 u_link3} {
 }
 set ::env(ECO_PAD_CELLS) 1
 
-# Route every signal net again on its guides after the repair, since the ECO's new cells
-# are many (757 in run 36) and holding the untouched wires did not converge.
-set ::env(ECO_ROUTE) all
+# Electrical repair on the extracted wires: drivers are sized to 290 ps at the loads, and
+# a net that no size mends is split into groups of at most four loads, each behind a
+# buffer at its centre. repair_design judges routed nets by its own wire estimate, which
+# put most of run 38's 121 slew violators under the limit.
+set ::env(ECO_ELECTRICAL) extracted
+set ::env(ECO_SLEW_TARGET_PS) 290
+set ::env(ECO_SPLIT_BUFFER) BUFx4f_ASAP7_75t_L
+set ::env(ECO_SPLIT_LOADS) 4
+
+# Split nets speed their far loads up, so hold is timed again after the repairs.
+set ::env(ECO_HOLD_AGAIN) 1
+
+# Route the changed nets, and the nets whose wires on M1 to M3 pass within 0.5 um of a
+# changed cell, with every other wire held. Global routing repairs to margins, so the
+# routed top should need few new cells; routing every net again took over three hours
+# (runs 38 and 39).
+set ::env(ECO_ROUTE) held
+set ::env(ECO_RIPUP_UM) 0.5

@@ -11,9 +11,57 @@ set_global_routing_layer_adjustment M5-M7 0.1
 # Let the legalizer reach past a partition. Repair buffers a net that crosses a partition
 # in the middle of its span, over the partition, where no row lies within the stock reach
 # of 27 um (DPL-0036 on wire14343, 47 um from the band's west edge).
+# Repair can also put a repeater over the middle of a partition or memory, beyond the
+# legalizer's reach (DPL-0036 on wire18340, with the margins below), so each standard cell
+# whose centre lies on a block is first moved just outside the block's nearest edge.
 rename detailed_placement ::flow::detailed_placement_near
 proc detailed_placement {args} {
+  ::flow::pull_off_blocks
   ::flow::detailed_placement_near -max_displacement {80 10} {*}$args
+}
+proc ::flow::pull_off_blocks {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set gap [expr {[[ord::get_db_tech] getDbUnitsPerMicron] / 2}]
+  set boxes {}
+  foreach inst [::flow::block_instances] {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCore] || [$inst getPlacementStatus] ni {PLACED UNPLACED}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach entry $boxes {
+      lassign $entry x0 y0 x1 y1
+      if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+        continue
+      }
+      set best {}
+      foreach {nx ny} [list [expr {$x0 - $gap}] $y [expr {$x1 + $gap}] $y $x [expr {$y0 - $gap}] $x [expr {$y1 + $gap}]] {
+        if {$nx < [$core xMin] || $nx > [$core xMax] || $ny < [$core yMin] || $ny > [$core yMax]} {
+          continue
+        }
+        set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+          set best [list $distance $nx $ny]
+        }
+      }
+      if {$best ne {}} {
+        lassign $best distance nx ny
+        $inst setLocation [expr {$nx - [$box getDX] / 2}] [expr {$ny - [$box getDY] / 2}]
+        incr moved
+      }
+      break
+    }
+  }
+  if {$moved > 0} {
+    ::flow::log "moved $moved cells off the blocks ahead of legalization"
+  }
 }
 
 # Repair slew and capacitance with margins, and split nets of more than 16 loads. On the
