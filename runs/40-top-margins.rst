@@ -12,10 +12,10 @@ Changes
 Commit ``516cab0`` and the clock-rule change below. They touch the top's flow only; the partition's flow is that
 of run 36.
 
-* Global routing repairs slew and capacitance with 20% margins and splits every net of more than 16 loads
-  (``flow/sbr_top/route.tcl``). On the routed tops of runs 36 and 38, placement buffers that drive 17 to 25 gate
-  inputs over about 35 um reached up to 787 ps of slew at SS on extracted wires, where the global-route
-  estimates had them under 320 ps.
+* Global routing was to repair slew and capacitance with 20% margins and split every net of more than 16 loads
+  (``516cab0``), since on the routed tops of runs 36 and 38 placement buffers that drive 17 to 25 gate inputs
+  over about 35 um reached up to 787 ps of slew at SS on extracted wires, where the global-route estimates had
+  them under 320 ps. That change is taken out again (below).
 * Global routing repairs setup to 20 ps: run 36's extracted top read 40.3 ps worse at SS than its global route.
 * Hold is repaired to 10 ps from the tree stage on (5 ps before), for the change to extracted wires and for flat
   timing, which read the crossbar's frame registers behind ``u_link2`` up to 10.5 ps worse at FF than the
@@ -56,6 +56,16 @@ electrical repair::
     [INFO DPL-0035]  wire18340
     [ERROR DPL-0036] Detailed placement failed.
 
-The repair had put a repeater beyond the legalizer's reach, over a block. Ahead of each legalization in the
-top's global routing stage, every standard cell whose centre lies on a partition or memory now moves just
-outside the block's nearest edge (``::flow::pull_off_blocks`` in ``flow/sbr_top/route.tcl``).
+A third attempt moved every standard cell whose centre lay on a partition or memory just outside the block's
+nearest edge ahead of each legalization, and a fourth also removed repair buffers that the legalizer could not
+place and legalized again (``::flow::pull_off_blocks`` and the ``detailed_placement`` wrapper in
+``flow/sbr_top/route.tcl``). Both stopped on ``wire18340`` at the same point, about 35,000 nets into the
+electrical repair, and neither wrapper logged anything: the legalization that fails is the one that the
+electrical repair runs inside itself, not the stage's own, and ``wire18340`` lies on no block. Each attempt took
+about 23 minutes to reach it.
+
+The margined electrical repair, the fanout limit and the clock-rule change are therefore taken out again: the
+top's global routing repairs slew, capacitance and fanout as in run 36, and the top's ECO round judges slew on
+the extracted wires, sizing drivers and splitting the nets that no size mends (``ECO_ELECTRICAL extracted``).
+The setup margin of 20 ps at global routing and the hold margin of 10 ps stay, and so do the two wrappers around
+the stage's own legalization.

@@ -15,9 +15,32 @@ set_global_routing_layer_adjustment M5-M7 0.1
 # legalizer's reach (DPL-0036 on wire18340, with the margins below), so each standard cell
 # whose centre lies on a block is first moved just outside the block's nearest edge.
 rename detailed_placement ::flow::detailed_placement_near
+# Where the legalizer still fails on repair buffers (DPL-0036 on wire18340 again, whose
+# centre lay on no block), those buffers are removed and legalization runs again; each
+# removal is logged, and any other failure stops the stage.
 proc detailed_placement {args} {
   ::flow::pull_off_blocks
-  ::flow::detailed_placement_near -max_displacement {80 10} {*}$args
+  for {set try 1} {1} {incr try} {
+    set code [catch {tee -variable output [list ::flow::detailed_placement_near -max_displacement {80 10} {*}$args]} message]
+    if {!$code} {
+      return
+    }
+    set failed [regexp -all -inline {DPL-0035\]\s+(\S+)} $output]
+    set names {}
+    foreach {match name} $failed {
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL" || ![[$inst getMaster] isCore]
+          || ![string match BUF* [[$inst getMaster] getName]] || $try > 3} {
+        error $message
+      }
+      lappend names $name
+    }
+    if {$names eq {}} {
+      error $message
+    }
+    ::flow::log "legalization failed on [join $names {, }]: repair buffers removed"
+    remove_buffers {*}$names
+  }
 }
 proc ::flow::pull_off_blocks {} {
   set block [ord::get_db_block]
@@ -64,16 +87,6 @@ proc ::flow::pull_off_blocks {} {
   }
 }
 
-# Repair slew and capacitance with margins, and split nets of more than 16 loads. On the
-# routed top of runs 36 and 38, placement buffers that drive 17 to 25 gate inputs spread
-# over about 35 um reached up to 787 ps of slew at SS on the extracted wires, where the
-# global-route estimates had put them under the 320 ps limit.
-set_max_fanout 16 [current_design]
-rename repair_design ::flow::repair_design_plain
-proc repair_design {args} {
-  ::flow::repair_design_plain -slew_margin 20 -cap_margin 20 {*}$args
-}
-
 # Repair setup to 20 ps beyond zero. The routed and extracted top of run 36 read 40.3 ps
 # worse at SS than its global route (-2.2 ps), on the read of the partitions' counts
 # into u_cfg.read_link_count, which crosses the die.
@@ -83,14 +96,4 @@ proc repair_timing {args} {
     set args [linsert $args 0 -setup_margin 20]
   }
   ::flow::repair_timing_plain {*}$args
-}
-
-# Route clock nets without the tree's non-default rule (double spacing). With the repairs
-# above, the incremental global route after the electrical repair dropped the rule from
-# crowded ring-entry clock nets and then stopped on one of them with GRT-0183 (heap
-# underflow during 3D maze routing, clknet_0_u_resampler.g_ring[0].g_entry[0].entry_clk).
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-  }
 }
