@@ -69,3 +69,26 @@ top's global routing repairs slew, capacitance and fanout as in run 36, and the 
 the extracted wires, sizing drivers and splitting the nets that no size mends (``ECO_ELECTRICAL extracted``).
 The setup margin of 20 ps at global routing and the hold margin of 10 ps stay, and so do the two wrappers around
 the stage's own legalization.
+
+The fifth global routing stage (``9681821``) went through. Its setup repair to 20 ps found 53 endpoints, inserted
+19 buffers and resized 89 cells (56 of them to the other Vt) and could not mend them all (RSZ-0062). Its hold
+repair to 10 ps found 568 endpoints, almost all crossbar frame registers fed from ``u_link3`` (worst -29.6 ps
+against the margin, ``u_xbar.g_link[3].frame_data[177]``), added about 900 delay cells (67,082 to 67,981 cells)
+and stopped at -6.2 ps against the margin on ``u_xbar.g_link[3].frame_index[5]`` (RSZ-0064). The legalization
+after it moved cells 14,323 um in all and lengthened the wires by 3%. The incremental global route after the
+hold repair took about 25 minutes on one thread, and the one after the second setup repair (15 endpoints, one
+buffer, 15 cells resized) was still routing on one thread after an hour, in the maze router's rerouting of dirty
+nets (``FastRouteCore::mazeRouteMSMD`` under ``GlobalRouter::updateDirtyRoutes``).
+
+Findings
+--------
+
+* The hold margin of 10 ps costs 10,451 hold buffers at the tree stage and about 900 more at global routing,
+  against 7,794 in all in run 36 at 5 ps, and the incremental global routes around the repairs slow down to 25
+  minutes and more each. The misses that the margin was for are few and known: the crossbar's frame registers
+  behind the partitions and the resampler ring entries. A margin for those endpoints alone would cost far less.
+* The electrical repair at global routing, with margins and a fanout limit, runs its own legalization and fails
+  there (DPL-0036) where the stage's wrappers cannot act.
+* From an empty build folder, the partition takes 40 minutes and the top about two hours to global routing with
+  these settings, ahead of a detailed route of about two and a half hours. Partition, top, a held-wire ECO,
+  final stage and sign-off of both levels fill most of one working session when nothing has to be run twice.

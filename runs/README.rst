@@ -477,3 +477,24 @@ on the final top of ``38-top-eco-reroute.rst`` (commit ``c499a39``, with the tes
      - -
      - -
      - -
+   * - ``40-top-margins.rst``, both levels again with setup and hold margins ahead of detailed routing
+     - ``9681821``
+     - ``sbr_link``
+     - GDS, views and sign-off run: SIGNOFF PASS, run 36's figures
+     - +111.6
+     - 0
+     - +1.5 (FF)
+     - 0
+     - clean (sign-off DRC)
+     - 3,637.4
+   * - ``40-top-margins.rst``
+     - ``9681821``
+     - ``sbr_top``
+     - global routing, not finished at this commit (its incremental route after the last repair took over an
+       hour); the tree stage left hold at +7.2 ps at FF with 10,451 hold buffers
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

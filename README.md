@@ -35,7 +35,9 @@ below. Run 38 takes the routed top of run 36 through its ECO stage, now with eve
 the final stage and GDS (runs/38-top-eco-reroute.rst). The top's sign-off run fails on two groups: setup at SS
 (-43.9 ps, 3 endpoints), hold at FF (-4.8 ps, 18 endpoints) and slew (121 pins at SS). DRC, LVS, equivalence,
 IR drop, power, the bench, coverage and the mutant draw pass there. The top is not signed off, and neither are
-these sources as a whole. Every miss is listed in signoff/pending (Open below).
+these sources as a whole. Every miss is listed in signoff/pending (Open below). Run 40 builds both levels again
+with the present flow (runs/40-top-margins.rst): its partition gives run 36's figures and SIGNOFF PASS again, and
+its top had not finished global routing at this commit.
 
 Release 1.0 (tag `v1.0`, commit `93723e1`, runs/29-run-of-record.rst) is the last design signed off at both
 levels before these repairs. `make` no longer builds it; check out its tag to rebuild it. The functional ECO
@@ -79,12 +81,16 @@ by tests, probes or reasoning):
 - A second ECO round for these misses (runs/39-top-eco-second-round.rst: drivers sized on the extracted wires,
   nets that no size mends split, delay cells at the top endpoints that flat timing reads under 2 ps of hold) has
   no result: its machine was shut down during the full reroute. Its settings were written for run 38's layout and
-  stay outside the build in `eco/top_round2/`; they run at `11f87ac`. Run 40 (runs/40-top-margins.rst) builds
-  both levels again with margins ahead of detailed routing, so that the routed top needs no full reroute in its
-  ECO stage: global routing repairs slew and capacitance with 20% margins, splits nets of more than 16 loads and
-  repairs setup to 20 ps, and hold is repaired to 10 ps from the tree stage on. At this commit run 40's partition
-  is built and signed off again with run 36's figures, and its top has not reached detailed routing; the top's
-  figures here are still run 38's.
+  stay outside the build in `eco/top_round2/`; they run at `11f87ac`.
+- Run 40 (runs/40-top-margins.rst) builds both levels again with margins ahead of detailed routing, so that the
+  routed top needs no full reroute in its ECO round: global routing repairs setup to 20 ps, hold is repaired to
+  10 ps from the tree stage on, and the top's ECO round sizes drivers and splits nets on the extracted wires and
+  routes its changes with the other wires held. Its partition is built and signed off again with run 36's
+  figures. Its top had not finished global routing at this commit: the hold margin took 10,451 hold buffers at
+  the tree stage (run 36: 5,196), and the incremental global routes around the repairs took 25 minutes to over
+  an hour each. A margined electrical repair at global routing stopped in its own legalization (DPL-0036) and is
+  not in the flow. The top's figures here are still run 38's, and the flow at this commit has not produced a
+  routed top.
 - The final stage now reads the constraints after the parasitics. On run 38 it read them before, and its hold
   report gave -16.2 ps at FF against sign-off's -4.8. No final stage has run with the change yet.
 - Of the project's scripts on run 38, the clock tree, flat timing (setup -32.7 ps at SS, hold -10.5 ps at FF) and
