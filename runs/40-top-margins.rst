@@ -17,9 +17,9 @@ of run 36.
   over about 35 um reached up to 787 ps of slew at SS on extracted wires, where the global-route estimates had
   them under 320 ps. That change is taken out again (below).
 * Global routing repairs setup to 20 ps: run 36's extracted top read 40.3 ps worse at SS than its global route.
-* Hold is repaired to 10 ps from the tree stage on (5 ps before), for the change to extracted wires and for flat
-  timing, which read the crossbar's frame registers behind ``u_link2`` up to 10.5 ps worse at FF than the
-  partition's views did (run 38).
+* Hold was to be repaired to 10 ps from the tree stage on (5 ps before), for the change to extracted wires and
+  for flat timing, which read the crossbar's frame registers behind ``u_link2`` up to 10.5 ps worse at FF than
+  the partition's views did (run 38). That margin goes back to 5 ps after the fifth attempt (below).
 * The settings of run 39's second ECO round were written for run 38's layout and move out of the build to
   ``eco/top_round2/``.
 
@@ -80,6 +80,38 @@ hold repair took about 25 minutes on one thread, and the one after the second se
 buffer, 15 cells resized) was still routing on one thread after an hour, in the maze router's rerouting of dirty
 nets (``FastRouteCore::mazeRouteMSMD`` under ``GlobalRouter::updateDirtyRoutes``).
 
+That stage was stopped after 1 h 40 min in its last incremental route. A sixth attempt ran in a second checkout
+of the same commit with the hold margin at 5 ps, the setting of ``flow/sbr_top/config.mk`` from the commit that
+lands this text; it took synthesis to placement from this run's top folder. The tree stage gave run 36's
+figures (16 min, 5,196 hold buffers in func and 1,574 in shift, hold +16.5, +9.5 and +3.9 ps on ``core_clk`` at
+SS, TT and FF), and global routing took 25 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of global routing
+     - Result
+   * - First route
+     - 43.18% of the routing resources used, no overflow
+   * - Setup repair to 20 ps
+     - 60 endpoints, 25 buffers
+   * - Hold repair to 5 ps
+     - 718 endpoints, 621 delay cells
+   * - Setup repair again
+     - 7 endpoints, 1 buffer
+   * - End of the stage
+     - setup 0.0 ps at SS (3 endpoints, the lockup latches' borrowing); hold +19.9, +8.3 and +2.6 ps on
+       ``core_clk`` at SS, TT and FF; 64,514 cells, 7,805 hold buffers (4.42% of the cell area), 69.5% of the
+       free core area; clock insertion 416.9 to 521.4 ps at SS on global-route estimates, 104.5 ps of skew
+
+Run 36's global routing, without the setup margin, ended at -2.2 ps of setup at SS and -6.0 ps of hold at FF.
+The congestion map shows the crossbar's band east of the partitions as the most crowded part of the die:
+
+.. image:: images/sbr_top_grt_40.png
+
+Its detailed routing started at 18:34 on 13 threads. Run 36's took 2 h 30 min on 12, so it cannot end before the
+end of this working session, and this record has no routed, repaired or signed-off top.
+
 Findings
 --------
 
@@ -89,6 +121,6 @@ Findings
   behind the partitions and the resampler ring entries. A margin for those endpoints alone would cost far less.
 * The electrical repair at global routing, with margins and a fanout limit, runs its own legalization and fails
   there (DPL-0036) where the stage's wrappers cannot act.
-* From an empty build folder, the partition takes 40 minutes and the top about two hours to global routing with
-  these settings, ahead of a detailed route of about two and a half hours. Partition, top, a held-wire ECO,
+* From an empty build folder, the partition takes 40 minutes and the top about an hour to the end of global
+  routing with the settings of the sixth attempt, ahead of a detailed route of about two and a half hours. Partition, top, a held-wire ECO,
   final stage and sign-off of both levels fill most of one working session when nothing has to be run twice.

@@ -488,13 +488,13 @@ on the final top of ``38-top-eco-reroute.rst`` (commit ``c499a39``, with the tes
      - clean (sign-off DRC)
      - 3,637.4
    * - ``40-top-margins.rst``
-     - ``9681821``
+     - ``9681821``, sixth attempt with the hold margin of the next commit
      - ``sbr_top``
-     - global routing, not finished at this commit (its incremental route after the last repair took over an
-       hour); the tree stage left hold at +7.2 ps at FF with 10,451 hold buffers
-     - -
-     - -
-     - -
-     - -
+     - global routing with a hold margin of 10 ps stopped after 1 h 40 min; with 5 ps (sixth attempt), global
+       routing ended and detailed routing had not finished at this commit
+     - 0.0
+     - 0.0
+     - +2.6 (FF, global route)
+     - 0
      - -
      - -

@@ -29,9 +29,10 @@ export PLACE_DENSITY = 0.70
 export PLACE_PADDING = 1
 
 # clock tree and repair
-# Hold is repaired 10 ps beyond zero for the change from estimated to extracted wires and
-# for flat timing, which read the crossbar's frame registers behind u_link2 up to 10.5 ps
-# worse at FF than the partition's views did (run 38). Hold buffers stop at 20% of the
-# instances, about 7% of the standard-cell area at 0.06 um2 a buffer.
-export HOLD_MARGIN_PS = 10
+# Hold is repaired 5 ps beyond zero for the change from estimated to extracted wires; the
+# ECO round repairs what routing leaves. A margin of 10 ps took 10,451 hold buffers at the
+# tree stage against 5,196, and the incremental global routes around the later repairs then
+# took 25 minutes to over an hour each (run 40). Hold buffers stop at 20% of the instances,
+# about 7% of the standard-cell area at 0.06 um2 a buffer.
+export HOLD_MARGIN_PS = 5
 export HOLD_BUFFER_PCT = 20

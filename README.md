@@ -37,7 +37,7 @@ the final stage and GDS (runs/38-top-eco-reroute.rst). The top's sign-off run fa
 IR drop, power, the bench, coverage and the mutant draw pass there. The top is not signed off, and neither are
 these sources as a whole. Every miss is listed in signoff/pending (Open below). Run 40 builds both levels again
 with the present flow (runs/40-top-margins.rst): its partition gives run 36's figures and SIGNOFF PASS again, and
-its top had not finished global routing at this commit.
+its top had not finished detailed routing at this commit.
 
 Release 1.0 (tag `v1.0`, commit `93723e1`, runs/29-run-of-record.rst) is the last design signed off at both
 levels before these repairs. `make` no longer builds it; check out its tag to rebuild it. The functional ECO
@@ -82,15 +82,16 @@ by tests, probes or reasoning):
   nets that no size mends split, delay cells at the top endpoints that flat timing reads under 2 ps of hold) has
   no result: its machine was shut down during the full reroute. Its settings were written for run 38's layout and
   stay outside the build in `eco/top_round2/`; they run at `11f87ac`.
-- Run 40 (runs/40-top-margins.rst) builds both levels again with margins ahead of detailed routing, so that the
-  routed top needs no full reroute in its ECO round: global routing repairs setup to 20 ps, hold is repaired to
-  10 ps from the tree stage on, and the top's ECO round sizes drivers and splits nets on the extracted wires and
-  routes its changes with the other wires held. Its partition is built and signed off again with run 36's
-  figures. Its top had not finished global routing at this commit: the hold margin took 10,451 hold buffers at
-  the tree stage (run 36: 5,196), and the incremental global routes around the repairs took 25 minutes to over
-  an hour each. A margined electrical repair at global routing stopped in its own legalization (DPL-0036) and is
-  not in the flow. The top's figures here are still run 38's, and the flow at this commit has not produced a
-  routed top.
+- Run 40 (runs/40-top-margins.rst) builds both levels again so that the routed top needs no full reroute in its
+  ECO round: global routing now repairs setup to 20 ps, and the top's ECO round sizes drivers and splits nets on
+  the extracted wires and routes its changes with the other wires held. The partition is built and signed off
+  again with run 36's figures. With the flow of this commit the top ends global routing at 0.0 ps of setup at SS
+  (the lockup latches' borrowing) and +2.6 ps of hold at FF, against -2.2 and -6.0 ps in run 36; its detailed
+  routing had not finished when this commit was made, so no routed top, ECO, final stage or sign-off run of the
+  top comes from this flow yet. A hold margin of 10 ps and a margined electrical repair at global routing were
+  tried in run 40 and are not in the flow: the first doubled the tree stage's hold buffers and slowed the
+  incremental global routes to over an hour, the second stopped in its own legalization (DPL-0036). The top's
+  figures here are still run 38's.
 - The final stage now reads the constraints after the parasitics. On run 38 it read them before, and its hold
   report gave -16.2 ps at FF against sign-off's -4.8. No final stage has run with the change yet.
 - Of the project's scripts on run 38, the clock tree, flat timing (setup -32.7 ps at SS, hold -10.5 ps at FF) and
