@@ -74,10 +74,11 @@ by tests, probes or reasoning):
   into `u_cfg.read_link_count`, whose starting net the ECO's setup repair could not buffer (RSZ-0075). Flat
   timing reads -32.7 ps on the same path.
 - It misses hold at FF by 4.8 ps at 18 endpoints in func and 23 in shift, all resampler ring entries. The ECO
-  stage sized its delay cells on the wires before the repair, and routing every net again moved them.
+  stage of run 38 sized its delay cells on the wires before the repair, and routing every net again moved them.
 - 121 pins keep more slew than 320 ps at SS, up to 787 ps, on nets where one placement buffer drives 17 to 25
-  inputs over about 35 um (`place6540`, `place6356`). The ECO's electrical repair judges them on global-route
-  estimates, which put most of them under the limit.
+  inputs over about 35 um (`place6540`, `place6356`). Run 38's ECO judged them on global-route estimates, which
+  put most of them under the limit; the present ECO round sizes and splits on the extracted wires, and has not
+  run on a top.
 - A second ECO round for these misses (runs/39-top-eco-second-round.rst: drivers sized on the extracted wires,
   nets that no size mends split, delay cells at the top endpoints that flat timing reads under 2 ps of hold) has
   no result: its machine was shut down during the full reroute. Its settings were written for run 38's layout and
@@ -177,7 +178,7 @@ and the `signoff` command, which is the project's sign-off. `build/` holds every
 | `make place BLOCK=sbr_link` | synthesis, floorplan, scan stitching, global and detailed placement of a level; stages rerun when their inputs' content changes |
 | `make place BLOCK=sbr_top ABSTRACT_STAGE=3_place BLOCK_TARGETS=views` | the top on an abstract of the placed partition |
 | `make final BLOCK=...`, `make views BLOCK=sbr_link` | clock trees, routing, fill and GDS; the partition's LEF and SS, TT and FF Liberty, one corner per session |
-| `make eco BLOCK=...` | the ECO rounds alone: both modes timed at SS, TT and FF on the extracted routed database, repair of the failing endpoints, and routing of the touched nets with the others held (partition) or of every net on its kept guides (top); a block with an `eco2.tcl` in its flow folder gets a second round (`5_4_eco`), which no block has at present; `make final` runs them before the final stage, and their reports are `build/BLOCK/reports/5_3_eco.txt` (and `5_4_eco.txt`) |
+| `make eco BLOCK=...` | the ECO rounds alone: both modes timed at SS, TT and FF on the extracted routed database, repair of the failing endpoints, and routing of the touched nets with the others held (at the top, the nets within 0.5 um of a changed cell are routed again too); a block with an `eco2.tcl` in its flow folder gets a second round (`5_4_eco`), which no block has at present; `make final` runs them before the final stage, and their reports are `build/BLOCK/reports/5_3_eco.txt` (and `5_4_eco.txt`) |
 | `make handoff THREADS=2` | the hand-off views and reports of both levels from their final databases (below); `make handoff-sbr_link` or `make handoff-sbr_top` writes one level |
 | `make signoff THREADS=12 sbr_link_THREADS=14` | both levels from a clean checkout to GDS (the partition at 14 threads and the top at 12, the counts of run 36), then `signoff run` on each, the project's scripts and the hand-off; the partition's sign-off run goes alongside the top's build on 3 more cores, and the target fails if any step failed (steps in `build/signoff/failed.txt`). `SIGNOFF_CLEAN=0` keeps the stages whose inputs have not changed. |
 
