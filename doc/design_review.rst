@@ -203,8 +203,8 @@ at both levels on release 1.0's RTL, and those of R21 onwards name their run.
        re-centring removes it at once, so samples are skipped or repeated 15,000 times a second on a healthy
        link. A run shorter than a hyperframe never meets a second pulse.
      - serious
-     - The epoch flips only after a CPRI reset or when a pulse loads a count other than the expected one. A
-       channel also re-centres when its link restarts.
+     - The epoch bit flips only when a pulse loads a count other than the expected one, and a CPRI reset sets
+       it to 1. A channel also re-centres when its link restarts.
      - test=hyperframe, test=offgrid
      - passes (test=hyperframe, test=offgrid, runs/03-testbench.rst)
    * - R19

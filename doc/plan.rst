@@ -151,12 +151,10 @@ The 32 sync bits of a multiblock form its sync word. Position j is carried by bl
      - Content
    * - 0-2, 4-6, 8-10, 12-14
      - CRC[11:9], CRC[8:6], CRC[5:3], CRC[2:0]
-   * - 3, 7, 11, 15, 19, 23
+   * - 3, 7, 11, 15, 19, 21, 23
      - 1
    * - 16-18, 20, 24-26
      - Cmd[6:4], Cmd[3], Cmd[2:0], ignored on receive
-   * - 21
-     - 0
    * - 22
      - EoEMB, 1 in the last multiblock of the extended multiblock
    * - 27-31
@@ -532,12 +530,11 @@ nothing is re-centred.
 Epoch
 -----
 
-The epoch bit flips after a CPRI reset, and when a hyperframe pulse reloads the count with a value other than
-the next expected one. A pulse that lands on its expected position changes nothing, so the periodic pulse
+The epoch bit flips when a hyperframe pulse reloads the count with a value other than the next expected one, and
+a CPRI reset sets it to 1. A pulse that lands on its expected position changes nothing, so the periodic pulse
 leaves the sample stream of a trimmed channel continuous.
 
-The first count after a CPRI reset is a new epoch for every channel, whatever its epoch bit says, because a short
-reset can end with the bit at the value it had before.
+The first count after a CPRI reset is a new epoch for every channel.
 
 
 Delay memories
@@ -573,7 +570,7 @@ cycles after the counters hold it. The pulse is on position when the counters ho
 in the cycle in which the registered pulse is high. Otherwise the
 counters are reloaded to b = 0 and X = 0 at the next edge, Z increments, the epoch flips and the hyperframe
 realign count increments. Z also increments, modulo 150, each time X wraps to 0. After a CPRI reset the
-counters start at 0 and the epoch flips. Around a pulse off its position, the samples of the basic frame that it
+counters start at 0 and the epoch bit is 1. Around a pulse off its position, the samples of the basic frame that it
 ends and of the next basic frame are not specified.
 
 Basic frame
@@ -981,7 +978,7 @@ accepts a transfer while the logic behind it is in reset.
        realign count. The count stops and ``cnt_reset`` holds off the resampler's rounds, so the resampler
        writes nothing.
      - Direct writes into the rings go on. After the reset the counters start at block 0 of basic frame 0, the
-       epoch flips, the first count is a new epoch for every channel, trimmed channels re-centre and the delay
+       epoch bit is 1, the first count is a new epoch for every channel, trimmed channels re-centre and the delay
        shadows reload from the registers.
 
 The ports that each reset holds idle are listed in the Grille-SBR interface (Handshakes and resets). An access in

@@ -155,7 +155,7 @@ def sync_word(crc, eoemb, command=0):
     for position, bit in COMMAND_POSITIONS.items():
         bits[position] = (command >> bit) & 1
     bits[19] = 1
-    bits[21] = 0
+    bits[21] = 1
     bits[22] = eoemb & 1
     bits[23] = 1
     bits[27:32] = PILOT
@@ -170,8 +170,7 @@ def parse_sync_word(bits):
     command = 0
     for position, bit in COMMAND_POSITIONS.items():
         command |= bits[position] << bit
-    fixed_ok = (all(bits[p] == 1 for p in (3, 7, 11, 15, 19, 23)) and bits[21] == 0
-                and bits[27:32] == PILOT)
+    fixed_ok = all(bits[p] == 1 for p in (3, 7, 11, 15, 19, 21, 23)) and bits[27:32] == PILOT
     return {"crc": crc, "eoemb": bits[22], "command": command, "fixed_ok": fixed_ok}
 
 

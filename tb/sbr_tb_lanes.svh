@@ -136,7 +136,7 @@
       12: return crc[2];
       13: return crc[1];
       14: return crc[0];
-      3, 7, 11, 15, 19, 23, 31: return 1'b1;
+      3, 7, 11, 15, 19, 21, 23, 31: return 1'b1;
       22: return end_of_emb;
       default: return 1'b0;
     endcase

@@ -126,7 +126,7 @@ def test_sync_word(cases):
     for bit, position in command_positions.items():
         changed = [j for j, (a, b) in enumerate(zip(base, model.sync_word(0, 0, 1 << bit))) if a != b]
         expect(changed == [position], f"command bit {bit} at positions {changed}, not {position}")
-    expect(base[21] == 0 and base[27:32] == [0, 0, 0, 0, 1], "position 21 or the pilot is wrong")
+    expect(base[21] == 1 and base[27:32] == [0, 0, 0, 0, 1], "position 21 or the pilot is wrong")
 
     rng = random.Random(3)
     for _ in range(200):

@@ -122,7 +122,9 @@ by tests, probes or reasoning):
   write of the specification, and they are not proved equivalent (runs/37-round-robin.rst).
 - A chip simulation has the sample RAM's slot check only from the second of two hyperframe pulses that agree on
   the count's ring phase, so a collision before that pulse is not reported.
-- After a CPRI reset the count's epoch bit reads 1 before the first pulse, whatever it read before the reset.
+- The reference model's CPRI counters flip the epoch bit at a CPRI reset (`tests/test_model.py`, cpri_counters),
+  where the specification and the framer set it to 1; no check compares the bit across a reset.
+- The bench's lane transmitter sends the command field of the sync word as 0.
 - The top's bench takes about 52 s of the CI's sign-off bench check, above the 40 s that a short run aims at.
 - Sign-off's bench runs the resampler with a zero fraction, where a tap written late or overwritten early cannot
   reach the output; `tests/rs_delay_ends.py` checks the taps outside sign-off (runs/22-rs-delay-ends.rst).
