@@ -109,8 +109,20 @@ The congestion map shows the crossbar's band east of the partitions as the most 
 
 .. image:: images/sbr_top_grt_40.png
 
-Its detailed routing started at 18:34 on 13 threads. Run 36's took 2 h 30 min on 12, so it cannot end before the
-end of this working session, and this record has no routed, repaired or signed-off top.
+Its detailed routing started at 18:34 on 13 threads and was ended with that working session. In the next
+session the same command ran again in the second checkout, now at ``98e517c``, whose ``flow/sbr_top/config.mk``
+differs from the sixth attempt's only in a comment; the stage stamps were renewed for that comment by hand, and
+detailed routing restarted from the sixth attempt's global route. It took 2 h 15 min (8,118 s) on 13 threads
+and ended clean, with the router's markers after each pass at 30,322, 4,692, 3,904, 115, 15, 1, 1 and 0, and no
+antenna violation.
+
+Partition sign-off with the testbench of ``39748db``
+--------------------------------------------------
+
+``signoff run signoff/sbr_link.toml --record --out build/signoff/sbr_link -j 2`` on this run's partition, with
+the lane transmitter of ``39748db`` (sync word position 21 at 1), gave SIGNOFF PASS with 27 checks (35 min on 2
+cores, alongside the top's detailed routing); the only figure that moved is the power at TT, 2.636 mW (2.6357
+before), in ``runs/signoff.csv``.
 
 Findings
 --------

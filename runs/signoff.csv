@@ -10,7 +10,7 @@ sbr_link,exceptions,26
 sbr_link,hold_slack_ns,0.001534
 sbr_link,max_delays_ns,13.791
 sbr_link,period_ns,0.941
-sbr_link,power_mw,2.63572
+sbr_link,power_mw,2.63601
 sbr_link,setup_slack_ns,0.111582
 sbr_link,synth_cells,16506
 sbr_link,timed_endpoints,24122

@@ -37,7 +37,8 @@ the final stage and GDS (runs/38-top-eco-reroute.rst). The top's sign-off run fa
 IR drop, power, the bench, coverage and the mutant draw pass there. The top is not signed off, and neither are
 these sources as a whole. Every miss is listed in signoff/pending (Open below). Run 40 builds both levels again
 with the present flow (runs/40-top-margins.rst): its partition gives run 36's figures and SIGNOFF PASS again, and
-its top had not finished detailed routing at this commit.
+its top is routed clean (2 h 15 min on 13 threads), and its ECO round, final stage and sign-off run had not
+finished at this commit.
 
 Release 1.0 (tag `v1.0`, commit `93723e1`, runs/29-run-of-record.rst) is the last design signed off at both
 levels before these repairs. `make` no longer builds it; check out its tag to rebuild it. The functional ECO
@@ -88,8 +89,8 @@ by tests, probes or reasoning):
   the extracted wires and routes its changes with the other wires held. The partition is built and signed off
   again with run 36's figures. With the flow of this commit the top ends global routing at 0.0 ps of setup at SS
   (the lockup latches' borrowing) and +2.6 ps of hold at FF, against -2.2 and -6.0 ps in run 36; its detailed
-  routing had not finished when this commit was made, so no routed top, ECO, final stage or sign-off run of the
-  top comes from this flow yet. A hold margin of 10 ps and a margined electrical repair at global routing were
+  routing then ended clean in 2 h 15 min on 13 threads, but its ECO round had not finished when this commit was
+  made, so no final stage or sign-off run of the top comes from this flow yet. A hold margin of 10 ps and a margined electrical repair at global routing were
   tried in run 40 and are not in the flow: the first doubled the tree stage's hold buffers and slowed the
   incremental global routes to over an hour, the second stopped in its own legalization (DPL-0036). The top's
   figures here are still run 38's.
