@@ -30,6 +30,10 @@ include $(FLOW_DIR)/$(BLOCK)/config.mk
 # file eco2.tcl has a second round (flow/eco.mk).
 ECO2_SETTINGS := $(notdir $(wildcard $(FLOW_DIR)/$(BLOCK)/eco2.tcl))
 ECO_LAST := $(if $(ECO2_SETTINGS),5_4_eco,5_3_eco)
+# A block with the settings file fix.tcl routes again, after its last ECO round, the nets
+# at and near the router's remaining markers (5_6_fix), and the final stage reads that.
+FIX_SETTINGS := $(notdir $(wildcard $(FLOW_DIR)/$(BLOCK)/fix.tcl))
+FINAL_INPUT := $(if $(FIX_SETTINGS),5_6_fix,$(ECO_LAST))
 
 # A block's inputs can be redirected from the command line, e.g. sbr_link_SDC_FUNC=FILE.
 export SDC_FUNC := $(or $($(BLOCK)_SDC_FUNC),constraints/$(BLOCK).func.sdc)
@@ -155,16 +159,28 @@ $(B)/5_route.odb: $(B)/stamps/route.sha
 	$(TIMED) $(RUN_OPENROAD) $(FLOW_DIR)/lib/route.tcl 2>&1 | tee $(call LOG,5_route) | $(PROGRESS)
 	@cat $(B)/reports/5_route_drc.txt
 
+# Routing repair after the last ECO round
+$(B)/stamps/fix.sha: $(B)/$(ECO_LAST).odb FORCE
+	@$(STAMP) $@ $< $(LIBRARY) $(FLOW_DIR)/lib/route_fix.tcl $(FLOW_DIR)/lib/eco_hold.tcl $(BLOCK_FILES) \
+	  $(FLOW_DIR)/$(BLOCK)/fix.tcl -- $(call settings,THREADS)
+
+$(B)/5_6_fix.odb: $(B)/stamps/fix.sha
+	@mkdir -p $(B)/logs
+	@echo "== routing repair $(BLOCK) after $(ECO_LAST)"
+	$(TIMED) FIX_INPUT=$(ECO_LAST) $(RUN_OPENROAD) $(FLOW_DIR)/lib/route_fix.tcl 2>&1 | tee $(call LOG,5_6_fix) \
+	  | $(PROGRESS)
+	@grep -E "^(markers|nets|router)" $(B)/reports/5_6_fix.txt
+
 # Final database, netlist and parasitics. The database and DEF are written before
 # extraction, which drops the router's patches.
-$(B)/stamps/final.sha: $(B)/$(ECO_LAST).odb FORCE
+$(B)/stamps/final.sha: $(B)/$(FINAL_INPUT).odb FORCE
 	@$(STAMP) $@ $< $(SDC_FUNC) $(BLOCK_VIEWS) $(LIBRARY) $(FLOW_DIR)/lib/final.tcl $(BLOCK_FILES) \
 	  -- $(call settings,THREADS CORNERS FLOW_MACROS FLOW_BLOCKS SDC_FUNC)
 
 $(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v $(B)/6_final.spef &: $(B)/stamps/final.sha
 	@mkdir -p $(B)/logs
 	@echo "== final $(BLOCK)"
-	$(TIMED) FINAL_INPUT=$(ECO_LAST) $(RUN_OPENROAD) $(FLOW_DIR)/lib/final.tcl 2>&1 | tee $(call LOG,6_final) \
+	$(TIMED) FINAL_INPUT=$(FINAL_INPUT) $(RUN_OPENROAD) $(FLOW_DIR)/lib/final.tcl 2>&1 | tee $(call LOG,6_final) \
 	  | $(PROGRESS)
 	@cat $(B)/reports/6_final_slack.txt $(B)/reports/6_final_hold.txt $(B)/reports/6_final_clocks.txt
 

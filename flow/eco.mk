@@ -18,7 +18,7 @@ eco_session = $(TIMED) ECO_INPUT=$(4) ECO_OUTPUT=$(5) ECO_SETTINGS=$(6) ECO_STEP
 define eco_round
 $(B)/stamps/$(4).sha: $(B)/$(1).odb FORCE
 	@$$(STAMP) $$@ $$< $$(SDC_FUNC) $$(SDC_SHIFT) $$(BLOCK_VIEWS) $$(LIBRARY) $$(FLOW_DIR)/lib/eco.tcl \
-	  $$(FLOW_DIR)/lib/eco_sizing.tcl $$(BLOCK_FILES) $$(FLOW_DIR)/$$(BLOCK)/$(3) \
+	  $$(FLOW_DIR)/lib/eco_sizing.tcl $$(FLOW_DIR)/lib/eco_hold.tcl $$(BLOCK_FILES) $$(FLOW_DIR)/$$(BLOCK)/$(3) \
 	  $$(wildcard $$(FLOW_DIR)/$$(BLOCK)/$$(basename $(3))_*.tcl) \
 	  -- $$(call settings,THREADS CORNERS FLOW_MACROS FLOW_BLOCKS SDC_FUNC SDC_SHIFT)
 
