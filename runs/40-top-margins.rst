@@ -116,8 +116,58 @@ detailed routing restarted from the sixth attempt's global route. It took 2 h 15
 and ended clean, with the router's markers after each pass at 30,322, 4,692, 3,904, 115, 15, 1, 1 and 0, and no
 antenna violation.
 
+ECO round of the top
+--------------------
+
+``make BLOCK=sbr_top THREADS=13 sbr_link_THREADS=14 final`` in the same checkout started the ECO round
+(``flow/sbr_top/eco.tcl``: hold margin 5 ps, one delay cell at each partition scan input, electrical repair on
+the extracted wires, hold timed again after the repairs, changes routed with the other wires held). Its checks
+on the routed top, with extracted wires at SS, TT and FF (``5_3_eco_before_func.txt`` and ``_shift.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Routed top
+   * - Setup, func
+     - -38.7 ps at SS, 3 endpoints (``u_resampler.queue_entry[45]``, ``u_xbar.write_data_q[40]``,
+       ``u_cfg.read_link_count[12]``)
+   * - Hold, func
+     - +16.8 and +1.3 ps at SS and TT; -35.5 ps at FF, 277 endpoints, almost all crossbar frame registers fed
+       from ``u_link3`` (``u_xbar.g_link[3].frame_data[1]``)
+   * - Hold, shift
+     - +11.3 ps at SS; -6.3 ps at TT (6 endpoints) and -21.9 ps at FF (31 endpoints), the packet input
+       registers ``u_cfg.in_data_q`` behind the ``pkt_in`` ports
+   * - Slew, capacitance, fanout
+     - 342 violators, the worst 846.6 ps of slew at ``_57252_/A2``
+
+The crossbar's frame registers behind ``u_link3`` read +2.6 ps or better at FF at the end of global routing, so
+the extracted wires took up to 38 ps off their hold; this run does not show which side of the paths moved.
+
+The repair added 1,340 cells and resized 31: split nets behind ``BUFx4f_ASAP7_75t_L`` buffers, delay cells, and
+a second hold pass after the repairs, which found 454 endpoints under the margin on the new, not yet routed
+nets and left each of them at +6.6 ps or more. The legalization moved 1,371 cells, at most 84.9 um. The 2,136
+touched nets and the 12,704 nets with a wire within 0.5 um of a changed cell were unrouted, and the other 50,998
+routed nets were held. The router's markers after each pass:
+
+    30,627, 11,394, 9,902, 1,863, 844, 602, 483, 456, 333, 303, 214, 159, 126, 106, 92, 71, 46, 46, 16, 16, 15,
+    15, 10, 6, 6, 6, 6, then 2 from the 27th pass on
+
+Pass 0 took 12 minutes and pass 1 18; from the 10th pass on, a pass took from ten seconds to 14 minutes, however
+few markers were left, and a pass ran on about one and a half cores. 209 of the 214 markers of the 10th pass
+lay in a 15 x 10 um area around (167, 40) um, among the crossbar's frame multiplexers (241 ``OA222x2`` cells and
+160 frame flops in the 20 x 15 um around it on the routed top), in the crossbar band that the congestion map above shows as the most crowded. The two that stayed are M2
+shorts, ``_10945_`` with ``hold_eco_net16206`` at (166.9, 38.5) um and ``_20800_`` with ``net5336`` at (168.4,
+40.0) um. The router runs up to 64 passes; at 01:12 it was in its 46th, and it could not reach the end of the
+round, the final stage and sign-off before the end of this working session.
+
+For the markers that such a round leaves, the flow now has a routing repair stage after the last ECO round
+(``5_6_fix``, ``flow/lib/route_fix.tcl``, for a block with ``flow/BLOCK/fix.tcl``): it routes again the nets
+that the router's last markers name and every net with a wire on M1 to M5 within 2 um of one, with the other
+wires held. It has not run yet.
+
 Partition sign-off with the testbench of ``39748db``
---------------------------------------------------
+----------------------------------------------------
 
 ``signoff run signoff/sbr_link.toml --record --out build/signoff/sbr_link -j 2`` on this run's partition, with
 the lane transmitter of ``39748db`` (sync word position 21 at 1), gave SIGNOFF PASS with 27 checks (35 min on 2
@@ -133,6 +183,10 @@ Findings
   behind the partitions and the resampler ring entries. A margin for those endpoints alone would cost far less.
 * The electrical repair at global routing, with margins and a fanout limit, runs its own legalization and fails
   there (DPL-0036) where the stage's wrappers cannot act.
+* The held-wire ECO round brings the markers down in step with a full route for three passes and then slowly,
+  in the crowded crossbar band, where single tiles take minutes a pass: from 214 markers at the 10th pass it
+  took about an hour to reach 2, which then did not clear. Capping the round's passes and leaving the last
+  markers to the routing repair stage would save most of that hour.
 * From an empty build folder, the partition takes 40 minutes and the top about an hour to the end of global
   routing with the settings of the sixth attempt, ahead of a detailed route of about two and a half hours. Partition, top, a held-wire ECO,
   final stage and sign-off of both levels fill most of one working session when nothing has to be run twice.

@@ -37,8 +37,9 @@ the final stage and GDS (runs/38-top-eco-reroute.rst). The top's sign-off run fa
 IR drop, power, the bench, coverage and the mutant draw pass there. The top is not signed off, and neither are
 these sources as a whole. Every miss is listed in signoff/pending (Open below). Run 40 builds both levels again
 with the present flow (runs/40-top-margins.rst): its partition gives run 36's figures and SIGNOFF PASS again, and
-its top is routed clean (2 h 15 min on 13 threads), and its ECO round, final stage and sign-off run had not
-finished at this commit.
+its top is routed clean (2 h 15 min on 13 threads). The top's ECO round repaired its hold, setup and slew
+misses, but its routing came down to two shorts that did not clear and had not ended at this commit, so the
+top of run 40 has no final stage or sign-off run.
 
 Release 1.0 (tag `v1.0`, commit `93723e1`, runs/29-run-of-record.rst) is the last design signed off at both
 levels before these repairs. `make` no longer builds it; check out its tag to rebuild it. The functional ECO
@@ -89,8 +90,14 @@ by tests, probes or reasoning):
   the extracted wires and routes its changes with the other wires held. The partition is built and signed off
   again with run 36's figures. With the flow of this commit the top ends global routing at 0.0 ps of setup at SS
   (the lockup latches' borrowing) and +2.6 ps of hold at FF, against -2.2 and -6.0 ps in run 36; its detailed
-  routing then ended clean in 2 h 15 min on 13 threads, but its ECO round had not finished when this commit was
-  made, so no final stage or sign-off run of the top comes from this flow yet. A hold margin of 10 ps and a margined electrical repair at global routing were
+  routing then ended clean in 2 h 15 min on 13 threads. On the extracted wires the routed top missed setup at
+  SS by 38.7 ps (3 endpoints), hold at FF by 35.5 ps in func (277 endpoints, the crossbar's frame registers
+  behind `u_link3`, which read +2.6 ps or better at global routing) and by 21.9 ps in shift (31 endpoints), and
+  had 342 slew violators. Its ECO round added 1,340 cells, and the held-wire routing of their 14,840 nets came
+  down from 30,627 router markers to 2 in 27 passes, two M2 shorts in the crossbar band that did not clear in
+  the passes after; it was still running when this commit was made, so no final stage or sign-off run of the
+  top comes from this flow yet. The flow now has a routing repair stage for such markers (`5_6_fix`), which
+  has not run. A hold margin of 10 ps and a margined electrical repair at global routing were
   tried in run 40 and are not in the flow: the first doubled the tree stage's hold buffers and slowed the
   incremental global routes to over an hour, the second stopped in its own legalization (DPL-0036). The top's
   figures here are still run 38's.
@@ -167,7 +174,7 @@ ECO stage of `c499a39`, the final stage and the top's sign-off run at `c499a39` 
 | Power, `sbr_top` with four partitions | none stated | 67.68 mW at TT, test=workload | run 38, signoff run |
 | Synthesized cells, `sbr_link` | about 21,000 (estimate); 14,500 planned | 16,506 | run 36 |
 | Synthesized cells, `sbr_top` own | about 19,000 (estimate); 43,000 planned | 54,630 | run 36 |
-| Detailed routing time | within one session | 32 min 31 s (partition, 14 threads); 2 h 30 min (top, 12 threads), 3 h 19 min for the top's ECO reroute | runs 36 and 38 |
+| Detailed routing time | within one session | 32 min 31 s (partition, 14 threads); 2 h 30 min (top, 12 threads), 3 h 19 min for the top's ECO reroute; 2 h 15 min (top, 13 threads), and over 3 h for the held-wire ECO round without ending | runs 36 and 38; run 40 |
 
 ## Building
 
@@ -181,7 +188,7 @@ and the `signoff` command, which is the project's sign-off. `build/` holds every
 | `make place BLOCK=sbr_link` | synthesis, floorplan, scan stitching, global and detailed placement of a level; stages rerun when their inputs' content changes |
 | `make place BLOCK=sbr_top ABSTRACT_STAGE=3_place BLOCK_TARGETS=views` | the top on an abstract of the placed partition |
 | `make final BLOCK=...`, `make views BLOCK=sbr_link` | clock trees, routing, fill and GDS; the partition's LEF and SS, TT and FF Liberty, one corner per session |
-| `make eco BLOCK=...` | the ECO rounds alone: both modes timed at SS, TT and FF on the extracted routed database, repair of the failing endpoints, and routing of the touched nets with the others held (at the top, the nets within 0.5 um of a changed cell are routed again too); a block with an `eco2.tcl` in its flow folder gets a second round (`5_4_eco`), which no block has at present; `make final` runs them before the final stage, and their reports are `build/BLOCK/reports/5_3_eco.txt` (and `5_4_eco.txt`) |
+| `make eco BLOCK=...` | the ECO rounds alone: both modes timed at SS, TT and FF on the extracted routed database, repair of the failing endpoints, and routing of the touched nets with the others held (at the top, the nets within 0.5 um of a changed cell are routed again too); a block with an `eco2.tcl` in its flow folder gets a second round (`5_4_eco`), which no block has at present; `make final` runs them before the final stage, and their reports are `build/BLOCK/reports/5_3_eco.txt` (and `5_4_eco.txt`); a block with a `fix.tcl` (the top) then routes again, with the others held, the nets at and near the router's remaining markers (`5_6_fix`, report `5_6_fix.txt`), and the final stage reads that |
 | `make handoff THREADS=2` | the hand-off views and reports of both levels from their final databases (below); `make handoff-sbr_link` or `make handoff-sbr_top` writes one level |
 | `make signoff THREADS=12 sbr_link_THREADS=14` | both levels from a clean checkout to GDS (the partition at 14 threads and the top at 12, the counts of run 36), then `signoff run` on each, the project's scripts and the hand-off; the partition's sign-off run goes alongside the top's build on 3 more cores, and the target fails if any step failed (steps in `build/signoff/failed.txt`). `SIGNOFF_CLEAN=0` keeps the stages whose inputs have not changed. |
 
