@@ -164,7 +164,7 @@ round, the final stage and sign-off before the end of this working session.
 For the markers that such a round leaves, the flow now has a routing repair stage after the last ECO round
 (``5_6_fix``, ``flow/lib/route_fix.tcl``, for a block with ``flow/BLOCK/fix.tcl``): it routes again the nets
 that the router's last markers name and every net with a wire on M1 to M5 within 2 um of one, with the other
-wires held. It has not run yet.
+wires held. It has not run yet. The round itself now ends its routing after 30 passes at the top.
 
 Partition sign-off with the testbench of ``39748db``
 ----------------------------------------------------
@@ -185,8 +185,9 @@ Findings
   there (DPL-0036) where the stage's wrappers cannot act.
 * The held-wire ECO round brings the markers down in step with a full route for three passes and then slowly,
   in the crowded crossbar band, where single tiles take minutes a pass: from 214 markers at the 10th pass it
-  took about an hour to reach 2, which then did not clear. Capping the round's passes and leaving the last
-  markers to the routing repair stage would save most of that hour.
+  took about an hour to reach 2, which then did not clear. The top's ECO round now ends its routing after 30
+  passes (``ECO_ROUTE_END_ITER`` in ``flow/sbr_top/eco.tcl``) and leaves the markers to the routing repair
+  stage; neither setting has run yet.
 * From an empty build folder, the partition takes 40 minutes and the top about an hour to the end of global
   routing with the settings of the sixth attempt, ahead of a detailed route of about two and a half hours. Partition, top, a held-wire ECO,
   final stage and sign-off of both levels fill most of one working session when nothing has to be run twice.

@@ -492,8 +492,14 @@ if {$::env(ECO_ROUTE) eq "all"} {
 set held [hold_routed_nets]
 ::flow::log "eco: [expr {[llength $held] / 4}] routed nets held as special wiring"
 
+# ECO_ROUTE_END_ITER caps the router's passes; a block's routing repair stage (fix.tcl)
+# takes the markers that are left.
 set violations $::flow::reports/${::eco_name}_drc.rpt
-detailed_route -output_drc $violations -drc_report_iter_step 5 -verbose 1
+set passes {}
+if {[info exists ::env(ECO_ROUTE_END_ITER)]} {
+  set passes [list -droute_end_iter $::env(ECO_ROUTE_END_ITER)]
+}
+detailed_route -output_drc $violations -drc_report_iter_step 5 -verbose 1 {*}$passes
 set markers [drt::detailed_route_num_drvs]
 
 release_held_nets $held

@@ -31,3 +31,8 @@ set ::env(ECO_HOLD_AGAIN) 1
 # (runs 38 and 39).
 set ::env(ECO_ROUTE) held
 set ::env(ECO_RIPUP_UM) 0.5
+
+# The router's passes end at 30. In run 40 the round's markers fell to 2 by the 27th pass and
+# stayed there through the 46th, with passes of up to 18 minutes in the crossbar band; the
+# routing repair stage (fix.tcl) routes the nets around the markers that are left.
+set ::env(ECO_ROUTE_END_ITER) 30

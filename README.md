@@ -96,8 +96,8 @@ by tests, probes or reasoning):
   had 342 slew violators. Its ECO round added 1,340 cells, and the held-wire routing of their 14,840 nets came
   down from 30,627 router markers to 2 in 27 passes, two M2 shorts in the crossbar band that did not clear in
   the passes after; it was still running when this commit was made, so no final stage or sign-off run of the
-  top comes from this flow yet. The flow now has a routing repair stage for such markers (`5_6_fix`), which
-  has not run. A hold margin of 10 ps and a margined electrical repair at global routing were
+  top comes from this flow yet. The flow now caps the top's ECO routing at 30 passes and has a routing repair
+  stage for the markers left (`5_6_fix`); neither has run. A hold margin of 10 ps and a margined electrical repair at global routing were
   tried in run 40 and are not in the flow: the first doubled the tree stage's hold buffers and slowed the
   incremental global routes to over an hour, the second stopped in its own legalization (DPL-0036). The top's
   figures here are still run 38's.
@@ -188,7 +188,7 @@ and the `signoff` command, which is the project's sign-off. `build/` holds every
 | `make place BLOCK=sbr_link` | synthesis, floorplan, scan stitching, global and detailed placement of a level; stages rerun when their inputs' content changes |
 | `make place BLOCK=sbr_top ABSTRACT_STAGE=3_place BLOCK_TARGETS=views` | the top on an abstract of the placed partition |
 | `make final BLOCK=...`, `make views BLOCK=sbr_link` | clock trees, routing, fill and GDS; the partition's LEF and SS, TT and FF Liberty, one corner per session |
-| `make eco BLOCK=...` | the ECO rounds alone: both modes timed at SS, TT and FF on the extracted routed database, repair of the failing endpoints, and routing of the touched nets with the others held (at the top, the nets within 0.5 um of a changed cell are routed again too); a block with an `eco2.tcl` in its flow folder gets a second round (`5_4_eco`), which no block has at present; `make final` runs them before the final stage, and their reports are `build/BLOCK/reports/5_3_eco.txt` (and `5_4_eco.txt`); a block with a `fix.tcl` (the top) then routes again, with the others held, the nets at and near the router's remaining markers (`5_6_fix`, report `5_6_fix.txt`), and the final stage reads that |
+| `make eco BLOCK=...` | the ECO rounds alone: both modes timed at SS, TT and FF on the extracted routed database, repair of the failing endpoints, and routing of the touched nets with the others held (at the top, the nets within 0.5 um of a changed cell are routed again too, in at most 30 router passes); a block with an `eco2.tcl` in its flow folder gets a second round (`5_4_eco`), which no block has at present; `make final` runs them before the final stage, and their reports are `build/BLOCK/reports/5_3_eco.txt` (and `5_4_eco.txt`); a block with a `fix.tcl` (the top) then routes again, with the others held, the nets at and near the router's remaining markers (`5_6_fix`, report `5_6_fix.txt`), and the final stage reads that |
 | `make handoff THREADS=2` | the hand-off views and reports of both levels from their final databases (below); `make handoff-sbr_link` or `make handoff-sbr_top` writes one level |
 | `make signoff THREADS=12 sbr_link_THREADS=14` | both levels from a clean checkout to GDS (the partition at 14 threads and the top at 12, the counts of run 36), then `signoff run` on each, the project's scripts and the hand-off; the partition's sign-off run goes alongside the top's build on 3 more cores, and the target fails if any step failed (steps in `build/signoff/failed.txt`). `SIGNOFF_CLEAN=0` keeps the stages whose inputs have not changed. |
 
