@@ -430,28 +430,8 @@ foreach net [$block getNets] {
   [llength $touched] nets to route again"
 global_route -end_incremental
 
-# Clear the stored pin access of every cell, so that the router finds it again for all
-# of them. New and resized cells have none, and the router's write-back of access
-# points crashes on a mix of both.
-set masters [dict create]
-set most -1
-foreach inst [$block getInsts] {
-  dict set masters [[$inst getMaster] getName] [$inst getMaster]
-  set most [expr {max($most, [$inst getPinAccessIdx])}]
-  $inst setPinAccessIdx -1
-}
-dict for {name master} $masters {
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      for {set index 0} {$index <= $most} {incr index} {
-        $mpin clearPinAccess $index
-      }
-    }
-  }
-}
-foreach point [$block getAccessPoints] {
-  odb::dbAccessPoint_destroy $point
-}
+# New and resized cells have no stored pin access (clear_pin_access).
+clear_pin_access
 
 # With ECO_ROUTE all, every signal net is routed again on its kept global-route guides.
 # On the top, holding the untouched nets (below) left its 1,110 touched nets with 10,878

@@ -192,3 +192,30 @@ proc release_held_nets {held} {
     }
   }
 }
+
+# Clear the stored pin access of every cell, so that the router finds it again for all
+# of them. New and resized cells have none, and the router's write-back of access
+# points crashes on a mix of both; on a routed database that the router reads again
+# with every cell's access stored, the write-back crashed as well (dbITerm::setAccessPoint).
+proc clear_pin_access {} {
+  set block [ord::get_db_block]
+  set masters [dict create]
+  set most -1
+  foreach inst [$block getInsts] {
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+    set most [expr {max($most, [$inst getPinAccessIdx])}]
+    $inst setPinAccessIdx -1
+  }
+  dict for {name master} $masters {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set index 0} {$index <= $most} {incr index} {
+          $mpin clearPinAccess $index
+        }
+      }
+    }
+  }
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+}

@@ -80,6 +80,7 @@ foreach net [$block getNets] {
 }
 ::flow::log "route_fix: [llength $boxes] markers, [llength $rerouted] nets within $margin um routed again"
 
+clear_pin_access
 set held [hold_routed_nets]
 ::flow::log "route_fix: [expr {[llength $held] / 4}] routed nets held as special wiring"
 detailed_route -output_drc $::flow::reports/${output}_drc.rpt -verbose 1
