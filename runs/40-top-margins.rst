@@ -164,7 +164,13 @@ round, the final stage and sign-off before the end of this working session.
 For the markers that such a round leaves, the flow now has a routing repair stage after the last ECO round
 (``5_6_fix``, ``flow/lib/route_fix.tcl``, for a block with ``flow/BLOCK/fix.tcl``): it routes again the nets
 that the router's last markers name and every net with a wire on M1 to M5 within 2 um of one, with the other
-wires held. It has not run yet. The round itself now ends its routing after 30 passes at the top.
+wires held. The round itself now ends its routing after 30 passes at the top.
+
+The stage has run only as a trial, on a copy of the partition's routed database with one marker written by hand
+on an M2 box at (113.16, 20.31) um: its first run crashed in the router's write-back of access points
+(``dbITerm::setAccessPoint``), and with every cell's stored pin access cleared first, as the ECO round does, it
+routed the 153 nets within 2 um again in 3.5 minutes on 8 threads with no marker left, and every net of the
+result kept its wire. It has not run on the top.
 
 Partition sign-off with the testbench of ``39748db``
 ----------------------------------------------------
@@ -187,7 +193,7 @@ Findings
   in the crowded crossbar band, where single tiles take minutes a pass: from 214 markers at the 10th pass it
   took about an hour to reach 2, which then did not clear. The top's ECO round now ends its routing after 30
   passes (``ECO_ROUTE_END_ITER`` in ``flow/sbr_top/eco.tcl``) and leaves the markers to the routing repair
-  stage; neither setting has run yet.
+  stage; neither has run on the top yet.
 * From an empty build folder, the partition takes 40 minutes and the top about an hour to the end of global
   routing with the settings of the sixth attempt, ahead of a detailed route of about two and a half hours. Partition, top, a held-wire ECO,
   final stage and sign-off of both levels fill most of one working session when nothing has to be run twice.

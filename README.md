@@ -97,7 +97,8 @@ by tests, probes or reasoning):
   down from 30,627 router markers to 2 in 27 passes, two M2 shorts in the crossbar band that did not clear in
   the passes after; it was still running when this commit was made, so no final stage or sign-off run of the
   top comes from this flow yet. The flow now caps the top's ECO routing at 30 passes and has a routing repair
-  stage for the markers left (`5_6_fix`); neither has run. A hold margin of 10 ps and a margined electrical repair at global routing were
+  stage for the markers left (`5_6_fix`); neither has run on the top, and the stage has run only as a trial on a
+  copy of the partition with one marker written by hand. A hold margin of 10 ps and a margined electrical repair at global routing were
   tried in run 40 and are not in the flow: the first doubled the tree stage's hold buffers and slowed the
   incremental global routes to over an hour, the second stopped in its own legalization (DPL-0036). The top's
   figures here are still run 38's.
