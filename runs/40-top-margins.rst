@@ -142,7 +142,32 @@ on the routed top, with extracted wires at SS, TT and FF (``5_3_eco_before_func.
      - 342 violators, the worst 846.6 ps of slew at ``_57252_/A2``
 
 The crossbar's frame registers behind ``u_link3`` read +2.6 ps or better at FF at the end of global routing, so
-the extracted wires took up to 38 ps off their hold; this run does not show which side of the paths moved.
+the extracted wires took up to 38 ps off their hold. The worst path, ``u_link3/smp_data[1]`` to
+``u_xbar.g_link[3].frame_data[1]``, timed at FF alone on ``5_1_grt.odb`` with global-route estimates (+3.3 ps)
+and on ``5_route.odb`` with the round's extraction (-35.5 ps), moved on both clock branches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point of the path at FF
+     - Global route (ps)
+     - Extracted (ps)
+   * - ``u_link3/core_clk``, after the partition's ten-stage clock delay chain
+     - 212.5
+     - 197.1
+   * - ``clkbuf_leaf_32_core_clock`` (BUFx8, 41 to 45 fF), with its input wire
+     - 81.7
+     - 103.1
+   * - ``wire7493``, a repair buffer on the frame gate's clock net, with its input wire
+     - 88.6
+     - 101.3
+   * - Clock at ``u_xbar.g_link[3].frame_data[1]/CLK``
+     - 406.6
+     - 431.2
+
+The estimates put the short nets of the partition's clock chain about 1 ps a stage slow and the two long clock
+wires that reach the link-3 frame gate 13 to 21 ps fast, so the launch came 15 ps earlier and the capture 25 ps
+later once routed.
 
 The repair added 1,340 cells and resized 31: split nets behind ``BUFx4f_ASAP7_75t_L`` buffers, delay cells, and
 a second hold pass after the repairs, which found 454 endpoints under the margin on the new, not yet routed
@@ -189,6 +214,12 @@ Findings
   behind the partitions and the resampler ring entries. A margin for those endpoints alone would cost far less.
 * The electrical repair at global routing, with margins and a fanout limit, runs its own legalization and fails
   there (DPL-0036) where the stage's wrappers cannot act.
+* Global routing's clock estimates err in opposite directions on the two branches of the crossbar's hold
+  paths from ``u_link3``: the link-3 frame gate hangs on two long clock wires behind the repair buffers
+  ``wire7491`` and ``wire7493``, which the estimates make 13 to 21 ps too fast at FF, while the partition's
+  clock chain of short nets comes out faster once extracted. A hold repair to 5 ps at global routing therefore
+  leaves these endpoints 35 ps short on the routed top, and the ECO round has to add about 700 delay cells
+  in the crowded crossbar band.
 * The held-wire ECO round brings the markers down in step with a full route for three passes and then slowly,
   in the crowded crossbar band, where single tiles take minutes a pass: from 214 markers at the 10th pass it
   took about an hour to reach 2, which then did not clear. The top's ECO round now ends its routing after 30
