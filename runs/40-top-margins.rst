@@ -218,8 +218,8 @@ Findings
   paths from ``u_link3``: the link-3 frame gate hangs on two long clock wires behind the repair buffers
   ``wire7491`` and ``wire7493``, which the estimates make 13 to 21 ps too fast at FF, while the partition's
   clock chain of short nets comes out faster once extracted. A hold repair to 5 ps at global routing therefore
-  leaves these endpoints 35 ps short on the routed top, and the ECO round has to add about 700 delay cells
-  in the crowded crossbar band.
+  leaves these endpoints 35 ps short on the routed top, and 624 of the ECO round's 703 planned delay cells in
+  func went to crossbar endpoints, in the crowded crossbar band.
 * The held-wire ECO round brings the markers down in step with a full route for three passes and then slowly,
   in the crowded crossbar band, where single tiles take minutes a pass: from 214 markers at the 10th pass it
   took about an hour to reach 2, which then did not clear. The top's ECO round now ends its routing after 30
