@@ -183,8 +183,9 @@ few markers were left, and a pass ran on about one and a half cores. 209 of the 
 lay in a 15 x 10 um area around (167, 40) um, among the crossbar's frame multiplexers (241 ``OA222x2`` cells and
 160 frame flops in the 20 x 15 um around it on the routed top), in the crossbar band that the congestion map above shows as the most crowded. The two that stayed are M2
 shorts, ``_10945_`` with ``hold_eco_net16206`` at (166.9, 38.5) um and ``_20800_`` with ``net5336`` at (168.4,
-40.0) um. The router runs up to 64 passes; at 01:12 it was in its 46th, and it could not reach the end of the
-round, the final stage and sign-off before the end of this working session.
+40.0) um. The router runs up to 64 passes; at 01:12 it was in its 46th, and the round, the final stage and sign-off
+could not end within this working session. The round was stopped in its 46th pass, after 3 h 30 min of
+routing, once the flow changes below had made it due to run again.
 
 For the markers that such a round leaves, the flow now has a routing repair stage after the last ECO round
 (``5_6_fix``, ``flow/lib/route_fix.tcl``, for a block with ``flow/BLOCK/fix.tcl``): it routes again the nets

@@ -492,7 +492,7 @@ on the final top of ``38-top-eco-reroute.rst`` (commit ``c499a39``, with the tes
      - ``sbr_top``
      - global routing with a hold margin of 10 ps stopped after 1 h 40 min; with 5 ps (sixth attempt), global
        routing ended, and detailed routing ended clean in a later session (2 h 15 min on 13 threads); the held-wire
-       ECO round's routing came down to 2 markers and had not ended after 3 h
+       ECO round's routing came down to 2 markers and was stopped in its 46th pass after 3 h 30 min
      - 0.0
      - 0.0
      - +2.6 (FF, global route)

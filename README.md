@@ -37,9 +37,9 @@ the final stage and GDS (runs/38-top-eco-reroute.rst). The top's sign-off run fa
 IR drop, power, the bench, coverage and the mutant draw pass there. The top is not signed off, and neither are
 these sources as a whole. Every miss is listed in signoff/pending (Open below). Run 40 builds both levels again
 with the present flow (runs/40-top-margins.rst): its partition gives run 36's figures and SIGNOFF PASS again, and
-its top is routed clean (2 h 15 min on 13 threads). The top's ECO round repaired its hold, setup and slew
-misses, but its routing came down to two shorts that did not clear and had not ended at this commit, so the
-top of run 40 has no final stage or sign-off run.
+its top is routed clean (2 h 15 min on 13 threads). The top's ECO round added 1,340 cells for its hold, setup
+and slew misses, but its routing came down to two shorts that did not clear and was stopped in its 46th pass,
+so the top of run 40 has no final stage or sign-off run.
 
 Release 1.0 (tag `v1.0`, commit `93723e1`, runs/29-run-of-record.rst) is the last design signed off at both
 levels before these repairs. `make` no longer builds it; check out its tag to rebuild it. The functional ECO
@@ -93,13 +93,13 @@ by tests, probes or reasoning):
   routing then ended clean in 2 h 15 min on 13 threads. On the extracted wires the routed top missed setup at
   SS by 38.7 ps (3 endpoints), hold at FF by 35.5 ps in func (277 endpoints, the crossbar's frame registers
   behind `u_link3`, which read +2.6 ps or better at global routing) and by 21.9 ps in shift (31 endpoints), and
-  had 342 slew violators. Its ECO round added 1,340 cells, and the held-wire routing of their 14,840 nets came
-  down from 30,627 router markers to 2 in 27 passes, two M2 shorts in the crossbar band that did not clear in
-  the passes after; it was still running when this commit was made, so no final stage or sign-off run of the
-  top comes from this flow yet. The flow now caps the top's ECO routing at 30 passes and has a routing repair
+  had 342 slew violators. Its ECO round added 1,340 cells, and the held-wire routing of the 14,840 touched and
+  nearby nets came down from 30,627 router markers to 2 in 27 passes, two M2 shorts in the crossbar band that
+  did not clear in the passes after; it was stopped in its 46th pass after 3 h 30 min of routing, so no final
+  stage or sign-off run of the top comes from this flow yet. The flow now caps the top's ECO routing at 30 passes and has a routing repair
   stage for the markers left (`5_6_fix`); neither has run on the top, and the stage has run only as a trial on a
-  copy of the partition with one marker written by hand. A hold margin of 10 ps and a margined electrical repair at global routing were
-  tried in run 40 and are not in the flow: the first doubled the tree stage's hold buffers and slowed the
+  copy of the partition with one marker written by hand. A hold margin of 10 ps and a margined electrical
+  repair at global routing were tried in run 40 and are not in the flow: the first doubled the tree stage's hold buffers and slowed the
   incremental global routes to over an hour, the second stopped in its own legalization (DPL-0036). The top's
   figures here are still run 38's.
 - The final stage now reads the constraints after the parasitics. On run 38 it read them before, and its hold
