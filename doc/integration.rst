@@ -550,10 +550,11 @@ Sources after the run of record
 ===============================
 
 Every figure of this document comes from the macro that the run of record built at ``93723e1``. The sources now
-differ from that macro in the points below. A new implementation of both levels from them has signed off the
-partition (``runs/36-repairs.rst``) and taken the top to GDS (``runs/38-top-eco-reroute.rst``). That top is not
-signed off. It misses setup at SS by 43.9 ps, hold at FF by 4.8 ps and the slew limit at 121 pins, and its clock
-reaches the top's registers up to 527.4 ps after the port. The physical and timing figures above do not cover it.
+differ from that macro in the points below. The latest implementation of both levels from them has signed off
+the partition and taken the top to GDS (``runs/40-top-margins.rst``). That top is not signed off. It misses setup
+at SS by 39.1 ps, hold at FF by 22.1 ps in function mode and by 23.6 ps in shift mode, and the slew limit at 45
+pins, it has two metal shorts, and its clock reaches the top's registers up to 555.6 ps after the port. The
+physical and timing figures above do not cover it.
 
 * The crossbar is the one that the specification gives (Crossbar and route table). A direct write waits at most
   two cycles at its memory, no route map drops frames, and the delay ranges are those of the specification

@@ -198,6 +198,119 @@ on an M2 box at (113.16, 20.31) um: its first run crashed in the router's write-
 routed the 153 nets within 2 um again in 3.5 minutes on 8 threads with no marker left, and every net of the
 result kept its wire. It has not run on the top.
 
+ECO round again, routing repair and final stage
+-----------------------------------------------
+
+In the next working session ``make BLOCK=sbr_top THREADS=13 sbr_link_THREADS=14 final`` ran again in the same
+checkout at ``96306e1``, with the routing cap and the routing repair stage. The partition's ECO round ran its
+checks again for the new stamp and found nothing to repair (a copy of ``5_route.odb``); its final stage and views
+were unchanged. The top's ECO round made the same repair as before (1,340 cells added, 31 resized, 2,136 nets
+and 12,704 nearby nets routed again, 50,998 held), and its router went through the same markers:
+
+    30,627, 11,394, 9,902, 1,863, 844, 602, 483, 456, 333, 303, 214, 159, 126, 106, 92, 71, 46, 46, 16, 16, 15,
+    15, 10, 6, 6, 6, 6, then 2 in passes 27 to 30
+
+It ended after its 31st pass (3 h 05 min of routing on 13 threads) on the same two M2 shorts. The round's checks
+on its own result, with extracted wires at SS, TT and FF (``5_3_eco_after_func.txt`` and ``_shift.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Routed top
+     - After the ECO round
+   * - Setup, func, SS
+     - -38.7 ps, 3 endpoints
+     - -39.1 ps, 2 endpoints (``u_cfg.read_link_status[3]``, ``u_cfg.read_link_count[5]`` at -13.8 ps)
+   * - Hold, func, SS / TT / FF
+     - +16.8 / +1.3 / -35.5 ps, 277 endpoints
+     - +16.9 / +8.8 / -22.1 ps, 6 endpoints (``u_xbar.g_link[0].frame_data[160]``, -11.2 and -7.4 ps on two more
+       bits of the same frame register, three of ``u_link2`` and ``u_link3`` within 1.4 ps)
+   * - Hold, shift, FF
+     - -21.9 ps, 31 endpoints
+     - +1.7 ps
+   * - Slew, capacitance, fanout
+     - 342 violators, worst 846.6 ps
+     - 45 violators, worst 469.5 ps at ``hold_eco16434/A``
+
+The routing repair stage then read the two markers. With a radius of 2 um it unrouted 489 nets, 102 of them with
+more than 12 pins across the crossbar band, held the other 66,122, and the router started at 9,893 markers and
+stood at 7,527 after its third pass (15 minutes); it was stopped. With a radius of 0.2 um, 63 nets, it started at
+2,203 markers and stood at 1,056 after its tenth pass (20 minutes), and was stopped too: the nets around the two
+shorts are long multi-pin nets among the crossbar's frame multiplexers, and with every wire around them held the
+router finds no room that the full ECO round, with 14,840 nets free, did not find. ``flow/sbr_top/fix.tcl`` is
+taken out again, so the top's final stage reads the ECO round's result; the stage stays in the flow for a block
+that has a ``fix.tcl``, and no block has one.
+
+The final stage and the GDS (``make BLOCK=sbr_top THREADS=13 sbr_link_THREADS=14 FINAL_INPUT=5_3_eco final``, in
+a copy of the build folder, which the flow of the commit that lands this text gives without the setting) took
+5 minutes. Final stage report: 65,854 cells, 70.1% of the free core area, 9,056 hold buffers (5.09% of the cell
+area), setup -39.1 ps at SS, hold +16.9, +8.8 and -22.1 ps on ``core_clk`` at SS, TT and FF. The final stage reads
+the constraints after the parasitics since ``2b28522``; its hold report at FF now equals the sign-off run's
+(-22.1 ps against -16.2 and -4.8 ps in run 38).
+
+.. image:: images/sbr_top_final_40.png
+
+Top sign-off
+------------
+
+``signoff run signoff/sbr_top.toml --record --out build/signoff/sbr_top -j 8`` on that final top, at ``96306e1``
+with ``flow/sbr_top/fix.tcl`` removed, took 28 minutes and gave SIGNOFF FAIL, 24 checks passing::
+
+    FAIL  slack        38 of 42 items passed
+          setup/func/SS  -39.1 ps, u_cfg.index_q[1]/QN to u_cfg.read_link_status[3]/D; 2 endpoints
+          hold/func/FF   -22.1 ps, u_link0/smp_data[160] to u_xbar.g_link[0].frame_data[160]/D; 6 endpoints
+          hold/shift/TT  -6.2 ps, pkt_out_ready to u_cfg.pkt_out_data[2]/D; 6 endpoints
+          hold/shift/FF  -23.6 ps, pkt_out_ready to u_cfg.pkt_out_data[2]/D; 66 endpoints
+    OPEN  electrical   7 of 13 items passed (slew: 45 pins at SS, 16 at TT, 15 at FF; worst 469.5 ps)
+    FAIL  routing      4 of 6 items passed (the two M2 shorts)
+    FAIL  lvs          6 of 7 items passed (the two M2 shorts)
+    ERROR faults       2 of 3 items passed (xbar_serializer: 1 of 7 hunks failed)
+    PASS  drc, equiv, ir (0.94% VDD, 0.97% VSS), power (67.74 mW at TT), bench, gatesim, coverage
+          (99.669% / 98.41%), mutants (29 of 30, 19 of 20), crossings, clocks, sdc, rtl and the rest
+
+Hold at SS and TT in func is +16.9 and +8.8 ps. The final stage's hold report and the hand-off's one-corner
+reports read the same -22.1 ps at FF in func.
+
+The shift misses at ``pkt_out_ready`` are new. Sign-off takes the port's input delay from
+``scan_lockup3_0/CLK``, the register nearest the mean ``scan_clk`` arrival, which it reaches at 275 ps at FF, and
+the packet registers are clocked at 391 ps. The ECO round's shift check, with three corners in one session, read
++1.7 ps of hold at FF and no miss at these ports, and the hand-off's one-corner shift reports, which hold the scan
+enable at the scan enable pins rather than at the port so that the clock gates pass the clock, read -22.1 ps at
+FF on the crossbar endpoint of func and none at the ports. The cause of the difference is not traced.
+
+The project's scripts on this top (each ``scripts/check_*.py``; ``check_floorplan.py`` with ``--block`` on each
+level's ``3_place.odb``; ``check_clock_tree.py`` and ``check_flat_timing.py`` after the sign-off run, since they
+read its parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``check_clock_tree.py``
+     - FAIL: ``core_clk`` insertion 555.6 ps at SS at ``u_xbar.g_link[3].frame_data[103]`` (limit 350), skew
+       152.1 ps in the top and across the hierarchy (limits 80 and 100); partitions 464.3 ps, skews within limits
+   * - ``check_flat_timing.py``
+     - FAIL: setup -39.1 ps at SS (``u_cfg.read_link_status[3]``); hold -32.4 ps at FF in func
+       (``u_xbar.g_link[0].frame_data[160]``) and -1.4 ps at FF in shift (``u_xbar.g_link[3].frame_data[108]`` at SI)
+   * - ``check_floorplan.py``
+     - partition PASS (64.3%); top FAIL on utilization only (63.1% against 56 +- 3)
+   * - ``check_hold_buffers.py``
+     - PASS: 5.09% of the top's cell area (9,056 buffers), 6.08% of the partition's
+   * - ``check_hold_tt.py``, ``check_scan_shift.py``, ``check_vt_share.py``, ``check_xprop.py``
+     - PASS
+
+``make handoff THREADS=4`` wrote both levels' hand-off; its one-corner hold reports of the top read +16.9, +8.8 and
+-22.1 ps at SS, TT and FF in func.
+
+The fault check stopped with an error because the fault patch of the single-request crossbar
+(``tests/faults/xbar_serializer.patch``) no longer applied: ``faf2697`` made the crossbar's six per-link arrays
+unpacked, and the patch's first hunk removed their old declarations. The hunk now removes the new ones; the
+patched crossbar is byte for byte the one that the old patch gave on the sources before ``faf2697``.
+``signoff run signoff/sbr_top.toml --only faults --out build/signoff/faults_top -j 4`` at the commit that lands
+this text then gave PASS, 3 of 3 items: each of the three faults fails the bench run that it names.
+
 Partition sign-off with the testbench of ``39748db``
 ----------------------------------------------------
 
@@ -229,3 +342,12 @@ Findings
 * From an empty build folder, the partition takes 40 minutes and the top about an hour to the end of global
   routing with the settings of the sixth attempt, ahead of a detailed route of about two and a half hours. Partition, top, a held-wire ECO,
   final stage and sign-off of both levels fill most of one working session when nothing has to be run twice.
+* The held-wire ECO round repeats exactly at 13 threads: the second run made the same repair and went through
+  the same markers pass for pass. Its repair took the top from 277 hold misses at FF to 6 and from 342 slew
+  violators to 45, but not the setup miss, for which the repair only swapped four cells' Vt.
+* Routing again, among held wires, the nets around a marker in the crossbar band does not converge: the nets
+  there are long and have many pins, and the markers grow with the nets freed. A repair there has to move the
+  cells at the markers, or free the band.
+* The ECO round's shift check, with the three corners in one session, read no hold miss at the packet ports,
+  where sign-off reads -23.6 ps at FF; like the hold report of the final stage before ``2b28522``, the round's
+  own checks are not yet a stand-in for sign-off's in shift.

@@ -499,3 +499,14 @@ on the final top of ``38-top-eco-reroute.rst`` (commit ``c499a39``, with the tes
      - 0
      - -
      - -
+   * - ``40-top-margins.rst``, the top's ECO round again, routing repair, final stage and sign-off
+     - ``96306e1``
+     - ``sbr_top``
+     - ECO round ended on 2 M2 shorts after 31 router passes; routing repair stopped unconverged; GDS and
+       sign-off run: SIGNOFF FAIL (slack, electrical, routing, LVS, faults)
+     - -39.1
+     - -52.9
+     - -22.1 (FF, func); -23.6 (FF, shift)
+     - 0
+     - 2 shorts (router and sign-off)
+     - 10,379.4

@@ -18,16 +18,16 @@ sbr_link,wire_length_um,114466
 sbr_top,bench_carriers_out,24
 sbr_top,bench_latency_spread_ps,0
 sbr_top,bench_link_words_per_cycle,1
-sbr_top,cell_area_um2,10344.4
+sbr_top,cell_area_um2,10379.4
 sbr_top,core_area_um2,40025
 sbr_top,die_area_um2,40955.2
 sbr_top,excepted_endpoints,478
 sbr_top,exceptions,30
-sbr_top,hold_slack_ns,-0.004846
+sbr_top,hold_slack_ns,-0.023577
 sbr_top,max_delays_ns,11.548
 sbr_top,period_ns,0.941
-sbr_top,power_mw,67.6825
-sbr_top,setup_slack_ns,-0.043856
+sbr_top,power_mw,67.7406
+sbr_top,setup_slack_ns,-0.039088
 sbr_top,synth_cells,54618
 sbr_top,timed_endpoints,55828
-sbr_top,wire_length_um,589197
+sbr_top,wire_length_um,591148

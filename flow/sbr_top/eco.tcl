@@ -33,6 +33,7 @@ set ::env(ECO_ROUTE) held
 set ::env(ECO_RIPUP_UM) 0.5
 
 # The router's passes end at 30. In run 40 the round's markers fell to 2 by the 27th pass and
-# stayed there through the 46th, with passes of up to 18 minutes in the crossbar band; the
-# routing repair stage (fix.tcl) routes the nets around the markers that are left.
+# stayed there through the 46th, with passes of up to 18 minutes in the crossbar band; with
+# the cap the round ends on those 2 M2 shorts after 3 h 05 min of routing. A routing repair
+# stage around them (fix.tcl) did not converge, so the top has none.
 set ::env(ECO_ROUTE_END_ITER) 30

@@ -8,7 +8,7 @@ the link partition `sbr_link`, hardened once and placed four times, and the top 
 crossbar, resampler, four CPRI framers, packet handler and eight `fakeregfile_128x64` memories. The core
 clock is 1.0625 GHz.
 
-![sbr_top of the run of record (runs/29-run-of-record.rst): the four partitions on the west, the memory columns on the east](runs/images/sbr_top_final_29.png)
+![sbr_top after the final stage of run 40 (runs/40-top-margins.rst): the four partitions on the west, the memory columns on the east](runs/images/sbr_top_final_40.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review table is [doc/design_review.rst](doc/design_review.rst).
@@ -29,17 +29,16 @@ The sources hold release 1.0's design with six repairs (design review R21, R22, 
 - the framer shows the CPRI sample count to the core at most once in three CPRI cycles, so the core never
   captures a count that the CPRI domain did not hold for a sample period.
 
-Run 36 implements both levels again from these sources (runs/36-repairs.rst), with the frozen outlines and the
-flow of `1988f98`. The partition is routed and signed off: SIGNOFF PASS, 28 checks, with every figure
-below. Run 38 takes the routed top of run 36 through its ECO stage, now with every net routed again, and through
-the final stage and GDS (runs/38-top-eco-reroute.rst). The top's sign-off run fails on two groups: setup at SS
-(-43.9 ps, 3 endpoints), hold at FF (-4.8 ps, 18 endpoints) and slew (121 pins at SS). DRC, LVS, equivalence,
-IR drop, power, the bench, coverage and the mutant draw pass there. The top is not signed off, and neither are
-these sources as a whole. Every miss is listed in signoff/pending (Open below). Run 40 builds both levels again
-with the present flow (runs/40-top-margins.rst): its partition gives run 36's figures and SIGNOFF PASS again, and
-its top is routed clean (2 h 15 min on 13 threads). The top's ECO round added 1,340 cells for its hold, setup
-and slew misses, but its routing came down to two shorts that did not clear and was stopped in its 46th pass,
-so the top of run 40 has no final stage or sign-off run.
+Run 40 implements both levels again from these sources with the present flow (runs/40-top-margins.rst). The
+partition is routed and signed off: SIGNOFF PASS, 27 checks, with run 36's figures. The top is routed (2 h 15 min
+on 13 threads), taken through its ECO round, which ends with two M2 shorts that neither its router nor the
+routing repair stage cleared, and through the final stage and GDS. Its sign-off run at `96306e1` gives SIGNOFF
+FAIL: setup at SS -39.1 ps (2 endpoints), hold at FF -22.1 ps in func (6 endpoints) and -23.6 ps in shift (66
+endpoints at the `pkt_out_ready` port), hold at TT -6.2 ps in shift, slew over 320 ps at 45 pins, the two shorts
+(routing and LVS), and the fault check, whose crossbar fault patch no longer applied to the sources; the patch is
+mended, and the fault check run again on its own passes. DRC, equivalence, IR drop, power, the bench, gate-level simulation, coverage and the mutant draw
+pass there. The top is not signed off, and neither are these sources as a whole. Every miss is listed in
+signoff/pending (Open below).
 
 Release 1.0 (tag `v1.0`, commit `93723e1`, runs/29-run-of-record.rst) is the last design signed off at both
 levels before these repairs. `make` no longer builds it; check out its tag to rebuild it. The functional ECO
@@ -58,60 +57,52 @@ Closed:
   map and link phases that made release 1.0's crossbar read stale samples, and ends on a map where the round robin
   of one memory decides whether a write meets its read (runs/37-round-robin.rst). Sign-off's bench, coverage and
   mutant checks pass at both levels: top 99.669% of lines, 98.41% of branches, 29 of 30 mutants and 19 of 20
-  control; partition 98.8%, 98.44%, 27 of 30 and 19 of 20 (top: `signoff run --only lock,design,bench,coverage,mutants` at `dacc988`,
-  runs/37-round-robin.rst; partition: its sign-off run in run 36).
+  control; partition 98.8%, 98.44%, 27 of 30 and 19 of 20 (the sign-off runs of both levels in run 40,
+  runs/40-top-margins.rst). Sign-off's fault check at the top catches all three planted faults (run 40, with the
+  crossbar fault's patch mended).
 - The crossbar's stall bound is proved in the specification (Crossbar and route table, Stall bound), and the
   crossbar's cycle model agrees with the RTL cycle for cycle (`tests/test_xbar_model.py`, in CI). The delay range,
   write latency and frame FIFO level are restated from the repaired pipeline.
-- The partition from RTL to GDS (run 36): 16,506 cells, setup +111.6 ps at SS, hold +1.5 ps at FF, router clean,
-  SIGNOFF PASS with 28 checks, its LEF and SS, TT and FF Liberty written one corner per session.
-- The top from RTL to GDS (runs 36 and 38): 65,268 cells, router clean, and in its sign-off run DRC, LVS,
-  equivalence against the RTL, static drop, power, gate-level simulation, bench, coverage and mutants pass.
+- The partition from RTL to GDS (runs 36 and 40): 16,506 cells, setup +111.6 ps at SS, hold +1.5 ps at FF, router
+  clean, SIGNOFF PASS with 27 checks in run 40, its LEF and SS, TT and FF Liberty written one corner per session.
+- The top from RTL to GDS (run 40): 65,854 cells, and in its sign-off run DRC, equivalence against the RTL, static
+  drop, power, gate-level simulation of the synthesized and final netlists, bench, coverage and mutants pass.
 - Both levels keep the frozen outlines, 151.4 x 34.3 um and 286.2 x 143.1 um.
 - CI (`make ci`) as listed under Building, in 11 min 24 s at `567ea28` (a rehearsal on a clean clone).
 
 Open (signoff/pending lists the misses that sign-off or a project script measures; the rest are weaknesses found
 by tests, probes or reasoning):
-- The final top of run 38 misses setup at SS by 43.9 ps at 3 endpoints, the read of the partitions' CRC counts
-  into `u_cfg.read_link_count`, whose starting net the ECO's setup repair could not buffer (RSZ-0075). Flat
-  timing reads -32.7 ps on the same path.
-- It misses hold at FF by 4.8 ps at 18 endpoints in func and 23 in shift, all resampler ring entries. The ECO
-  stage of run 38 sized its delay cells on the wires before the repair, and routing every net again moved them.
-- 121 pins keep more slew than 320 ps at SS, up to 787 ps, on nets where one placement buffer drives 17 to 25
-  inputs over about 35 um (`place6540`, `place6356`). Run 38's ECO judged them on global-route estimates, which
-  put most of them under the limit; the present ECO round sizes and splits on the extracted wires, and has not
-  run on a top.
-- A second ECO round for these misses (runs/39-top-eco-second-round.rst: drivers sized on the extracted wires,
-  nets that no size mends split, delay cells at the top endpoints that flat timing reads under 2 ps of hold) has
-  no result: its machine was shut down during the full reroute. Its settings were written for run 38's layout and
-  stay outside the build in `eco/top_round2/`; they run at `11f87ac`.
-- Run 40 (runs/40-top-margins.rst) builds both levels again so that the routed top needs no full reroute in its
-  ECO round: global routing now repairs setup to 20 ps, and the top's ECO round sizes drivers and splits nets on
-  the extracted wires and routes its changes with the other wires held. The partition is built and signed off
-  again with run 36's figures. With the flow of this commit the top ends global routing at 0.0 ps of setup at SS
-  (the lockup latches' borrowing) and +2.6 ps of hold at FF, against -2.2 and -6.0 ps in run 36; its detailed
-  routing then ended clean in 2 h 15 min on 13 threads. On the extracted wires the routed top missed setup at
-  SS by 38.7 ps (3 endpoints), hold at FF by 35.5 ps in func (277 endpoints, the crossbar's frame registers
-  behind `u_link3`, which read +2.6 ps or better at global routing) and by 21.9 ps in shift (31 endpoints), and
-  had 342 slew violators. Its ECO round added 1,340 cells, and the held-wire routing of the 14,840 touched and
-  nearby nets came down from 30,627 router markers to 2 in 27 passes, two M2 shorts in the crossbar band that
-  did not clear in the passes after; it was stopped in its 46th pass after 3 h 30 min of routing, so no final
-  stage or sign-off run of the top comes from this flow yet. The flow now caps the top's ECO routing at 30 passes and has a routing repair
-  stage for the markers left (`5_6_fix`); neither has run on the top, and the stage has run only as a trial on a
-  copy of the partition with one marker written by hand. A hold margin of 10 ps and a margined electrical
-  repair at global routing were tried in run 40 and are not in the flow: the first doubled the tree stage's hold buffers and slowed the
-  incremental global routes to over an hour, the second stopped in its own legalization (DPL-0036). The top's
-  figures here are still run 38's.
-- The final stage now reads the constraints after the parasitics. On run 38 it read them before, and its hold
-  report gave -16.2 ps at FF against sign-off's -4.8. No final stage has run with the change yet.
-- Of the project's scripts on run 38, the clock tree, flat timing (setup -32.7 ps at SS, hold -10.5 ps at FF) and
-  floorplan (top utilization) checks fail. The hold buffer, TT hold, scan shift, SLVT share and four-state
-  scripts pass, the last after the Icarus fixes of `54dce1e` and `faf2697`
-  (runs/38-top-eco-reroute.rst).
-- The top's clock insertion delay at SS misses 350 ps: 481.5 ps at the latest register after the tree stage and
-  527.4 ps on the final top (clock tree script, run 38). The skew there is 130.5 ps against 80 (77.4 ps after the
-  tree stage). The tree builder's latency balancing lifts every branch to the latest gated one, the resampler's ring
-  entries; without the balancing the skew is 144.5 ps (runs/36-repairs.rst).
+- The final top of run 40 misses setup at SS by 39.1 ps at 2 endpoints, `u_cfg.index_q[1]` to
+  `u_cfg.read_link_status[3]` and `u_cfg.read_link_count[5]`, the read of the partitions' status and CRC counts.
+  The ECO round's setup repair found one endpoint and only moved four cells to another Vt. Flat timing reads
+  the same -39.1 ps.
+- It misses hold at FF by 22.1 ps in func at 6 crossbar frame registers (`u_link0/smp_data[160]` to
+  `u_xbar.g_link[0].frame_data[160]`), and flat timing, with the partitions' own netlists and wires, reads
+  -32.4 ps there. The routed top missed by 35.5 ps at 277 endpoints; the ECO round's last
+  hold pass timed its new and unrouted nets on estimated wires. Global routing's clock estimates err in opposite
+  directions on the two branches of these paths (runs/40-top-margins.rst), which the flow does not yet allow for.
+- In shift it misses hold at the `pkt_out_ready` port by 23.6 ps at FF (66 endpoints of `u_cfg.pkt_out_data`) and
+  6.2 ps at TT (6 endpoints). Sign-off, one corner at a time, takes the port's input delay from the register
+  nearest the mean `scan_clk` arrival (`scan_lockup3_0/CLK`, 275 ps at FF), and the packet registers are clocked
+  at 391 ps; the ECO round's shift check, with the three corners in one session, read +1.7 ps at FF and no miss
+  there. The cause of the difference is not traced.
+- 45 pins keep more slew than 320 ps at SS, up to 469.5 ps (`hold_eco16434/A`, `wire7410/A`), after the ECO
+  round took the routed top's 342 violators down on the extracted wires.
+- Two M2 shorts stay among the crossbar's frame multiplexers (`_10945_` with `hold_eco_net16206`, `_20800_` with
+  `net5336`), so sign-off's routing and LVS checks fail. The ECO round's held-wire routing reached them in its
+  27th pass and kept them to its last (31st, 3 h 05 min); the routing repair stage (`5_6_fix`), which routes the
+  nets around remaining markers again with the other wires held, did not converge with 489 or with 63 nets and
+  was stopped, so no block uses it now. A next round would move the cells at the shorts, or route the whole
+  crossbar band again.
+- A hold margin of 10 ps and a margined electrical repair at global routing were tried in run 40 and are not in
+  the flow: the first doubled the tree stage's hold buffers and slowed the incremental global routes to over an
+  hour, the second stopped in its own legalization (DPL-0036).
+- Of the project's scripts on run 40, the clock tree, flat timing and floorplan (top utilization) checks fail;
+  the hold buffer, TT hold, scan shift, SLVT share and four-state scripts pass (runs/40-top-margins.rst).
+- The top's clock insertion delay at SS misses 350 ps: 481.5 ps at the latest register after the tree stage of
+  run 36 and 555.6 ps on the final top of run 40 (`u_xbar.g_link[3].frame_data[103]`, behind the link-3 frame
+  gate; clock tree script). The skew there is 152.1 ps against 80. The tree builder's latency balancing lifts
+  every branch to the latest gated one; without the balancing the skew is 144.5 ps (runs/36-repairs.rst).
 - The tree builder still clones two crossbar frame gates and moves each clock gate among its loads, away from
   its enable's driver. On the top this took the enable of `u_xbar.g_link[1]`'s frame gate 40 um from its driver, and
   global routing needed a second setup repair (runs/36-repairs.rst).
@@ -122,8 +113,8 @@ by tests, probes or reasoning):
 - test=delays runs every direct end of the delay range, but in simulation the writes at the direct low ends lead
   their reads by 5.2 ns or more (carrier 2 at 18), against 0.39 ns at the specification's latest write. No run
   delays a direct write to the latest time that the specification allows.
-- The top's starting utilization is 63.1% of the free core area against 56 +- 3 (floorplan script on run 36's
-  placement, run 38; 62.3% in the floorplan stage's report). The split crossbar adds about 6,000 cells (54,630
+- The top's starting utilization is 63.1% of the free core area against 56 +- 3 (floorplan script on run 40's
+  placement; 62.3% in the floorplan stage's report). The split crossbar adds about 6,000 cells (54,630
   against release 1.0's 48,278) inside the frozen outline.
 - Survivors 9 and 96 of the top's mutant draw (the frame FIFO loads its output register only while the crossbar
   is ready) are reachable: they take a frame one core cycle later when it becomes visible before the crossbar has
@@ -145,37 +136,39 @@ by tests, probes or reasoning):
 ## Targets and results
 
 Figures of run 36 (runs/36-repairs.rst) for the partition, built from the sources of `2b76de7` and signed off
-in its own sign-off run, and of run 38 (runs/38-top-eco-reroute.rst) for the top: run 36's routed top through the
-ECO stage of `c499a39`, the final stage and the top's sign-off run at `c499a39` with the testbench of `0028e05`.
+in its own sign-off run, which run 40 repeats with the same figures, and of run 40 (runs/40-top-margins.rst) for
+the top: built from an empty build folder with the flow of `9681821` to the end of global routing, routed, taken
+through the ECO round and final stage at `96306e1`, and signed off at `96306e1` (the fault check again at this
+text's commit, after its patch was mended).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Setup at SS, `sbr_link`, func / shift | met | +111.6 / +157.8 ps | run 36, signoff run |
 | Hold at SS, TT and FF, `sbr_link`, both modes | met | +16.8, +6.5, +1.5 ps | run 36, signoff run |
-| `core_clk` setup at SS, `sbr_top` | met | -43.9 ps, missed (3 endpoints) | run 38, signoff run |
-| Hold at SS, TT and FF, `sbr_top` | met | +16.2, +6.0, -4.8 ps, missed at FF (18 endpoints) | run 38, signoff run |
-| Throughput, `link_words_per_cycle` | at least 1.0 | 1.0 | run 36, partition bench; top bench at `dacc988` |
+| `core_clk` setup at SS, `sbr_top` | met | -39.1 ps, missed (2 endpoints) | run 40, signoff run |
+| Hold at SS, TT and FF, `sbr_top` | met | func +16.9, +8.8, -22.1 ps (6 endpoints at FF); shift +16.9, -6.2, -23.6 ps (6 and 66 endpoints); missed | run 40, signoff run |
+| Throughput, `link_words_per_cycle` | at least 1.0 | 1.0 | run 40, sign-off benches of both levels |
 | `carriers_out` | 24 | 24 | as above |
 | `latency_spread_ps` | at most 2712 | 0 | as above |
-| Lines / branches covered | 90% / 90% | 99.669% / 98.41% (top), 98.8% / 98.44% (link) | run 38, signoff runs of both levels |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 19 (top), 27 / 19 (link) | top at `dacc988`; link run 36; both draws pass in run 38 |
+| Lines / branches covered | 90% / 90% | 99.669% / 98.41% (top), 98.8% / 98.44% (link) | run 40, signoff runs of both levels |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 19 (top), 27 / 19 (link) | run 40, signoff runs of both levels |
 | Starting utilization, partition | 62% | 64.3% | run 36, floorplan script |
-| Starting utilization, top | 56% | 63.1%, missed | run 38, floorplan script on run 36's placement |
-| Hold buffers, share of cell area, top | at most 8% | 4.81% (final) | run 38, final stage report |
+| Starting utilization, top | 56% | 63.1%, missed | run 40, floorplan script |
+| Hold buffers, share of cell area, top | at most 8% | 5.09% (final) | run 40, hold buffer script |
 | Static IR drop, partition | at most 1% | 0.33% | run 36, signoff run |
-| Static IR drop, top | at most 2% | 0.94% (VDD), 0.97% (VSS) | run 38, signoff run |
-| Clock skew and insertion delay, top | 80 ps, 350 ps | 130.5 ps, 527.4 ps at SS, missed | run 38, clock tree script |
+| Static IR drop, top | at most 2% | 0.94% (VDD), 0.97% (VSS) | run 40, signoff run |
+| Clock skew and insertion delay, top | 80 ps, 350 ps | 152.1 ps, 555.6 ps at SS, missed | run 40, clock tree script |
 | DRC, LVS, equivalence, `sbr_link` | clean | clean | run 36, signoff run |
-| DRC, LVS, equivalence, `sbr_top` | clean | clean | run 38, signoff run |
-| Router markers, `sbr_top` | 0 | 0 | run 38, ECO stage |
-| Slew, capacitance, fanout, `sbr_top` | no violator | 121 slew violators at SS, up to 787 ps, missed | run 38, signoff run |
-| Sign-off, `sbr_link` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 36 |
-| Sign-off, `sbr_top` | SIGNOFF PASS | SIGNOFF FAIL (slack, electrical; 28 checks pass) | run 38 |
-| Power, `sbr_link` | none stated | 2.64 mW at TT | run 36, signoff run |
-| Power, `sbr_top` with four partitions | none stated | 67.68 mW at TT, test=workload | run 38, signoff run |
-| Synthesized cells, `sbr_link` | about 21,000 (estimate); 14,500 planned | 16,506 | run 36 |
-| Synthesized cells, `sbr_top` own | about 19,000 (estimate); 43,000 planned | 54,630 | run 36 |
-| Detailed routing time | within one session | 32 min 31 s (partition, 14 threads); 2 h 30 min (top, 12 threads), 3 h 19 min for the top's ECO reroute; 2 h 15 min (top, 13 threads), and over 3 h for the held-wire ECO round without ending | runs 36 and 38; run 40 |
+| DRC, LVS, equivalence, `sbr_top` | clean | DRC and equivalence clean; LVS 2 shorts, missed | run 40, signoff run |
+| Router markers, `sbr_top` | 0 | 2 (M2 shorts), missed | run 40, ECO round |
+| Slew, capacitance, fanout, `sbr_top` | no violator | 45 slew violators at SS, up to 469.5 ps, missed | run 40, signoff run |
+| Sign-off, `sbr_link` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 40 |
+| Sign-off, `sbr_top` | SIGNOFF PASS | SIGNOFF FAIL (slack, electrical, routing, LVS, faults; 24 checks pass) | run 40 |
+| Power, `sbr_link` | none stated | 2.64 mW at TT | run 40, signoff run |
+| Power, `sbr_top` with four partitions | none stated | 67.74 mW at TT, test=workload | run 40, signoff run |
+| Synthesized cells, `sbr_link` | about 21,000 (estimate); 14,500 planned | 16,506 | runs 36 and 40 |
+| Synthesized cells, `sbr_top` own | about 19,000 (estimate); 43,000 planned | 54,630 | runs 36 and 40 |
+| Detailed routing time | within one session | 32 min 31 s (partition, 14 threads, run 36); 2 h 15 min (top, 13 threads) and 3 h 05 min for the top's held-wire ECO round, which ended on 2 markers | runs 36 and 40 |
 
 ## Building
 
@@ -189,7 +182,7 @@ and the `signoff` command, which is the project's sign-off. `build/` holds every
 | `make place BLOCK=sbr_link` | synthesis, floorplan, scan stitching, global and detailed placement of a level; stages rerun when their inputs' content changes |
 | `make place BLOCK=sbr_top ABSTRACT_STAGE=3_place BLOCK_TARGETS=views` | the top on an abstract of the placed partition |
 | `make final BLOCK=...`, `make views BLOCK=sbr_link` | clock trees, routing, fill and GDS; the partition's LEF and SS, TT and FF Liberty, one corner per session |
-| `make eco BLOCK=...` | the ECO rounds alone: both modes timed at SS, TT and FF on the extracted routed database, repair of the failing endpoints, and routing of the touched nets with the others held (at the top, the nets within 0.5 um of a changed cell are routed again too, in at most 30 router passes); a block with an `eco2.tcl` in its flow folder gets a second round (`5_4_eco`), which no block has at present; `make final` runs them before the final stage, and their reports are `build/BLOCK/reports/5_3_eco.txt` (and `5_4_eco.txt`); a block with a `fix.tcl` (the top) then routes again, with the others held, the nets at and near the router's remaining markers (`5_6_fix`, report `5_6_fix.txt`), and the final stage reads that |
+| `make eco BLOCK=...` | the ECO rounds alone: both modes timed at SS, TT and FF on the extracted routed database, repair of the failing endpoints, and routing of the touched nets with the others held (at the top, the nets within 0.5 um of a changed cell are routed again too, up to the router's pass 30, the 31st); a block with an `eco2.tcl` in its flow folder gets a second round (`5_4_eco`), which no block has at present; `make final` runs them before the final stage, and their reports are `build/BLOCK/reports/5_3_eco.txt` (and `5_4_eco.txt`); a block with a `fix.tcl` (none at present) then routes again, with the others held, the nets at and near the router's remaining markers (`5_6_fix`, report `5_6_fix.txt`), and the final stage reads that |
 | `make handoff THREADS=2` | the hand-off views and reports of both levels from their final databases (below); `make handoff-sbr_link` or `make handoff-sbr_top` writes one level |
 | `make signoff THREADS=12 sbr_link_THREADS=14` | both levels from a clean checkout to GDS (the partition at 14 threads and the top at 12, the counts of run 36), then `signoff run` on each, the project's scripts and the hand-off; the partition's sign-off run goes alongside the top's build on 3 more cores, and the target fails if any step failed (steps in `build/signoff/failed.txt`). `SIGNOFF_CLEAN=0` keeps the stages whose inputs have not changed. |
 
