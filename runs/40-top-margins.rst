@@ -277,7 +277,13 @@ The shift misses at ``pkt_out_ready`` are new. Sign-off takes the port's input d
 the packet registers are clocked at 391 ps. The ECO round's shift check, with three corners in one session, read
 +1.7 ps of hold at FF and no miss at these ports, and the hand-off's one-corner shift reports, which hold the scan
 enable at the scan enable pins rather than at the port so that the clock gates pass the clock, read -22.1 ps at
-FF on the crossbar endpoint of func and none at the ports. The cause of the difference is not traced.
+FF on the crossbar endpoint of func and none at the ports. A one-corner timing of the final top at FF in
+OpenROAD with the shift constraints and sign-off's FF extraction (``scan_en`` held at the port, as the constraints
+write it; ``flow/probe/shift_port_hold.tcl``) took ``u_resampler.sum_t2[26]$_DFF_P_/CLK`` as the reference
+register and read +36.9 ps of hold from ``pkt_out_ready`` to ``u_cfg.pkt_out_data[2]`` (+29.0 ps on a register
+path to it), where sign-off reads -23.6 ps. The constraints' reference register
+(``at_mean_arrival``, the register nearest the mean arrival at every corner) thus differs between sign-off's
+timing and the flow's, 116 ps apart at FF; why sign-off picks the lockup latch is not traced.
 
 The project's scripts on this top (each ``scripts/check_*.py``; ``check_floorplan.py`` with ``--block`` on each
 level's ``3_place.odb``; ``check_clock_tree.py`` and ``check_flat_timing.py`` after the sign-off run, since they

@@ -84,8 +84,9 @@ by tests, probes or reasoning):
 - In shift it misses hold at the `pkt_out_ready` port by 23.6 ps at FF (66 endpoints of `u_cfg.pkt_out_data`) and
   6.2 ps at TT (6 endpoints). Sign-off, one corner at a time, takes the port's input delay from the register
   nearest the mean `scan_clk` arrival (`scan_lockup3_0/CLK`, 275 ps at FF), and the packet registers are clocked
-  at 391 ps; the ECO round's shift check, with the three corners in one session, read +1.7 ps at FF and no miss
-  there. The cause of the difference is not traced.
+  at 391 ps; the ECO round's shift check read +1.7 ps at FF and no miss there, and a one-corner timing in
+  OpenROAD with the same constraints takes `u_resampler.sum_t2[26]` as the reference and meets the port. Why
+  sign-off picks the lockup latch is not traced.
 - 45 pins keep more slew than 320 ps at SS, up to 469.5 ps (`hold_eco16434/A`, `wire7410/A`), after the ECO
   round took the routed top's 342 violators down on the extracted wires.
 - Two M2 shorts stay among the crossbar's frame multiplexers (`_10945_` with `hold_eco_net16206`, `_20800_` with
@@ -198,7 +199,7 @@ fails on the released framer (`--rtl`).
 | `tb/` | the self-checking top-level testbench (twelve runs at the top, ten in the partition) |
 | `model/` | the bit-exact Python reference model, the generator of `tests/cases/`, and the crossbar's cycle model with its search (`xbar_cycle.py`, `search.sh`) |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
-| `flow/` | the Tcl flow library (`flow/lib/`) and each block's setup, floorplan, pins, clock and routing files |
+| `flow/` | the Tcl flow library (`flow/lib/`), each block's setup, floorplan, pins, clock and routing files, and the probes of the run records (`flow/probe/`, outside the build) |
 | `scripts/` | the project's own checks and the flow's Python scripts |
 | `signoff/` | sign-off configurations of both levels, the locked limits and the list of open items; `sbr_top_eco1*.toml` and `sbr_top_xbar.toml` belong to the superseded ECO and run at `b45687f` |
 | `eco/` | the superseded ECO's patches (`eco/eco1/`, `eco/xbar/`) to a copy of release 1.0's sources, which apply at `b45687f`; the settings of run 39's second ECO round on the top (`eco/top_round2/`), which run at `11f87ac` |
