@@ -242,6 +242,13 @@ router finds no room that the full ECO round, with 14,840 nets free, did not fin
 taken out again, so the top's final stage reads the ECO round's result; the stage stays in the flow for a block
 that has a ``fix.tcl``, and no block has one.
 
+A later probe ran the same stage on a copy of the ECO round's result with a radius of 0 um (a ``fix.tcl`` outside
+the tree, 8 threads): the 7 nets whose wires touch the two markers, the four shorted nets among them, with
+66,604 held. Even these few long nets started at 224 markers (shorts and end-of-line keep-outs on M2 to M6 along
+250 um of wire), came down to 8 by the 17th pass and rose again to 27, and stood at 13 after the 29th pass
+(about 25 minutes), when the probe was stopped. Routed again among held wires, the nets at the shorts do not
+find back the room that they had.
+
 The final stage and the GDS (``make BLOCK=sbr_top THREADS=13 sbr_link_THREADS=14 FINAL_INPUT=5_3_eco final``, in
 a copy of the build folder, which the flow of the commit that lands this text gives without the setting) took
 5 minutes. Final stage report: 65,854 cells, 70.1% of the free core area, 9,056 hold buffers (5.09% of the cell

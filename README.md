@@ -68,7 +68,8 @@ Closed:
 - The top from RTL to GDS (run 40): 65,854 cells, and in its sign-off run DRC, equivalence against the RTL, static
   drop, power, gate-level simulation of the synthesized and final netlists, bench, coverage and mutants pass.
 - Both levels keep the frozen outlines, 151.4 x 34.3 um and 286.2 x 143.1 um.
-- CI (`make ci`) as listed under Building, in 11 min 24 s at `567ea28` (a rehearsal on a clean clone).
+- CI (`make ci`) as listed under Building, in 14 min 9 s at `4493611` (a rehearsal on a clean clone, alongside a
+  routing probe on 8 threads).
 
 Open (signoff/pending lists the misses that sign-off or a project script measures; the rest are weaknesses found
 by tests, probes or reasoning):
@@ -93,8 +94,8 @@ by tests, probes or reasoning):
   `net5336`), so sign-off's routing and LVS checks fail. The ECO round's held-wire routing reached them in its
   27th pass and kept them to its last (31st, 3 h 05 min); the routing repair stage (`5_6_fix`), which routes the
   nets around remaining markers again with the other wires held, did not converge with 489 or with 63 nets and
-  was stopped, so no block uses it now. A next round would move the cells at the shorts, or route the whole
-  crossbar band again.
+  was stopped, so no block uses it now; a probe with only the 7 nets at the shorts stood at 13 markers after 29
+  passes. A next round would move the cells at the shorts, or route the whole crossbar band again.
 - A hold margin of 10 ps and a margined electrical repair at global routing were tried in run 40 and are not in
   the flow: the first doubled the tree stage's hold buffers and slowed the incremental global routes to over an
   hour, the second stopped in its own legalization (DPL-0036).
