@@ -6,9 +6,29 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Mode
-# Select scan_clk at every root mux and hold the scan enable high for the whole shift.
+# Select scan_clk at every root mux.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
+# Hold the scan enable high for the whole shift. A clock gate whose test enable is held at 1
+# passes no rising edge in OpenSTA, so with the enable held at the port the flow's sessions
+# left every register behind a clock gate unclocked when at_mean_arrival picked the port
+# budgets' reference register below, and took a reference 116 ps later at FF than sign-off,
+# which times those registers (run 40). A flow session (one with flow/lib/common.tcl loaded)
+# holds the enable at the scan flops and partitions that it reaches instead, and leaves the
+# clock gates' test enables free, since they only force a gate open. Before the chains are
+# stitched, scan_en reaches no scan flop and is held at the port.
+set scan_enable_pins {}
+if {[info exists ::flow::block]} {
+  foreach pin [get_fanout -from [get_ports scan_en] -flat -endpoints_only] {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend scan_enable_pins $pin
+    }
+  }
+}
+if {[llength $scan_enable_pins]} {
+  set_case_analysis 1 $scan_enable_pins
+} else {
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

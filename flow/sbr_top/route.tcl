@@ -87,13 +87,10 @@ proc ::flow::pull_off_blocks {} {
   }
 }
 
-# Repair setup to 20 ps beyond zero. The routed and extracted top of run 36 read 40.3 ps
+# Repair hold with the guard at the crossbar's frame registers (setup.tcl), and setup to
+# 45 ps beyond zero. The routed and extracted top of run 36 read 40.3 ps
 # worse at SS than its global route (-2.2 ps), on the read of the partitions' counts
-# into u_cfg.read_link_count, which crosses the die.
-rename repair_timing ::flow::repair_timing_plain
-proc repair_timing {args} {
-  if {"-setup" in $args} {
-    set args [linsert $args 0 -setup_margin 20]
-  }
-  ::flow::repair_timing_plain {*}$args
-}
+# into u_cfg.read_link_count, which crosses the die; run 40, repaired to 20 ps here, read
+# -38.7 ps once routed (u_resampler.queue_entry[45], u_xbar.write_data_q[40],
+# u_cfg.read_link_count[12]), so its paths across the die lost about 60 ps.
+::flow::wrap_repair_timing 45
