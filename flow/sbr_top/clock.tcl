@@ -294,6 +294,3 @@ for {set stage 0} {$stage < 24} {incr stage} {
   ::flow::insert_clock_buffer BUFx2_ASAP7_75t_L [list [::flow::input_pin $trunk]] $trunk_x $trunk_y partition_clock_delay
 }
 
-# The tree stage repairs hold with the guard at the crossbar's frame registers (setup.tcl),
-# and setup without a margin.
-::flow::wrap_repair_timing 0

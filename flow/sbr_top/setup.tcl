@@ -13,12 +13,13 @@ set ::flow::clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75
 # that global routing estimates 13 to 21 ps fast at FF, while the partitions' clock chains
 # come out faster once extracted. Run 40's routed top read them up to 38 ps worse at FF
 # than its global route (+2.6 to -35.5 ps, 277 endpoints), and their repair after routing
-# needed a three-hour ECO route in the crowded crossbar band. Flat timing, with the
-# partitions' netlists, read these paths about 10 ps worse again than the views (run 40).
-# While the tree stage (in func) and global routing repair hold, these clock pins take a hold
-# uncertainty of 50 ps, 42 ps above the constraints' 8. It is taken off after each repair,
-# so no report counts it, and the ECO round, on extracted wires, repairs without it.
-set ::flow::hold_guard_ps 50
+# needed a three-hour ECO route in the crowded crossbar band. While global routing repairs
+# hold, these clock pins take a hold uncertainty of 28 ps, 20 ps above the constraints' 8;
+# it is taken off after the repair, so no report counts it, and the ECO round, on extracted
+# wires, repairs what is left without it. A guard of 50 ps in the tree stage as well took
+# 3,600 more delay cells into the crossbar band, and the first global route then overflowed
+# (run 41).
+set ::flow::hold_guard_ps 28
 proc ::flow::guard_hold {} {
   set pins [get_pins -quiet {u_xbar.g_link*.frame_*/CLK}]
   if {[llength $pins] == 0} {
@@ -29,8 +30,8 @@ proc ::flow::guard_hold {} {
   return $pins
 }
 
-# Wrap repair_timing for a stage: setup repair to a margin (ps), and hold repair with the
-# guard above.
+# Wrap repair_timing for global routing: setup repair to a margin (ps), and hold repair with
+# the guard above.
 proc ::flow::wrap_repair_timing {setup_margin} {
   set ::flow::setup_margin_ps $setup_margin
   rename ::repair_timing ::flow::repair_timing_plain
