@@ -87,8 +87,7 @@ proc ::flow::pull_off_blocks {} {
   }
 }
 
-# Repair hold with the guard at the crossbar's frame registers (setup.tcl), and setup to
-# 45 ps beyond zero. The routed and extracted top of run 36 read 40.3 ps
+# Repair setup to 45 ps beyond zero. The routed and extracted top of run 36 read 40.3 ps
 # worse at SS than its global route (-2.2 ps), on the read of the partitions' counts
 # into u_cfg.read_link_count, which crosses the die; run 40, repaired to 20 ps here, read
 # -38.7 ps once routed (u_resampler.queue_entry[45], u_xbar.write_data_q[40],
