@@ -1,6 +1,7 @@
 # Shift-mode hold probe: times one endpoint of the final top at one corner, in one
-# session, with the shift constraints as written (scan_en held at the port) and sign-off's
-# extraction of that corner. It prints the register that the constraints' at_mean_arrival
+# session, with the shift constraints as a flow session reads them and sign-off's
+# extraction of that corner. Run 40 ran it when the constraints held scan_en at the port;
+# since run 41 they hold it at the scan flops and partitions in a flow session. It prints the register that the constraints' at_mean_arrival
 # took as the ports' reference, the worst hold path to the endpoint and the worst from an
 # input port. Writes nothing.
 #
