@@ -510,3 +510,44 @@ on the final top of ``38-top-eco-reroute.rst`` (commit ``c499a39``, with the tes
      - 0
      - 2 shorts (router and sign-off)
      - 10,379.4
+   * - ``41-top-guard.rst``, both levels again with a hold guard at the crossbar's frame registers
+     - ``4c4e9a0``
+     - ``sbr_link``
+     - GDS, views and sign-off run: SIGNOFF PASS, run 36's figures
+     - +111.6
+     - 0
+     - +1.5 (FF)
+     - 0
+     - clean (sign-off DRC)
+     - 3,637.4
+   * - ``41-top-guard.rst``, guard of 50 ps in the tree stage and global routing
+     - ``4c4e9a0``
+     - ``sbr_top``
+     - tree stage (8,793 hold buffers in func); first global route overflowed and was stopped after 65 minutes
+     - -6.4 (tree stage)
+     - -6.4
+     - +3.3 (FF, tree stage)
+     - overflow
+     - -
+     - -
+   * - ``41-top-guard.rst``, guard of 28 ps in global routing only
+     - ``687b9eb``
+     - ``sbr_top``
+     - global routing: the route after the hold repair stopped after 2 h 15 min (incremental) and ended with
+       congestion (full route, GRT-0116)
+     - 0.0 (before the hold repair)
+     - 0.0
+     - -
+     - overflow (full route)
+     - -
+     - -
+   * - ``41-top-guard.rst``, no guard
+     - ``769dbc5``
+     - ``sbr_top``
+     - global routing in 20 minutes; detailed routing started and ended with the working session
+     - 0.0
+     - 0.0
+     - +1.8 (FF, global route)
+     - 0
+     - -
+     - 10,319.2

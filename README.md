@@ -29,7 +29,7 @@ The sources hold release 1.0's design with six repairs (design review R21, R22, 
 - the framer shows the CPRI sample count to the core at most once in three CPRI cycles, so the core never
   captures a count that the CPRI domain did not hold for a sample period.
 
-Run 40 implements both levels again from these sources with the present flow (runs/40-top-margins.rst). The
+Run 40 implements both levels again from these sources (runs/40-top-margins.rst). The
 partition is routed and signed off: SIGNOFF PASS, 27 checks, with run 36's figures. The top is routed (2 h 15 min
 on 13 threads), taken through its ECO round, which ends with two M2 shorts that neither its router nor the
 routing repair stage cleared, and through the final stage and GDS. Its sign-off run at `96306e1` gives SIGNOFF
@@ -40,9 +40,19 @@ mended, and the fault check run again on its own passes. DRC, equivalence, IR dr
 pass there. The top is not signed off, and neither are these sources as a whole. Every miss is listed in
 signoff/pending (Open below).
 
-Release 1.0 (tag `v1.0`, commit `93723e1`, runs/29-run-of-record.rst) is the last design signed off at both
-levels before these repairs. `make` no longer builds it; check out its tag to rebuild it. The functional ECO
-planned as release 1.1 (`eco/eco1/`, `eco/xbar/`, `flow/eco1.mk`, `flow/eco_sources.mk`,
+Run 41 builds both levels again from an empty build folder, with setup repaired to 45 ps at global routing,
+shift constraints that let the flow pick the port budgets' reference register with the clock gates open, and,
+in two attempts that were taken out again, a hold guard at the crossbar's frame registers
+(runs/41-top-guard.rst). The partition is signed off again with run 36's figures (SIGNOFF PASS). Its top, with
+the flow of `769dbc5`, reached the end of global routing with no overflow, setup 0.0 ps at SS (the lockup latches' borrowing) and hold +19.9, +9.0 and +1.8 ps at
+SS, TT and FF on global-route estimates; its detailed routing started and was ended with this working session, so
+it was not routed, repaired after routing or signed off.
+
+The new layout of the top has not finished. The last finished top layout is run 40's, at `96306e1`, which fails
+sign-off as above; release 1.0 (tag `v1.0`, commit `93723e1`, runs/29-run-of-record.rst) is the last design
+signed off at both levels. The six repairs above are not yet in a signed-off layout.
+
+`make` no longer builds release 1.0; check out its tag to rebuild it. The functional ECO planned as release 1.1 (`eco/eco1/`, `eco/xbar/`, `flow/eco1.mk`, `flow/eco_sources.mk`,
 `flow/lib/functional_eco.tcl`, `scripts/eco_sources.py`, `scripts/eco_frozen.py`, `signoff/sbr_top_eco1*.toml`,
 `signoff/sbr_top_xbar.toml`) is superseded by the new implementation. It stays in the tree outside the build and
 CI, and runs at commit `b45687f`, where `make eco1-src`, `make xbar-src` and `make eco1` exist; its patches do not
@@ -63,13 +73,14 @@ Closed:
 - The crossbar's stall bound is proved in the specification (Crossbar and route table, Stall bound), and the
   crossbar's cycle model agrees with the RTL cycle for cycle (`tests/test_xbar_model.py`, in CI). The delay range,
   write latency and frame FIFO level are restated from the repaired pipeline.
-- The partition from RTL to GDS (runs 36 and 40): 16,506 cells, setup +111.6 ps at SS, hold +1.5 ps at FF, router
-  clean, SIGNOFF PASS with 27 checks in run 40, its LEF and SS, TT and FF Liberty written one corner per session.
+- The partition from RTL to GDS (runs 36, 40 and 41): 16,506 cells, setup +111.6 ps at SS, hold +1.5 ps at FF,
+  router clean, SIGNOFF PASS with 27 checks in run 40 and again in run 41 (26 checks, with the lock check N/A in a
+  clone outside the project's folder), its LEF and SS, TT and FF Liberty written one corner per session.
 - The top from RTL to GDS (run 40): 65,854 cells, and in its sign-off run DRC, equivalence against the RTL, static
   drop, power, gate-level simulation of the synthesized and final netlists, bench, coverage and mutants pass.
 - Both levels keep the frozen outlines, 151.4 x 34.3 um and 286.2 x 143.1 um.
-- CI (`make ci`) as listed under Building, in 14 min 9 s at `4493611` (a rehearsal on a clean clone, alongside a
-  routing probe on 8 threads).
+- CI (`make ci`) as listed under Building, in 17 min 10 s at `b0791d1` (a rehearsal on a clean clone, alongside
+  the top's global and detailed routing on 13 threads).
 
 Open (signoff/pending lists the misses that sign-off or a project script measures; the rest are weaknesses found
 by tests, probes or reasoning):
@@ -81,13 +92,19 @@ by tests, probes or reasoning):
   `u_xbar.g_link[0].frame_data[160]`), and flat timing, with the partitions' own netlists and wires, reads
   -32.4 ps there. The routed top missed by 35.5 ps at 277 endpoints; the ECO round's last
   hold pass timed its new and unrouted nets on estimated wires. Global routing's clock estimates err in opposite
-  directions on the two branches of these paths (runs/40-top-margins.rst), which the flow does not yet allow for.
+  directions on the two branches of these paths (runs/40-top-margins.rst), which the flow does not yet allow for:
+  run 41's hold guards for them stalled global routing in the crowded crossbar band, and its global routing
+  without a guard ends at +1.8 ps at FF on estimates, as run 40's did before routing (runs/41-top-guard.rst).
 - In shift it misses hold at the `pkt_out_ready` port by 23.6 ps at FF (66 endpoints of `u_cfg.pkt_out_data`) and
   6.2 ps at TT (6 endpoints). Sign-off, one corner at a time, takes the port's input delay from the register
   nearest the mean `scan_clk` arrival (`scan_lockup3_0/CLK`, 275 ps at FF), and the packet registers are clocked
   at 391 ps; the ECO round's shift check read +1.7 ps at FF and no miss there, and a one-corner timing in
-  OpenROAD with the same constraints takes `u_resampler.sum_t2[26]` as the reference and meets the port. Why
-  sign-off picks the lockup latch is not traced.
+  OpenROAD with the same constraints takes `u_resampler.sum_t2[26]` as the reference and meets the port. With
+  `scan_en` held at its port, OpenSTA's clock gates pass no clock, so the flow's sessions left the registers behind
+  them out of the mean arrival, which moved the mean by 14 to 16 ps in run 41's probes and, on run 40's top, the
+  pick from one group of registers to the other. Since run 41 a flow session holds `scan_en` at the scan flops
+  and partitions instead (sign-off reads the port-held form, which its early check requires); whether the flow and
+  sign-off now pick the same register is not yet seen on a routed top (runs/41-top-guard.rst).
 - 45 pins keep more slew than 320 ps at SS, up to 469.5 ps (`hold_eco16434/A`, `wire7410/A`), after the ECO
   round took the routed top's 342 violators down on the extracted wires.
 - Two M2 shorts stay among the crossbar's frame multiplexers (`_10945_` with `hold_eco_net16206`, `_20800_` with
@@ -98,7 +115,16 @@ by tests, probes or reasoning):
   passes. A next round would move the cells at the shorts, or route the whole crossbar band again.
 - A hold margin of 10 ps and a margined electrical repair at global routing were tried in run 40 and are not in
   the flow: the first doubled the tree stage's hold buffers and slowed the incremental global routes to over an
-  hour, the second stopped in its own legalization (DPL-0036).
+  hour, the second stopped in its own legalization (DPL-0036). A hold guard of 50 ps at the crossbar's frame
+  registers in the tree stage (run 41) put 3,600 more delay cells in the crossbar band, and the first global
+  route overflowed; with a guard of 28 ps in global routing's hold repair alone, the legalization of its cells
+  lengthened the wires by 3%, and neither the incremental route after it (2 h 15 min) nor a full route in its
+  place (GRT-0116, congestion) ended. The flow has no guard. Its setup margin of 45 ps at global routing has not
+  yet been judged on a routed and extracted top.
+- The crossbar band has no room for the delay cells that the frame registers' clock skew asks for, and the
+  routes after each repair there run on one thread for 25 minutes to over two hours (runs 40 and 41). With the
+  partition (49 minutes) and a detailed route of over two hours, the top cannot be built, routed, repaired after
+  routing and signed off in one working session.
 - Of the project's scripts on run 40, the clock tree, flat timing and floorplan (top utilization) checks fail;
   the hold buffer, TT hold, scan shift, SLVT share and four-state scripts pass (runs/40-top-margins.rst).
 - The top's clock insertion delay at SS misses 350 ps: 481.5 ps at the latest register after the tree stage of
@@ -138,10 +164,10 @@ by tests, probes or reasoning):
 ## Targets and results
 
 Figures of run 36 (runs/36-repairs.rst) for the partition, built from the sources of `2b76de7` and signed off
-in its own sign-off run, which run 40 repeats with the same figures, and of run 40 (runs/40-top-margins.rst) for
+in its own sign-off run, which runs 40 and 41 repeat with the same figures, and of run 40 (runs/40-top-margins.rst) for
 the top: built from an empty build folder with the flow of `9681821` to the end of global routing, routed, taken
-through the ECO round and final stage at `96306e1`, and signed off at `96306e1` (the fault check again at this
-text's commit, after its patch was mended).
+through the ECO round and final stage at `96306e1`, and signed off at `96306e1` (the fault check again at
+`e7ac5b0`, after its patch was mended).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -236,7 +262,8 @@ has and the first lacks are counted for shift, and every other buffer for func. 
 `scan_en` free, so most of their buffers sit on scan paths within one clock domain. The share is judged
 against 8% of the level's standard-cell area in each mode and for both modes together.
 
-In the shift hold reports, `scan_en` is held at 1 on the scan flops and partitions that it reaches rather than
-at its port. With the port held, every clock gate's SE is at 1 and the timer passes no rising edge through
-the gate, which leaves the registers behind it untimed.
+In the shift hold reports, as in every flow session's reading of the shift constraints, `scan_en` is held at 1
+on the scan flops and partitions that it reaches rather than at its port. With the port held, every clock
+gate's SE is at 1 and the timer passes no rising edge through the gate, which leaves the registers behind it
+untimed.
 
